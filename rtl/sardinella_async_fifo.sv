@@ -1,0 +1,178 @@
+// ============================================================================
+// sardinella_async_fifo.sv  Dual-clock FIFO with reset clear handshake
+// ============================================================================
+
+module sardinella_async_fifo #(
+    parameter int WIDTH = 32,
+    parameter int DEPTH = 16
+) (
+    input  logic             wr_clk,
+    input  logic             wr_sync_clk,
+    input  logic             wr_rst_n,
+    input  logic             wr_valid,
+    output logic             wr_ready,
+    input  logic [WIDTH-1:0] wr_data,
+    output logic             wr_clearing,
+
+    input  logic             rd_clk,
+    input  logic             rd_sync_clk,
+    input  logic             rd_rst_n,
+    output logic             rd_valid,
+    input  logic             rd_pop,
+    output logic [WIDTH-1:0] rd_data,
+    output logic             rd_clearing
+);
+
+    localparam int INDEX_WIDTH = $clog2(DEPTH);
+    localparam int CODE_WIDTH  = $clog2(2 * DEPTH);
+
+    logic write_closed;
+    logic write_need;
+    logic write_token;
+    logic write_clear;
+    logic write_at_start;
+    logic read_closed;
+    logic read_need;
+    logic read_token;
+    logic read_clear;
+    logic read_at_start;
+
+    logic [INDEX_WIDTH-1:0] write_index;
+    logic [CODE_WIDTH-1:0]  write_gray;
+    logic [CODE_WIDTH-1:0]  write_gray_full;
+    logic [CODE_WIDTH-1:0]  read_gray_seen;
+    logic [INDEX_WIDTH-1:0] read_index;
+    logic [CODE_WIDTH-1:0]  read_gray;
+    logic [CODE_WIDTH-1:0]  write_gray_seen;
+
+    // ------------------------------------------------------------------------
+    // Clear handshake
+    // ------------------------------------------------------------------------
+
+    sardinella_fifo_clear #(
+        .WRITE_SIDE (1'b1)
+    ) u_write_control (
+        .clk              (wr_sync_clk),
+        .rst_n            (wr_rst_n),
+        .peer_closed      (read_closed),
+        .peer_need        (read_need),
+        .peer_token       (read_token),
+        .pointer_at_start (write_at_start),
+        .clear            (write_clear),
+        .closed           (write_closed),
+        .need             (write_need),
+        .token            (write_token)
+    );
+
+    sardinella_fifo_clear #(
+        .WRITE_SIDE (1'b0)
+    ) u_read_control (
+        .clk              (rd_sync_clk),
+        .rst_n            (rd_rst_n),
+        .peer_closed      (write_closed),
+        .peer_need        (write_need),
+        .peer_token       (write_token),
+        .pointer_at_start (read_at_start),
+        .clear            (read_clear),
+        .closed           (read_closed),
+        .need             (read_need),
+        .token            (read_token)
+    );
+
+    assign wr_clearing = write_closed;
+    assign rd_clearing = read_closed;
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+
+    logic       full;
+    logic       push;
+    logic [3:0] read_running;
+
+    sardinella_sync #(
+        .WIDTH (CODE_WIDTH)
+    ) u_read_gray_sync (
+        .clk      (wr_sync_clk),
+        .rst_n    (1'b1),
+        .async_in (read_gray),
+        .sync_out (read_gray_seen)
+    );
+
+    // A reset of the read side closes the write port at once, as the write
+    // side's own reset does. The chain releases four edges later, by which
+    // time the handshake has closed the write side.
+    always_ff @(posedge wr_sync_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_running <= '0;
+        end else begin
+            read_running <= {read_running[2:0], 1'b1};
+        end
+    end
+
+    assign full     = (read_gray_seen == write_gray_full);
+    assign wr_ready = !write_closed && !full && read_running[3];
+    assign push     = wr_valid && wr_ready;
+
+    sardinella_gray_counter #(
+        .DEPTH (DEPTH)
+    ) u_write_pointer (
+        .clk            (wr_clk),
+        .clear          (write_clear),
+        .advance        (push),
+        .index          (write_index),
+        .gray           (write_gray),
+        .gray_lap_ahead (write_gray_full),
+        .at_start       (write_at_start)
+    );
+
+    logic [WIDTH-1:0] words [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+        if (push) begin
+            words[write_index] <= wr_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+
+    logic empty;
+    logic take;
+
+    sardinella_sync #(
+        .WIDTH (CODE_WIDTH)
+    ) u_write_gray_sync (
+        .clk      (rd_sync_clk),
+        .rst_n    (1'b1),
+        .async_in (write_gray),
+        .sync_out (write_gray_seen)
+    );
+
+    assign empty    = (read_gray == write_gray_seen);
+    assign rd_valid = !read_closed && !empty;
+    assign take     = rd_pop && rd_valid;
+
+    sardinella_gray_counter #(
+        .DEPTH (DEPTH)
+    ) u_read_pointer (
+        .clk            (rd_clk),
+        .clear          (read_clear),
+        .advance        (take),
+        .index          (read_index),
+        .gray           (read_gray),
+        .gray_lap_ahead (),
+        .at_start       (read_at_start)
+    );
+
+    assign rd_data = words[read_index];
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    assert property (@(posedge rd_clk) disable iff (!rd_rst_n) rd_pop |-> rd_valid)
+        else $error("FIFO popped while empty or closed");
+
+endmodule
