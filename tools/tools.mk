@@ -1,0 +1,32 @@
+# ============================================================================
+# tools.mk  Tool binaries and command lines of the flow
+# ============================================================================
+
+THREADS ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synthesis.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+# The layout tool takes OpenROAD's Tcl. It stops the run on a Tcl error and
+# exits non-zero, which is how every stage script reports a failed check.
+PNR          := laypnr
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Pictures and layout checks
+# ----------------------------------------------------------------------------
+
+# The layout tool draws no pictures, so OpenROAD reads the saved DEF for them
+# and for the floorplan check.
+OPENROAD     := openroad
+OPENROAD_RUN  = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
