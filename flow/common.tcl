@@ -1,0 +1,247 @@
+# ============================================================================
+# common.tcl  Design loading, checks and queries for every stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Load and save
+# ----------------------------------------------------------------------------
+
+proc load_design {} {
+    read_lef $::env(KIT_TECH_LEF)
+    read_lef $::env(KIT_CELL_LEF)
+    foreach lef $::env(KIT_SRAM_LEFS) {
+        read_lef $lef
+    }
+
+    read_liberty $::env(KIT_LIB_SLOW)
+    foreach view $::env(SRAM_VIEWS) {
+        read_liberty $view
+    }
+
+    if {[file extension $::env(IN_FILE)] eq ".v"} {
+        read_verilog $::env(IN_FILE)
+        link_design $::env(DESIGN_NAME)
+    } else {
+        read_def $::env(IN_FILE)
+    }
+
+    read_constraints $::env(PLACE_SDC)
+    source $::env(KIT_RC)
+    set_dont_use $::env(KIT_DONT_USE)
+
+    # The root muxes and regional gates are placed cells of the clock plan.
+    set_dont_touch [get_cells {u_mux_*.u_cell u_gate_*.u_cell}]
+
+    if {[file extension $::env(IN_FILE)] eq ".def"} {
+        set_layers
+    }
+}
+
+# Tracks must exist first, so the floorplan calls this once it made them.
+proc set_layers {} {
+    set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)
+}
+
+proc save_design {} {
+    write_def $::env(OUT_DEF)
+}
+
+# ----------------------------------------------------------------------------
+# Constraint checks
+# ----------------------------------------------------------------------------
+
+# The timer only warns about a name that matches nothing and then drops the
+# constraint. While the SDC is read, each query pattern must find something;
+# the timer's own probes ask with -quiet and pass unchecked.
+proc read_constraints {path} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query ::strict_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set options {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word in {-filter -of_objects}} {
+                    lappend options $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {"-of_objects" ni $options && "-quiet" ni $options} {
+                foreach pattern $patterns {
+                    if {![llength [::strict_QUERY {*}$options $pattern]]} {
+                        error "QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return [::strict_QUERY {*}$args]
+        }]
+    }
+    set failed [catch {read_sdc $path} message]
+    foreach query $queries {
+        rename $query {}
+        rename ::strict_$query $query
+    }
+    if {$failed} {
+        error "$path: $message"
+    }
+}
+
+# Stops the stage on an unconstrained endpoint or an unclocked register.
+proc check_constraints {} {
+    set report [report_path $::env(STAGE)_constraints.txt]
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
+    set text [string trim [read_file $report]]
+    if {$text ne ""} {
+        puts $text
+        error "constraints leave endpoints or registers untimed, see $report"
+    }
+}
+
+# One 1.8 V domain; the nets carry the SRAMs' supply names. Cells added
+# or swapped by a stage are joined to them here.
+proc connect_supplies {} {
+    add_global_connection -net vccd1 -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net vssd1 -inst_pattern .* -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    global_connect
+    check_supplies
+}
+
+# Stops the stage on a supply pin that no supply net reaches.
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, first [lrange $open 0 9]"
+    }
+}
+
+# Stops the stage on a macro outside the core, off the manufacturing grid,
+# not fixed, or overlapping another.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                error "macros $name and $other_name overlap"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Registers and clock domains
+# ----------------------------------------------------------------------------
+
+# A register has a clock input and no gated clock output.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    set clocked 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getName] eq "GCLK"} {
+            return 0
+        }
+        if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+            set clocked 1
+        }
+    }
+    return $clocked
+}
+
+proc clock_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The clock port behind a clock pin: back through buffers, inverters and the
+# regional gates, and through each root mux on its functional input (A0).
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next ""
+        foreach name {A0 CLK A} {
+            set input [$inst findITerm $name]
+            if {$input ne "NULL"} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_path {name} {
+    return [file join $::env(FLOW_DIR) reports $name]
+}
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_report {name text} {
+    set channel [open [report_path $name] w]
+    puts $channel $text
+    close $channel
+    puts $text
+}

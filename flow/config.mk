@@ -1,0 +1,133 @@
+# ============================================================================
+# config.mk  Layout settings of sardinella_epic, by stage
+# ============================================================================
+
+export DESIGN_NAME := sardinella_epic
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+export KIT_REF        := $(PDK_ROOT)/sky130A/libs.ref
+export KIT_TECH_LEF   := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export KIT_CELL_LEF   := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export KIT_SRAM_LEFS  := $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export KIT_LIB_SLOW   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export KIT_SRAM_LIBS  := $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                         $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export KIT_RC         := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+export KIT_SITE       := unithd
+export KIT_TAP_CELL   := sky130_fd_sc_hd__tapvpwrvgnd_1
+export KIT_TAP_DISTANCE := 14
+
+# Probe and low-power cells stay out. Scan and enable flops are barred
+# from synthesis, so that every register gets a plain scan twin.
+export KIT_DONT_USE   := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                         sky130_fd_sc_hd__lpflow_* \
+                         sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_SDC      := constraints/sardinella_epic_func.sdc
+export SYNTH_CLOCK_CELLS := u_mux_*/u_cell u_gate_*/u_cell
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells and macros over the core. The core width follows
+# from the macro row, and the height from this share.
+export FP_UTILIZATION  := 46
+export FP_CORE_MARGIN  := 10
+
+# Macro row along the south side, west to east in data-flow order.
+export FP_MACROS       := u_table u_grid_bank0 u_grid_bank1 u_grid_bank2 u_grid_bank3 u_image_bank0 u_image_bank1
+export FP_MACRO_ORIENT := R0
+export FP_MACRO_GAP    := 60
+export FP_END_CHANNEL  := 30
+export FP_SOUTH_CHANNEL := 70
+
+# Each SRAM's top edge stands 0.8 um above a multiple of 6.9 um. At other
+# offsets the router overflowed at the north pins of the kit's SRAMs.
+export FP_MACRO_TOP_GRID   := 6.9
+export FP_MACRO_TOP_OFFSET := 0.8
+
+# Regions: members by instance path, where NAME:CLOCK takes only the part
+# of a unit on that clock, and the macros that each region spans. Each SRAM
+# wrapper also gets a read band over its macro's read pins. Heights and
+# widths of the bands and pockets are in um.
+export FP_REGION_IW    := u_input_fifo.*:clk_core u_parser.* u_position.* u_gate_iw.*
+export FP_REGION_SG    := u_scatter.* u_grid_ports.* u_gate_sg.*
+export FP_REGION_FFT   := u_fft.* u_gate_fft.*
+export FP_REGION_PI    := u_power.* u_readout.* u_output_fifo.*:clk_core u_gate_pi.*
+export FP_REGION_IN    := u_input_fifo.*:clk_in u_rst_in.*
+export FP_REGION_OUT   := u_output_port.* u_output_fifo.*:clk_out u_rst_out.*
+export FP_IW_SPAN      := u_table
+export FP_SG_SPAN      := u_grid_bank0 u_grid_bank3
+export FP_FFT_SPAN     := u_grid_bank1 u_grid_bank3
+export FP_PI_SPAN      := u_image_bank0 u_image_bank1
+export FP_OUT_GAP      := u_image_bank0 u_image_bank1
+export FP_READ_BAND    := 25
+export FP_SG_HEIGHT    := 110
+export FP_NORTH_BAND   := 60
+export FP_IN_POCKET    := 150
+export FP_OUT_POCKET   := 200
+export FP_OUT_SPAN     := 260
+
+# Pins: stream pins over their regions, clock and test pins at the centre of
+# the north edge, scan pairs spread along the north edge.
+export FP_PIN_LAYER    := met2
+export FP_CENTRE_SPAN  := 40
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_RAIL_WIDTH  := 0.48
+export PDN_M4_WIDTH    := 1.6
+export PDN_M4_PITCH    := 27.14
+export PDN_M5_WIDTH    := 1.6
+export PDN_M5_PITCH    := 27.2
+export PDN_MACRO_HALO  := 2.0
+
+# The core clock trunk runs east-west on met5, on a track this far above the
+# macro row, between two straps.
+export PDN_TRUNK_HEIGHT := 270
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are ordered by location in rows of SCAN_ROW_HEIGHT um, and never
+# end on a flop named like SCAN_FIRST_STAGE (a synchronizer's first stage).
+export SCAN_CHAINS      := 12
+export SCAN_MAX_LENGTH  := 1000
+export SCAN_FIRST_STAGE := *stage1_q*
+export SCAN_ROW_HEIGHT  := 20
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_SDC       := constraints/sardinella_epic_flow.sdc
+export PLACE_DENSITY   := 0.62
+export PLACE_SIGNAL_LAYERS := met1-met4
+export PLACE_CLOCK_LAYERS  := met3-met5
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Scan, taps and repair add to the 46% of the floorplan; more than this at
+# placement means the core was sized on the wrong netlist.
+export CHECK_MAX_UTILIZATION := 58
+
+# The south channel is for routing; ties and buffers at the macro pins may
+# stand there, in this share of its area at most.
+export CHECK_MAX_CHANNEL_DENSITY := 5
+
+# Without a buffer tree, scan_en would drive every scan flop itself.
+export CHECK_MAX_ENABLE_FANOUT := 100

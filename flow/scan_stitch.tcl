@@ -1,0 +1,202 @@
+# ============================================================================
+# scan_stitch.tcl  Scan chains stitched by location within each domain
+# ============================================================================
+
+source flow/common.tcl
+load_design
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+# ----------------------------------------------------------------------------
+# Flops by clock domain
+# ----------------------------------------------------------------------------
+
+# Gated core regions belong to clk_core, because the regional gates are
+# traced back to the core root.
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set port [clock_port [clock_iterm $inst]]
+    if {$port eq ""} {
+        error "[$inst getName] has no clock from a port"
+    }
+    dict lappend domains $port $inst
+}
+
+# ----------------------------------------------------------------------------
+# Chains per domain
+# ----------------------------------------------------------------------------
+
+# Each domain gets the fewest chains that keep every chain within the length
+# limit; the chains left over go to the domains with the longest chains.
+set limit  $::env(SCAN_MAX_LENGTH)
+set total  [llength [get_ports {scan_in[*]}]]
+if {$total != $::env(SCAN_CHAINS)} {
+    error "the design has $total scan inputs, the settings ask for $::env(SCAN_CHAINS) chains"
+}
+set counts [dict create]
+dict for {port flops} $domains {
+    dict set counts $port [expr {int(ceil([llength $flops] / double($limit)))}]
+}
+set used [tcl::mathop::+ {*}[dict values $counts]]
+if {$used > $total} {
+    error "$used chains of at most $limit flops are needed, the block has $total"
+}
+for {} {$used < $total} {incr used} {
+    set longest ""
+    set length 0
+    dict for {port flops} $domains {
+        set each [expr {[llength $flops] / double([dict get $counts $port])}]
+        if {$each > $length} {
+            set longest $port
+            set length $each
+        }
+    }
+    dict incr counts $longest
+}
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+# A domain is cut along the band into slices of equal size, one a chain. A
+# chain runs through its slice in rows of SCAN_ROW_HEIGHT, north to south,
+# turning at each end, so that neighbours in the chain are neighbours on the
+# die.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set band [expr {round($::env(SCAN_ROW_HEIGHT) * $dbu)}]
+set chains {}
+dict for {port flops} $domains {
+    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+    set count [dict get $counts $port]
+    set size  [expr {int(ceil([llength $by_x] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set slice [lrange $by_x [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set rows [dict create]
+        foreach item $slice {
+            dict lappend rows [expr {[lindex $item 2] / $band}] $item
+        }
+        set order {}
+        set eastward 1
+        foreach row [lsort -integer -decreasing [dict keys $rows]] {
+            set items [lsort -integer -index 1 [dict get $rows $row]]
+            if {!$eastward} {
+                set items [lreverse $items]
+            }
+            lappend order {*}[lmap item $items {lindex $item 0}]
+            set eastward [expr {!$eastward}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $slice {lindex $item 1}]] / double([llength $slice])}]
+        lappend chains [list $mean $port $order]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# Falling-edge flops shift first. A chain never ends on a synchronizer's
+# first stage, whose output may be metastable at capture: the last flop that
+# is no such stage moves to the end.
+proc arrange {order} {
+    set falling {}
+    set rising {}
+    foreach inst $order {
+        if {[$inst findITerm CLK_N] ne "NULL"} {
+            lappend falling $inst
+        } else {
+            lappend rising $inst
+        }
+    }
+    set order [concat $falling $rising]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $::env(SCAN_FIRST_STAGE) [[lindex $order $index] getName]]} {
+            set last [lindex $order $index]
+            return [concat [lreplace $order $index $index] [list $last]]
+        }
+    }
+    error "a chain holds only synchronizer first stages"
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# Chains are numbered west to east and take the scan pins in the same order.
+# Each scan port gets a buffer of its own at the pin.
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+
+proc port_buffer {bterm name} {
+    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set pins [lsort -real -index 0 [lmap port [get_ports {scan_in[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    list [um [lindex [centre $bterm] 0]] $bterm
+}]]
+
+set lines [list [format "%-14s %-9s %6s  %s" chain domain flops "last flop"]]
+foreach chain [lsort -real -index 0 $chains] pin $pins {
+    lassign $chain mean port order
+    set order    [arrange $order]
+    set scan_in  [lindex $pin 1]
+    set scan_out [$block findBTerm [string map {scan_in scan_out} [$scan_in getName]]]
+
+    set buffer [port_buffer $scan_in [$scan_in getName].buffer]
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set net [odb::dbNet_create $block [$scan_in getName].scan]
+    [$buffer findITerm X] connect $net
+
+    foreach flop $order {
+        [$flop findITerm SCD] disconnect
+        [$flop findITerm SCD] connect $net
+        set net [[$flop findITerm Q] getNet]
+    }
+
+    # The RTL ties the scan outputs low; the tie goes with its last load.
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        set tie [[$tie_net getFirstOutput] getInst]
+        odb::dbNet_destroy $tie_net
+        if {[llength [lmap iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+            }]] == 0} {
+            odb::dbInst_destroy $tie
+        }
+    }
+
+    set buffer [port_buffer $scan_out [$scan_out getName].buffer]
+    [$buffer findITerm A] connect $net
+    set out_net [odb::dbNet_create $block [$scan_out getName].port]
+    [$buffer findITerm X] connect $out_net
+    $scan_out connect $out_net
+
+    lappend lines [format "%-14s %-9s %6d  %s" [$scan_in getName] $port [llength $order] [[lindex $order end] getName]]
+}
+write_report scan_chains.txt [join $lines \n]
+
+# ----------------------------------------------------------------------------
+# Scan enable tree and repair
+# ----------------------------------------------------------------------------
+
+# scan_en reaches every scan flop and regional gate; repair gives that net
+# and the new chain nets their buffer trees.
+connect_supplies
+estimate_parasitics -placement
+repair_design
+connect_supplies
+check_constraints
+
+save_design

@@ -1,0 +1,362 @@
+# ============================================================================
+# check_floorplan.tcl  Placed design held to floorplan and scan targets
+# ============================================================================
+
+source flow/common.tcl
+
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+foreach lef $::env(KIT_SRAM_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# A test case edits the design here to show that the checks catch it.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+set failures {}
+proc expect {condition message} {
+    if {![uplevel 1 [list expr $condition]]} {
+        lappend ::failures $message
+        puts "FAIL  $message"
+    }
+}
+
+set core    [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core, as sign-off counts it. The floorplan
+# is sized for the synthesized netlist; scan, taps and repair add to it.
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+expect {$::env(FP_UTILIZATION) == 46} "the floorplan is sized for $::env(FP_UTILIZATION)% utilization, not 46%"
+expect {$utilization >= 46 && $utilization <= $::env(CHECK_MAX_UTILIZATION)} \
+    "utilization is [format %.1f $utilization]%, outside 46 to $::env(CHECK_MAX_UTILIZATION)%"
+expect {abs(($core_x1 - $core_x0) / ($core_y1 - $core_y0) - 4.0) <= 0.5} \
+    "the core's aspect ratio is [format %.2f [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]], not about 4:1"
+
+# ----------------------------------------------------------------------------
+# Macro row
+# ----------------------------------------------------------------------------
+
+# One row along the south side, R0, in data-flow order, with the gaps, end
+# channels and south channel of the floorplan.
+set boxes {}
+foreach wrapper $::env(FP_MACROS) {
+    set macro [$block findInst $wrapper.u_sram]
+    if {$macro eq "NULL"} {
+        expect 0 "macro $wrapper.u_sram is missing"
+        continue
+    }
+    set box [$macro getBBox]
+    lappend boxes [list $wrapper [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    expect {[$macro getOrient] eq $::env(FP_MACRO_ORIENT)} "$wrapper is placed [$macro getOrient], not $::env(FP_MACRO_ORIENT)"
+    expect {[$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$wrapper is not fixed"
+    expect {[um [$box yMin]] - $core_y0 >= $::env(FP_SOUTH_CHANNEL) - 0.01 && [um [$box yMin]] - $core_y0 <= $::env(FP_SOUTH_CHANNEL) + 10} \
+        "$wrapper stands [format %.2f [expr {[um [$box yMin]] - $core_y0}]] um above the core's south edge"
+}
+foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {
+    set gap [expr {[lindex $east 1] - [lindex $west 3]}]
+    expect {abs($gap - $::env(FP_MACRO_GAP)) <= 0.5} "the gap between [lindex $west 0] and [lindex $east 0] is [format %.2f $gap] um"
+}
+set west_channel [expr {[lindex $boxes 0 1] - $core_x0}]
+set east_channel [expr {$core_x1 - [lindex $boxes end 3]}]
+expect {$west_channel >= $::env(FP_END_CHANNEL) - 0.01} "the west end channel is [format %.2f $west_channel] um"
+expect {$east_channel >= $::env(FP_END_CHANNEL) - 0.01} "the east end channel is [format %.2f $east_channel] um"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# No cell in the end channels. The south channel keeps its rows for the
+# core outline, under a soft blockage: no register may stand there, and
+# other cells (ties and buffers at the macro pins, mostly) only thinly. Each
+# channel has a placement blockage over it, soft in the south channel.
+set macro_y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+set keepouts [list \
+    "south channel" 1 [list $core_x0 $core_y0 $core_x1 [expr {$macro_y0 - 2.0}]] \
+    "west channel"  0 [list $core_x0 $macro_y0 [lindex $boxes 0 1] [lindex $boxes 0 4]] \
+    "east channel"  0 [list [lindex $boxes end 3] $macro_y0 $core_x1 [lindex $boxes end 4]]]
+foreach {name soft keepout} $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    set inside 0
+    set registers 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > $x0 + 0.01 && [um [$box xMin]] < $x1 - 0.01
+            && [um [$box yMax]] > $y0 + 0.01 && [um [$box yMin]] < $y1 - 0.01} {
+            incr inside
+            incr registers [is_register $inst]
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    if {$soft} {
+        set density [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
+        expect {$registers == 0} "$registers registers stand in the $name"
+        expect {$density <= $::env(CHECK_MAX_CHANNEL_DENSITY)} \
+            "cells fill [format %.1f $density]% of the $name"
+        set inside 0
+    }
+    expect {$inside == 0} "$inside cells stand in the $name"
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] == $soft && [um [$box xMin]] <= $x0 + 0.01 && [um [$box xMax]] >= $x1 - 0.01
+            && [um [$box yMin]] <= $y0 + 0.01 && [um [$box yMax]] >= $y1 - 0.01} {
+            set covered 1
+        }
+    }
+    expect {$covered} "no placement blockage covers the $name"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each group on its edge and stretch, and no pin above met4.
+set centre [expr {($core_x0 + $core_x1) / 2.0}]
+set span   [expr {$::env(FP_CENTRE_SPAN) / 2.0 + 1}]
+proc macro_x {wrapper side} {
+    set box [[[ord::get_db_block] findInst $wrapper.u_sram] getBBox]
+    return [um [expr {$side eq "x0" ? [$box xMin] : [$box xMax]}]]
+}
+set iw_x1  [expr {[macro_x [lindex $::env(FP_IW_SPAN) end] x1] + $::env(FP_MACRO_GAP) / 2.0}]
+set pi_x0  [macro_x [lindex $::env(FP_PI_SPAN) 0] x0]
+set pi_x1  [macro_x [lindex $::env(FP_PI_SPAN) end] x1]
+set die_y1 [um [[$block getDieArea] yMax]]
+set groups [list \
+    {in_* clk_in rst_in_n}                              north $core_x0 $iw_x1 \
+    {clk_core scan_clk test_mode scan_en rst_core_n}    north [expr {$centre - $span}] [expr {$centre + $span}] \
+    {out_* clk_out rst_out_n}                           south $pi_x0 $pi_x1 \
+    {scan_in* scan_out*}                                north $core_x0 $core_x1]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        expect 0 "pin $name is not placed"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set edge [expr {$y > $die_y1 / 2 ? "north" : "south"}]
+    set layer [[$box getTechLayer] getName]
+    expect {$layer in {met1 met2 met3 met4}} "pin $name is on $layer"
+    set placed 0
+    foreach {patterns side x0 x1} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set placed 1
+                expect {$edge eq $side && $x >= $x0 - 0.01 && $x <= $x1 + 0.01} \
+                    "pin $name is on the $edge edge at x [format %.1f $x], not on the $side edge from [format %.0f $x0] to [format %.0f $x1]"
+                break
+            }
+        }
+        if {$placed} break
+    }
+    expect {$placed} "pin $name belongs to no pin group"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals stay on met1 to met4; only the core clock trunk may use met5.
+expect {[lindex [split $::env(PLACE_SIGNAL_LAYERS) -] end] eq "met4"} \
+    "signal routing reaches $::env(PLACE_SIGNAL_LAYERS), not met1 to met4"
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match u_mux_core.* [$inst getName]]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend trunk_nets [[$output getNet] getName]
+        }
+    }
+}
+set met5 [$tech findLayer met5]
+set above 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $trunk_nets} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] >= [$met5 getRoutingLevel]} {
+            incr above
+            break
+        }
+    }
+}
+expect {$above == 0} "$above signal nets have wires on met5"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is traced from its scan input through buffers, inverter pairs
+# and flops to its scan output: at most SCAN_MAX_LENGTH flops, one clock
+# domain, and no synchronizer first stage at its end. Every scan flop is in
+# one chain.
+# A buffer or inverter: one signal in, one signal out, no clock.
+proc is_buffer {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] {
+            INPUT  { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# The next scan input, or the scan output, that a net reaches through buffers.
+proc next_in_chain {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop $inst]
+            }
+            if {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+
+set chained 0
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        expect 0 "$name drives nothing"
+        continue
+    }
+    set length 0
+    set ports {}
+    set last ""
+    set seen [dict create]
+    while 1 {
+        set next [next_in_chain $net]
+        if {![llength $next]} {
+            expect 0 "the chain from $name ends after $length flops without a scan output"
+            break
+        }
+        lassign $next kind object
+        if {$kind eq "port"} {
+            expect {[string map {scan_in scan_out} $name] eq [$object getName]} "the chain from $name ends at [$object getName]"
+            break
+        }
+        if {[dict exists $seen [$object getName]]} {
+            expect 0 "the chain from $name loops at [$object getName]"
+            break
+        }
+        dict set seen [$object getName] 1
+        incr length
+        dict set ports [clock_port [clock_iterm $object]] 1
+        set last $object
+        set net [[$object findITerm Q] getNet]
+    }
+    incr chains
+    incr chained $length
+    expect {$length <= $::env(SCAN_MAX_LENGTH)} "the chain from $name holds $length flops"
+    expect {[dict size $ports] == 1} "the chain from $name spans clocks [dict keys $ports]"
+    if {$last ne ""} {
+        expect {![string match $::env(SCAN_FIRST_STAGE) [$last getName]]} \
+            "the chain from $name ends on [$last getName]"
+    }
+    puts [format "chain %-12s %5d flops  %s" $name $length [dict keys $ports]]
+}
+expect {$chains == $::env(SCAN_CHAINS)} "$chains chains, not $::env(SCAN_CHAINS)"
+expect {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a chain"
+
+# scan_en reaches every scan flop and regional gate through a tree of
+# buffers and inverters, no net of which drives more than the limit.
+set enables 0
+set widest 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enables
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr gates
+    }
+}
+expect {$enables == $gates} "scan_en reaches $enables of $gates scan enable pins"
+expect {$widest <= $::env(CHECK_MAX_ENABLE_FANOUT)} "a net of the scan_en tree drives $widest pins"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts [format "utilization %.1f%%, core %.1f x %.1f um, %d scan flops in %d chains, scan_en fanout at most %d" \
+    $utilization [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $scan_flops $chains $widest]
+if {[llength $failures]} {
+    puts "[llength $failures] checks failed"
+    exit 1
+}
+puts "all floorplan and scan checks passed"
