@@ -325,7 +325,8 @@ The outcome of each reset asserted alone is given in the table below.
 ============ ================================================================
 Reset        Outcome
 ============ ================================================================
-rst_in_n     Beats in the input buffer are lost, and an open frame is
+rst_in_n     Beats that the core has not taken from the input buffer within
+             four core cycles of the assertion are lost, and an open frame is
              abandoned (section 3.6). Frames already complete are processed,
              and configuration is kept. in_ready is low during the reset and
              until the buffer has been cleared.
@@ -333,8 +334,9 @@ rst_core_n   Frames in process, the image being formed and the configuration
              registers are lost, and the sequence number restarts at 0.
              in_ready is low until the core is out of reset and the input
              buffer has been cleared. A word presented on out_data stays until
-             it is accepted. If an image was partly sent, its remaining words
-             are sent as zeros, and the next header has the padded flag set.
+             it is accepted, and up to four more buffered words may follow it.
+             If an image was partly sent, its remaining words are then sent as
+             zeros, and the next header has the padded flag set.
 rst_out_n    out_valid falls at once, and the presented word and the rest of
              the image being sent are discarded. The next word sent after the
              release is the header of the next image.
