@@ -88,6 +88,39 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_in_n", "rst_out_n"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+# In test mode each reset comes straight from its pin, held inactive while the chains shift.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_in_n", "rst_out_n"]
+reason = "test mode bypasses the reset synchronizers so that a shifted zero never resets a chain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_rst_core.stage2_q", "u_rst_out.stage2_q"]
+reason = "a FIFO side closes at once while the other side's domain is in reset, through a reset chain released in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.u_read_control.*", "u_input_fifo.u_write_control.*", "u_input_fifo.u_read_pointer.gray", "u_input_fifo.u_write_pointer.gray", "u_output_fifo.u_read_control.*", "u_output_fifo.u_write_control.*", "u_output_fifo.u_read_pointer.gray", "u_output_fifo.u_write_pointer.gray"]
+reason = "Gray FIFO pointers and the clear handshake's closed, need and token flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.words", "u_output_fifo.words"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
