@@ -1,0 +1,106 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings and the tests that cover them
+   ===========================================================================
+
+=====================================
+sardinella-epic: Design Review Record
+=====================================
+
+1 Findings on the architecture plan
+===================================
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below was shown with a failing case, and the plan was corrected.
+The last column names the bench run or layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The next integration's column pass waited for the whole readout, so the first frame after each readout took about 1,780 cycles against 1,200.
+     - serious
+     - The first frame of an integration overwrites the image. Readout uses only the image read ports in the column pass's write order. The column pass holds only before it would overwrite an unread pixel, a 48-word output FIFO keeps the hold short, and an integration is at least two frames.
+     - bench run test=workload (FIGURE frame_cycles at most 1,200), run test=stalls
+   * - DR-2
+     - The sg gate closed after the row pass, so the last write-backs were lost and every image was wrong.
+     - serious
+     - sg stays open through the row drain, and every gate stays open until the last write of a phase into its memories is captured.
+     - every bench run (model comparison), RTL assertion that no macro is accessed with its gate closed
+   * - DR-3
+     - Readout started at the frame count while the final frame still wrote both image bank ports.
+     - serious
+     - Readout starts after the final frame's last power write.
+     - RTL assertion on the image read ports, model comparison at every integration boundary
+   * - DR-4
+     - Row outputs written back in bit-reversed arrival order put both power lanes on one image bank.
+     - minor
+     - The row pass writes output k to grid column k.
+     - RTL assertion on grid and image bank ports, model comparison
+   * - DR-5
+     - End macros flush with the core edge left their outer side pins unreachable.
+     - serious
+     - A 30 um channel with a placement blockage between each end macro and the core edge.
+     - floorplan check in CI, global and detailed routing with no open
+   * - DR-6
+     - Macro pins lie on three edges, so about 55 nets pass through each gap.
+     - minor
+     - The plan states the real pin edges and the gap width is checked against them.
+     - global route congestion at the gaps
+   * - DR-7
+     - A zero shifted through a reset synchronizer reset that domain in mid-shift.
+     - serious
+     - While test_mode is high each domain's reset comes straight from its port.
+     - scan shift simulation through every chain
+   * - DR-8
+     - An output reset during readout lost the FIFO's words while the core went on sending, so the transport took a pixel for a header.
+     - serious
+     - After rst_out_n the next word is a header; an image cut short by a core reset is completed with zero words and marked in the next header.
+     - bench runs test=reset_out and test=reset_core
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan gave the cases below. Each was checked against the
+design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - SR-1
+     - A readout hold froze the FFT paths after the next frame's scatter had begun, and that frame's row pass started into them.
+     - serious
+     - Fixed in the plan before the RTL. The hold is decided where samples enter the paths, the scatter lanes never hold, and a row pass starts only after the previous column pass's last power write.
+     - bench run test=stalls (out_ready low for the last 70 pixels and for long stalls)
+   * - SR-2
+     - A reset of one interface domain could not clear the FIFO side behind a closed regional gate.
+     - serious
+     - Fixed in the plan before the RTL. A clear handshake crosses on ungated clocks, the sequencer opens the region's gate while a clear is pending, and both ends stay closed until both have acknowledged.
+     - bench runs test=reset_out and test=reset_in (rst_out_n and rst_in_n pulsed while their regions are idle)
+   * - SR-3
+     - The plan's rules for out_data during an output reset contradicted each other.
+     - moderate
+     - Settled in the Interface specification: rst_out_n drops out_valid and discards the presented word and the rest of the image; the held-word rule applies to rst_core_n and rst_in_n.
+     - bench run test=reset_out (rst_out_n with a word presented)
+   * - SR-4
+     - A frame cut short by an input reset left its antennas in the grid for the next frame.
+     - serious
+     - Fixed in the plan before the RTL. An abandoned frame is drained and the grid cleared before the next scatter, and the frame is not counted.
+     - bench runs test=reset_in and test=malformed
+   * - SR-5
+     - A configuration beat could change the integration length of a frame before it.
+     - moderate
+     - Settled in the Interface specification: the length is captured at the header of each integration's first frame.
+     - bench run test=config

@@ -1,0 +1,390 @@
+..
+   ===========================================================================
+   plan.rst  Design specification, floorplan and clocking
+   ===========================================================================
+
+==========================================
+sardinella-epic: Design Specification
+==========================================
+
+1 Design
+========
+
+sardinella_epic is the E-field imaging correlator of a 64-antenna array imager
+chip, built in sky130 with the sky130_fd_sc_hd cells and the kit's
+sky130_sram_macros, with a 75 MHz core clock. It lies in a band between the
+chip's channelizer to the north and its transport block to the south, and spans
+their length. For each frame (one channel, one time sample) it scatters 64
+calibrated 4-bit complex antenna voltages onto a 32 x 32 aperture grid with a
+2 x 2 bilinear kernel, transforms the grid with a 2D FFT in a row pass and a
+column pass, and adds the squared magnitudes into a 1,024-pixel image. After a
+programmed number of frames the image is read out on the output stream.
+
+The block is implemented flat, as one level, with seven SRAM macros and about
+38,000 standard cells. Its four clock regions are placement regions inside that
+level. The ports, formats, arithmetic and reset behaviour are given in the
+Interface specification. This document gives the internal organisation, the
+budgets and the physical plan from which the implementation is built.
+
+The units are listed below in data-flow order, which is also their west-to-east
+order in the floorplan. Cell counts are estimates until the first synthesis
+replaces them (section 3.6).
+
+======================== ======== ======================================================== =========
+Unit                     Region   Function                                                 Cells
+======================== ======== ======================================================== =========
+input stage              iw       asynchronous FIFO from clk_in, beat parser,              3,300
+                                  configuration registers
+position and weight      iw       table read, two 16 x 16 scale multipliers, cell index,   3,500
+                                  fraction, four bilinear weights, weighted voltages
+scatter                  sg       four bank lanes, each a read-modify-write loop with      3,000
+                                  forwarding, grid bank port multiplexer
+FFT                      fft      FFT_PATHS pipelined 32-point paths (radix-2 single-path  22,000
+                                  delay feedback), pass address generation, readout hold
+power accumulator        pi       one lane a path, squared magnitude, 32-bit saturating    4,000
+                                  read-modify-write
+image readout            pi       sweep in the column pass's write order into a 48-word    4,000
+                                  asynchronous FIFO to clk_out, output port
+frame sequencer          ungated  frame phases, regional enables, grid clear               500
+======================== ======== ======================================================== =========
+
+2 Interfaces
+============
+
+The port list, beat and word formats, image order and header, and the outcome
+of every reset are defined in the Interface specification. The block has three
+functional clock domains (clk_core, clk_in, clk_out), asynchronous to each
+other, and a scan clock (scan_clk) that replaces all three in test mode.
+
+3 Units and pipeline
+====================
+
+3.1 Input stage
+---------------
+
+Beats cross from clk_in to the core through a 16-entry asynchronous FIFO of
+66-bit words (type and payload). Sixteen entries hold a whole frame of nine
+beats, so the parser can issue a frame's 64 antennas on consecutive cycles.
+The parser applies configuration beats in stream order and holds the
+configuration registers (eight 16-bit position scales and the integration
+length). It issues one antenna a cycle, each with the scale of its frame's
+channel read in the cycle of issue, so that a scale write is applied exactly
+between two antennas of the stream. The integration length is captured at the
+header of each integration's first frame and carried with each frame to the
+sequencer.
+
+3.2 Position and weight unit
+----------------------------
+
+For each antenna the unit reads the position word, forms px = x * s and
+py = y * s in two-stage pipelined 16 x 16 multipliers, and derives the cell
+(i, j), the fractions and the four weights of the Interface specification,
+section 4.1. The weighted voltages are 12-bit signed values (-2,048 to 1,792).
+The footprint (i, j), (i, j+1), (i+1, j), (i+1, j+1), taken modulo 32, holds
+exactly one cell of each grid bank, so each antenna gives one update to each of
+the four scatter lanes in the same cycle.
+
+3.3 Scatter unit
+----------------
+
+Each lane serves one grid bank. It issues the read of its cell, registers the
+bank's read data as it arrives, adds the weighted voltage and writes the sum
+four cycles after issue (issue, read, add, write). A read can miss the three
+updates still in flight in its lane, so each lane compares its read address
+with all three and forwards the youngest match into the adder. Grid conflicts
+therefore never stall the scatter unit, and the sums equal additions in antenna
+order with saturation after each one.
+
+3.4 FFT
+-------
+
+The FFT has FFT_PATHS single-path delay feedback pipelines of five radix-2
+stages. A path advances only when a sample enters, real or a flush sample, so
+its latency in samples is fixed. In the row pass, path p transforms the grid
+rows r with r mod FFT_PATHS = p and writes output k of row i to grid cell
+(i, k). With two paths the row pass reads banks of one row parity on each path,
+and the write-back keeps that parity, so the paths never use the same bank port.
+The column pass transforms the columns with the same split by column parity,
+clears each grid cell after it has been read, and feeds the power accumulator.
+A path's output k of a column appears at position r(k), the bit-reversed index,
+so the pixel order of the Interface specification, section 5.1, is the order in
+which the column pass writes the image.
+
+The halving schedule of the Interface specification, section 4.2, keeps every
+stage within 16 bits, so the paths have no saturation logic.
+
+3.5 Power accumulator and readout
+---------------------------------
+
+One power lane serves each path. With two paths lane 0 writes even pixel columns
+into image bank 0 and lane 1 odd columns into image bank 1, one pixel a cycle
+each. The first frame of an integration writes P without reading the old sum,
+so the image banks need no clearing. Later frames read, add with 32-bit
+saturation and write back. All pixel addresses of a frame are distinct, so the
+lanes need no forwarding.
+
+Readout starts after the last power write of an integration's final frame. It
+reads the pixels on the image banks' read ports in the column pass's write
+order and writes the header and 1,024 words into the output FIFO. The next
+integration's first frame writes without reading, so its column pass and the
+readout never meet on a read port. That column pass holds before it emits a
+pixel that the readout has not yet read. The hold is decided where a sample
+enters the FFT paths, because each entering sample emits one output sample,
+and everything after that point runs without stalls. The next frame's scatter
+is never held, and its row pass starts only after the held column pass's last
+power write.
+
+3.6 Frame budget
+----------------
+
+The frame budget at two paths, in core cycles, is given in the table below.
+The interval between frame starts is measured by the testbench's workload run.
+
+========================================================= ===========
+Phase                                                     Cycles
+========================================================= ===========
+scatter, 64 antennas plus position and RMW pipeline       74
+row pass reads, 1,024 samples over two paths              512
+row pass drain, FFT latency and write-back                50
+column pass reads and clears                              515
+column drain and power accumulation                       0 (overlaps
+                                                          the next scatter)
+total                                                     1,151
+hold in the first frame of an integration (section 3.7)   about 35
+longest frame                                             about 1,186
+specification                                             at most 1,200
+========================================================= ===========
+
+With one path the same phases take about 2,180 cycles. FFT_PATHS is the sizing
+parameter: it is set to the value whose synthesized cell count lies nearest to
+38,000.
+
+3.7 Output FIFO depth
+---------------------
+
+One image is 1,025 words. At 62.5 MHz the output link takes one word every 1.2
+core cycles, so a readout takes at least 1,230 core cycles and always outlasts
+the frame that follows it. The readout starts near the start of the next
+integration's first frame, whose column pass writes two pixels a cycle from
+about 636 cycles later and would finish after 1,148 cycles. With a FIFO of D
+words the readout has read every pixel after (1,024 - D) x 1.2 cycles, so the
+column pass holds for about H = 81 - 1.2 D cycles, plus the latency from the
+hold decision to the power write (about 10 cycles). The frame budget leaves 49
+cycles, which needs D of at least 18. A 48-word FIFO gives H of about 23 cycles
+plus that latency, and leaves margin for out_ready stalls of a few words.
+
+3.8 Frame sequencer and integration
+-----------------------------------
+
+The sequencer runs the frame phases: grid clear after a core reset, scatter,
+row pass, column pass, and readout. Scatter of a frame starts when the previous
+column pass has read and cleared the grid. A frame abandoned after its scatter
+began leaves contributions in the grid, so the sequencer lets the scatter lanes
+drain and runs the 256-cycle grid clear before the next scatter. An integration
+runs for the length captured at its first header. The error flag of the next
+image header collects discarded beats and abandoned frames.
+
+4 Memories
+==========
+
+All seven macros are the kit's dual-port SRAMs at their full size. Port 1 (read
+only) serves reads and port 0 (read-write) serves writes, so every
+read-modify-write loop runs at one access a cycle. The organisation is given
+below.
+
+================== ================================== =============== ==================================
+Role               Macro                              Size (um)       Organisation
+================== ================================== =============== ==================================
+grid banks 0 to 3  sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50 bank 2 (row mod 2) + (column mod 2),
+                                                                      address (row / 2) 16 + column / 2,
+                                                                      16-bit real and imaginary parts
+position table     sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50 four sets of 64 antenna positions
+image banks 0, 1   sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54 bank (column mod 2),
+                                                                      address 16 row + column / 2,
+                                                                      32-bit sums
+================== ================================== =============== ==================================
+
+Each macro sits behind a wrapper that ties the write mask high, holds both chip
+selects inactive while scan_en is high, and captures the read data. Read data
+follows the falling clock edge, which leaves about 6 ns at the slow corner, so
+the capture register sits at the macro's read pins and a read returns its word
+two cycles after the request. The macros have a typical-corner Liberty view
+only, so slow and fast timing through them rests on that view with a 10%
+derate, and every such figure is an estimate.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks are listed below. Setup uncertainty is 3% of each period and hold
+uncertainty is 50 ps.
+
+========= ============ ============ ======================= ======
+Clock     Source port  Period (ns)  Setup / hold unc. (ns)  Mode
+========= ============ ============ ======================= ======
+clk_core  clk_core     13.333       0.400 / 0.050           func
+clk_in    clk_in       19.531       0.586 / 0.050           func
+clk_out   clk_out      16.000       0.480 / 0.050           func
+scan_clk  scan_clk     50.000       1.500 / 0.050           shift
+========= ============ ============ ======================= ======
+
+In func, test_mode and scan_en are 0 and the three functional clocks are
+asynchronous to each other. Crossings are bounded with set_max_delay of at most
+13.0 ns and a false hold path, never with clock groups. In shift, test_mode and
+scan_en are 1, a clock mux at each of the three roots selects scan_clk, and
+every clock gate is open. Port budgets count from the mean clock arrival at the
+port registers: 8.8 ns of outside delay on stream inputs and 6.4 ns on stream
+outputs, each against its own interface clock, and 20 ns of the 50 ns shift
+period on the scan ports.
+
+5.2 Core clock trunk and regional gates
+---------------------------------------
+
+The core clock enters at the centre of the north edge, passes the test mux and
+runs as a planned trunk on met5 along the long axis of the band. The trunk is
+tapped at one regional clock gate (sky130_fd_sc_hd__sdlclkp behind a wrapper,
+test enable on scan_en) per region. The regions are listed below.
+
+====== =========== ======================================================== ====================================
+Region Gate        Contents                                                 Enabled during
+====== =========== ======================================================== ====================================
+iw     u_gate_iw   input FIFO read side, parser, configuration registers,   beats waiting, FIFO clear, frame
+                   position and weight unit, position table                 open, position pipeline busy
+sg     u_gate_sg   scatter lanes, grid bank port multiplexer, grid banks    grid clear, scatter, row pass and
+                                                                            its drain, column pass
+fft    u_gate_fft  FFT paths and pass control                               row pass to the column pass's
+                                                                            last pixel
+pi     u_gate_pi   power accumulator, readout, output FIFO write side,      column pass to the last power
+                   image banks                                              write, readout, FIFO clear
+====== =========== ======================================================== ====================================
+
+A region's gate stays open until the last write of a phase into its memories
+has been captured, and for one cycle after its unit's busy signal falls, so a
+gated unit sees the edge that ends every pulse it sends or receives. The
+sequencer, the reset synchronizers and the crossing synchronizers are not gated.
+The sequencer sits by the trunk root, and the crossing synchronizers sit by
+their FIFOs on an ungated tap.
+
+Each regional enable leaves a sequencer flop one cycle before the region's first
+active edge and is timed as an ordinary setup path to the gate's latch. The iw
+and pi gates are about 1.8 mm from the sequencer and take their clock at the
+trunk, about 1.5 ns before the sequencer's flops see it. Their enable path
+therefore has 13.33 - 1.5 - 0.4 (uncertainty) - 0.5 (clock to output) -
+0.3 (latch setup) = about 10.6 ns for about 1.8 mm of buffered wire, which
+takes about 1 ns at the slow corner.
+
+5.3 Insertion delay and skew budget
+-----------------------------------
+
+The budget for the core tree at the slow corner is given below, against the
+specification's 3.5 ns insertion limit to every core flop and SRAM clock pin.
+
+============================================ ===========
+Section                                      Delay (ns)
+============================================ ===========
+clock pin and test mux to the trunk          0.4
+trunk, up to the far taps                    0.8
+regional gate                                0.4
+regional tree                                1.2
+total                                        2.8
+============================================ ===========
+
+Near taps are padded so that every tap sees the far taps' trunk delay, and
+every regional tree is built to one target latency, so that the skew across
+all core sinks stays within the specification's 0.6 ns. The project's own trunk
+report measures insertion delay and skew per region from extracted parasitics,
+and the share of core flops behind regional gates (at least 90%).
+
+5.4 Resets
+----------
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-flop synchronizer in its own domain. While test_mode is high each
+domain's reset comes straight from its port, so that a scan pattern shifted
+through a synchronizer never resets the chains.
+
+Both asynchronous FIFOs are emptied when either of their two domains is reset.
+The side that leaves reset requests a clear, the other side clears its pointer
+and acknowledges, and both sides stay closed until the handshake has completed.
+The request and acknowledge cross through two-flop synchronizers on the
+ungated clock of each side. A side on a gated clock (the input FIFO's read side
+in iw, the output FIFO's write side in pi) reports its clear to the sequencer,
+which opens that region's gate until the clear is done, so a reset of one
+interface domain clears the FIFO even while the region is idle. A word already
+presented on out_data is kept through a core or input reset and discarded by
+an output reset.
+
+6 Floorplan
+===========
+
+6.1 Area and outline
+--------------------
+
+The starting utilization counts standard cells and macros over the core area,
+as the sign-off command does. The derivation is given below. The logic area is
+corrected at the first synthesis.
+
+=============================================== ================
+Item                                            Value
+=============================================== ================
+macro area, five 256 x 32 and two 512 x 32      1,522,640 um2
+logic area, 38,000 cells at about 12 um2        456,000 um2
+core area at 46%                                4.30 mm2
+macro row, 3,765 um of macros, six 60 um gaps   4,185 um
+and two 30 um end channels
+core                                            4,185 x 1,028 um
+aspect ratio                                    4.07 : 1
+south channel under the macro row               70 um
+logic strip north of the macro row              about 540 um
+=============================================== ================
+
+6.2 Macro row
+-------------
+
+All seven macros stand in one row along the south side of the core, in
+orientation R0, in data-flow order from west to east: position table, grid
+banks 0 to 3, image banks 0 and 1. In R0 each macro's read data and clock face
+north into the logic strip, where its read capture registers sit, and its write
+data, mask and low address bits face the south channel. Each port's select and
+high address pins lie on the side edges, so each gap carries the side pins of
+its two neighbours and the south-edge nets that climb to the logic strip, about
+55 nets. A 60 um gap holds about 130 met2 tracks and 65 met4 tracks less the
+power straps, so it runs well below half its capacity. Each end macro keeps a
+30 um routing channel with a placement blockage to the core edge, because its
+outer side pins can only be reached from there. If the first synthesis gives so
+little logic area that the gaps fall under 60 um, the aspect ratio moves up to
+about 4.3:1 at the same utilization.
+
+6.3 Regions and pins
+--------------------
+
+Regions are laid out along the band in data-flow order. iw lies over the
+position table at the west end. The four scatter lanes lie in a band directly
+over their grid banks. The FFT lies north of the scatter lanes, over grid banks
+1 to 3, within about 1 mm of every grid bank. pi lies over the image banks at
+the east end. The input interface pins and clk_in are on the north edge over
+iw. clk_core, scan_clk, test_mode, scan_en and rst_core_n are at the centre of
+the north edge, and the scan chain pins along the north edge near their chains.
+The output interface pins and clk_out are on the south edge under pi, reached
+through the south channel and the gap between the image banks.
+
+6.4 Routing layers and power grid
+---------------------------------
+
+Signal routing uses met1 to met4. met5 carries the power straps and the clock
+trunk only, in a track left free between two straps. The grid has met1 rails,
+met4 vertical straps and met5 horizontal straps, with met5 straps crossing each
+macro's met4 ring. Static IR drop stays within 3% of the supply on each rail,
+with 3 mW for each 256 x 32 macro and 4 mW for each 512 x 32 macro.
+
+7 Test
+======
+
+Every flop is replaced by its scan twin after the floorplan, and the flops are
+stitched by location after global placement into 12 chains of at most 1,000
+flops each. A chain never crosses a clock domain or ends on the first stage of
+a synchronizer. The estimated 8,000 flops need at least eight chains, and 12
+keep the domains and regions apart. The scan shift simulation flushes every
+chain of the routed netlist and puts zeros through every synchronizer stage.

@@ -1,0 +1,18 @@
+..
+   ===========================================================================
+   README.rst  Table of layout runs
+   ===========================================================================
+
+======
+Runs
+======
+
+Each run that decided something has a record in this folder. The table gives
+the stage reached and the main figures at ss_100C_1v60 (setup) and
+ff_n40C_1v95 (hold), with the commit the run was built from.
+
+=== =========== ================= ========= ========= ========= ========= ===== ================ =======================
+Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
+=== =========== ================= ========= ========= ========= ========= ===== ================ =======================
+01  e616bf5     detail placement  +0.845    0         not run   not run   -     48.9%, 40,740    01-first-placement.rst
+=== =========== ================= ========= ========= ========= ========= ===== ================ =======================
