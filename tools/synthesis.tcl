@@ -46,7 +46,7 @@ set_dont_touch [get_cells $::env(SYNTH_CLOCK_CELLS)]
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize
+synthesize -stages [file dirname $::env(SYNTH_NETLIST)]/stages
 
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
 
