@@ -284,14 +284,19 @@ Bits        Field         Meaning
 =========== ============= ==========================================================
 31          padded        the image sent before this one was cut short by a core
                           reset and completed with zero words
-30          error         since the previous header a beat was discarded or a frame
-                          was abandoned (section 3.6)
+30          error         since the previous header was formed a beat was discarded
+                          or a frame was abandoned (section 3.6)
 29:16       sequence      image count since the last core reset, from 0, modulo 2^14
-15:0        length        integration length of this image
+15:0        length        integration length of this image (2 where 0 or 1 was
+                          written)
 =========== ============= ==========================================================
 
 The sequence number counts every image formed, including one whose readout an
-output reset abandoned.
+output reset abandoned. An image is formed after the last power write of its
+integration's final frame. An event is reported in the first header formed
+after the core parses the beat concerned, and the core can parse a beat up to
+two frame intervals after it was accepted, so an event near the end of an
+integration can be reported in that image's header or in the next one.
 
 6 Flow control and throughput
 =============================
@@ -330,13 +335,14 @@ rst_in_n     Beats that the core has not taken from the input buffer within
              abandoned (section 3.6). Frames already complete are processed,
              and configuration is kept. in_ready is low during the reset and
              until the buffer has been cleared.
-rst_core_n   Frames in process, the image being formed and the configuration
-             registers are lost, and the sequence number restarts at 0.
-             in_ready is low until the core is out of reset and the input
-             buffer has been cleared. A word presented on out_data stays until
+rst_core_n   Frames in process, the image being formed, a pending error flag
+             and the configuration registers are lost, and the sequence number
+             restarts at 0. in_ready falls within four clk_in cycles of the
+             assertion and rises within 16 clk_in cycles of the release. A word presented on out_data stays until
              it is accepted, and up to four more buffered words may follow it.
-             If an image was partly sent, its remaining words are then sent as
-             zeros, and the next header has the padded flag set.
+             If an image was partly sent, its presented word counting as sent,
+             its remaining words are then sent as zeros, and the next header
+             has the padded flag set.
 rst_out_n    out_valid falls at once, and the presented word and the rest of
              the image being sent are discarded. The next word sent after the
              release is the header of the next image.

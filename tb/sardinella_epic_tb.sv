@@ -1,0 +1,1489 @@
+// ============================================================================
+// sardinella_epic_tb.sv  Self-checking testbench of the correlator
+// ============================================================================
+
+module sardinella_epic_tb;
+
+    import sardinella_model_pkg::*;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    localparam real IN_PERIOD   = 19.531;
+    localparam real OUT_PERIOD  = 16.0;
+    localparam real SCAN_PERIOD = 50.0;
+    localparam real STROBE_LEAD = 1.0;
+
+    real core_period = 13.333;
+
+    logic clk_core = 1'b0;
+    logic clk_in   = 1'b0;
+    logic clk_out  = 1'b0;
+    logic scan_clk = 1'b0;
+
+    // Every bench input changes on a falling edge and every port is sampled
+    // one nanosecond before the rising edge, so no result depends on the
+    // order of events within a time step.
+    event in_sample;
+    event out_sample;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        forever begin
+            #(core_period / 2.0) clk_core = ~clk_core;
+        end
+    end
+
+    initial begin
+        forever begin
+            #(IN_PERIOD / 2.0 - STROBE_LEAD) -> in_sample;
+            #(STROBE_LEAD) clk_in = 1'b1;
+            #(IN_PERIOD / 2.0) clk_in = 1'b0;
+        end
+    end
+
+    initial begin
+        forever begin
+            #(OUT_PERIOD / 2.0 - STROBE_LEAD) -> out_sample;
+            #(STROBE_LEAD) clk_out = 1'b1;
+            #(OUT_PERIOD / 2.0) clk_out = 1'b0;
+        end
+    end
+
+    initial begin
+        forever begin
+            #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+        end
+    end
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    logic        rst_core_n = 1'b1;
+    logic        rst_in_n   = 1'b1;
+    logic        rst_out_n  = 1'b1;
+    logic        in_valid   = 1'b0;
+    logic        in_ready;
+    logic [1:0]  in_type    = '0;
+    logic [63:0] in_data    = '0;
+    logic        out_valid;
+    logic        out_ready  = 1'b0;
+    logic [31:0] out_data;
+    logic        test_mode  = 1'b0;
+    logic        scan_en    = 1'b0;
+    logic [11:0] scan_in    = '0;
+    logic [11:0] scan_out;
+
+    sardinella_epic dut (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .clk_in     (clk_in),
+        .rst_in_n   (rst_in_n),
+        .in_valid   (in_valid),
+        .in_ready   (in_ready),
+        .in_type    (in_type),
+        .in_data    (in_data),
+        .clk_out    (clk_out),
+        .rst_out_n  (rst_out_n),
+        .out_valid  (out_valid),
+        .out_ready  (out_ready),
+        .out_data   (out_data),
+        .scan_clk   (scan_clk),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // ========================================================================
+    // Run state
+    // ========================================================================
+
+    sardinella_model model;
+
+    string test_name = "workload";
+    int    seed      = 1;
+
+    int    failures      = 0;
+    string first_failure = "";
+    bit    checking      = 1'b0;
+    bit    run_done      = 1'b0;
+    real   last_progress = 0.0;
+
+    function automatic void fail(string message);
+        failures++;
+        if (failures == 1) begin
+            first_failure = message;
+        end
+        if (failures <= 40) begin
+            $display("%t ERROR %s", $realtime, message);
+        end
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'($urandom % (high - low + 1));
+    endfunction
+
+    // ========================================================================
+    // Input driver
+    // ========================================================================
+
+    int  beats_sent = 0;
+    int  gap_percent = 0;
+    real header_times [$];
+    bit  header_after_fall [$];
+    bit  measure_frames = 1'b0;
+    bit  in_ready_fell  = 1'b0;
+
+    function automatic void record_beat(logic [1:0] kind, logic [63:0] data);
+        model.accept_beat(kind, data);
+        beats_sent++;
+        last_progress = $realtime;
+        if (kind == BEAT_HEADER) begin
+            header_times.push_back($realtime);
+            header_after_fall.push_back(in_ready_fell);
+        end
+    endfunction
+
+    // Called on a falling edge of clk_in; returns on the falling edge after the transfer.
+    task automatic send_beat(logic [1:0] kind, logic [63:0] data);
+        bit  taken;
+        real start;
+        while (random_range(0, 99) < gap_percent) begin
+            @(negedge clk_in);
+        end
+        in_type  = kind;
+        in_data  = data;
+        in_valid = 1'b1;
+        start    = $realtime;
+        taken    = 1'b0;
+        while (!taken) begin
+            @(in_sample);
+            taken = (in_ready === 1'b1) && rst_in_n;
+            @(negedge clk_in);
+            if (!taken && $realtime - start > 400_000.0) begin
+                fail("beat not accepted within 400 us");
+                break;
+            end
+        end
+        record_beat(kind, data);
+        in_valid = 1'b0;
+        in_data  = {$urandom, $urandom};
+    endtask
+
+    task automatic send_header(int channel, int set);
+        logic [63:0] data;
+        data      = {$urandom, $urandom};
+        data[2:0] = channel[2:0];
+        data[5:4] = set[1:0];
+        send_beat(BEAT_HEADER, data);
+    endtask
+
+    // Bits outside the opcode, address and data fields carry noise.
+    task automatic send_config(logic [3:0] opcode, int address, logic [31:0] value);
+        logic [63:0] data;
+        data        = {$urandom, $urandom};
+        data[63:60] = opcode;
+        data[55:48] = address[7:0];
+        data[31:0]  = value;
+        send_beat(BEAT_CONFIG, data);
+    endtask
+
+    task automatic write_position(int set, int antenna, int x, int y);
+        send_config(OP_POSITION, 64 * set + antenna, position_word(x, y));
+    endtask
+
+    // cell position for a scale of 4096, which puts 16 units in a cell
+    task automatic write_cell(int set, int antenna, int row, int column, int row_fraction, int column_fraction);
+        write_position(set, antenna, 16 * column + column_fraction, 16 * row + row_fraction);
+    endtask
+
+    task automatic write_scale(int channel, int value);
+        logic [31:0] data;
+        data        = $urandom;
+        data[15:0]  = value[15:0];
+        send_config(OP_SCALE, (random_range(0, 31) << 3) | channel, data);
+    endtask
+
+    task automatic write_length(int value);
+        logic [31:0] data;
+        data       = $urandom;
+        data[15:0] = value[15:0];
+        send_config(OP_LENGTH, random_range(0, 255), data);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frames
+    // ------------------------------------------------------------------------
+
+    logic [63:0] frame_beats [8];
+
+    task automatic random_frame();
+        for (int b = 0; b < 8; b++) begin
+            frame_beats[b] = {$urandom, $urandom};
+        end
+    endtask
+
+    task automatic uniform_frame(int re, int im);
+        for (int b = 0; b < 8; b++) begin
+            frame_beats[b] = {8{voltage_byte(re, im)}};
+        end
+    endtask
+
+    task automatic set_antenna(int antenna, int re, int im);
+        frame_beats[antenna / 8][8 * (antenna % 8) +: 8] = voltage_byte(re, im);
+    endtask
+
+    task automatic send_frame(int channel, int set);
+        send_header(channel, set);
+        for (int b = 0; b < 8; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Waits, each ending on a falling edge of clk_in
+    // ------------------------------------------------------------------------
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge clk_core);
+        @(negedge clk_in);
+    endtask
+
+    // ========================================================================
+    // Output monitor
+    // ========================================================================
+
+    localparam int BUFFERED_WORDS = 4;
+
+    int          word_index       = 0;
+    int          image_ordinal    = 0;
+    int          images_received  = 0;
+    int          images_discarded = 0;
+    int          headers_received = 0;
+    int          error_headers    = 0;
+    int          words_received   = 0;
+    int          pad_from         = PIXELS;
+    bit          padding          = 1'b0;
+    int          mismatches       = 0;
+    bit          held_valid       = 1'b0;
+    logic [31:0] held_data        = '0;
+    bit          out_reset_since  = 1'b0;
+    logic [31:0] last_header      = '0;
+
+    function automatic string header_text(logic [31:0] header);
+        return $sformatf("%h (padded %0d, error %0d, sequence %0d, length %0d)",
+                         header, header[31], header[30], header[29:16], header[15:0]);
+    endfunction
+
+    function automatic void next_image();
+        void'(model.images.pop_front());
+        image_ordinal++;
+        word_index = 0;
+        pad_from   = PIXELS;
+        padding    = 1'b0;
+    endfunction
+
+    function automatic void receive_word(logic [31:0] word);
+        sardinella_image image;
+        logic [31:0]     expected;
+        int              pixel;
+
+        words_received++;
+        last_progress = $realtime;
+        if (model.images.size() == 0) begin
+            fail($sformatf("word %h arrived with no image due", word));
+            return;
+        end
+        image = model.images[0];
+
+        if (word_index == 0) begin
+            headers_received++;
+            last_header = word;
+            error_headers += int'(word[30]);
+            if (word !== image.header) begin
+                fail($sformatf("image %0d header %s, expected %s", image_ordinal, header_text(word), header_text(image.header)));
+            end
+        end else begin
+            // after rst_core_n up to four buffered words may precede the zeros
+            pixel    = word_index - 1;
+            expected = image.words[pixel];
+            if (pixel >= pad_from + BUFFERED_WORDS || (pixel >= pad_from && (padding || word !== expected))) begin
+                if (!padding) begin
+                    $display("%t image %0d padded with zeros from word %0d, %0d buffered words after the presented one",
+                             $realtime, image_ordinal, word_index, pixel - pad_from);
+                end
+                expected = 32'd0;
+                padding  = 1'b1;
+            end
+            if (word !== expected) begin
+                mismatches++;
+                if (mismatches <= 12) begin
+                    fail($sformatf("image %0d (sequence %0d) word %0d pixel (%0d, %0d): seen %h, expected %h%s",
+                                   image_ordinal, image.sequence_number, word_index, word_row(pixel), word_column(pixel),
+                                   word, expected, padding ? " (padding)" : ""));
+                end else begin
+                    failures++;
+                end
+            end
+        end
+
+        word_index++;
+        if (word_index == IMAGE_WORDS) begin
+            images_received++;
+            next_image();
+        end
+    endfunction
+
+    always @(out_sample) begin
+        if (checking) begin
+            if ($isunknown(out_valid) || $isunknown(out_data)) begin
+                fail($sformatf("out_valid %b or out_data %h unknown", out_valid, out_data));
+            end
+            if (!rst_out_n && out_valid !== 1'b0) begin
+                fail("out_valid high during rst_out_n");
+            end
+            if (held_valid && !out_reset_since) begin
+                if (out_valid !== 1'b1 || out_data !== held_data) begin
+                    fail($sformatf("word %h withdrawn or changed to %h (out_valid %b) before it was taken",
+                                   held_data, out_data, out_valid));
+                end
+            end
+            if (out_valid === 1'b1 && out_ready && rst_out_n) begin
+                receive_word(out_data);
+            end
+            held_valid      = (out_valid === 1'b1) && !out_ready && rst_out_n;
+            held_data       = out_data;
+            out_reset_since = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // out_ready pattern
+    // ------------------------------------------------------------------------
+
+    int ready_percent    = 100;
+    bit ready_forced_low = 1'b0;
+    int stall_left       = 0;
+    int stall_image  [$];
+    int stall_word   [$];
+    int stall_cycles [$];
+    int image_ready_percent [int];
+
+    task automatic add_stall(int image, int word, int cycles);
+        stall_image.push_back(image);
+        stall_word.push_back(word);
+        stall_cycles.push_back(cycles);
+    endtask
+
+    always @(negedge clk_out) begin
+        if (ready_forced_low) begin
+            out_ready = 1'b0;
+        end else if (stall_left > 0) begin
+            out_ready = 1'b0;
+            stall_left--;
+        end else if (stall_image.size() > 0 && (image_ordinal > stall_image[0] ||
+                     (image_ordinal == stall_image[0] && word_index >= stall_word[0]))) begin
+            out_ready  = 1'b0;
+            stall_left = stall_cycles[0] - 1;
+            void'(stall_image.pop_front());
+            void'(stall_word.pop_front());
+            void'(stall_cycles.pop_front());
+        end else if (image_ready_percent.exists(image_ordinal)) begin
+            out_ready = (random_range(0, 99) < image_ready_percent[image_ordinal]);
+        end else begin
+            out_ready = (random_range(0, 99) < ready_percent);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Input checks
+    // ------------------------------------------------------------------------
+
+    bit          beat_waiting     = 1'b0;
+    logic [1:0]  held_type        = '0;
+    logic [63:0] held_beat        = '0;
+    bit          in_reset_since   = 1'b0;
+
+    always @(in_sample) begin
+        if (checking) begin
+            if ($isunknown(in_ready)) begin
+                fail("in_ready unknown");
+            end
+            if (!rst_in_n && in_ready !== 1'b0) begin
+                fail("in_ready high during rst_in_n");
+            end
+            if (beat_waiting && rst_in_n && !in_reset_since) begin
+                if (in_valid !== 1'b1 || in_type !== held_type || in_data !== held_beat) begin
+                    fail("bench driver dropped or changed a beat before it was taken");
+                end
+            end
+            beat_waiting   = in_valid && (in_ready !== 1'b1) && rst_in_n;
+            held_type      = in_type;
+            held_beat      = in_data;
+            in_reset_since = 1'b0;
+            if (measure_frames && in_ready === 1'b0) begin
+                in_ready_fell = 1'b1;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Monitor waits
+    // ========================================================================
+
+    task automatic wait_images(int count);
+        real start;
+        start = $realtime;
+        while (image_ordinal < count) begin
+            @(negedge clk_out);
+            if ($realtime - start > 400_000.0) begin
+                fail($sformatf("image %0d not complete after 400 us", count - 1));
+                break;
+            end
+        end
+        @(negedge clk_in);
+    endtask
+
+    // until word number word (0 is the header) of image ordinal has been taken
+    task automatic wait_word(int ordinal, int word);
+        real start;
+        start = $realtime;
+        while (image_ordinal < ordinal || (image_ordinal == ordinal && word_index < word)) begin
+            @(negedge clk_out);
+            if ($realtime - start > 400_000.0) begin
+                fail($sformatf("word %0d of image %0d not taken after 400 us", word, ordinal));
+                break;
+            end
+        end
+        @(negedge clk_in);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // The resets fall after time 0 so that every asynchronous reset sees an edge.
+    task automatic initial_reset();
+        #1;
+        rst_core_n = 1'b0;
+        rst_in_n   = 1'b0;
+        rst_out_n  = 1'b0;
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_in);
+        #2;
+        rst_core_n = 1'b1;
+        rst_in_n   = 1'b1;
+        rst_out_n  = 1'b1;
+        repeat (4) @(negedge clk_out);
+        checking = 1'b1;
+        @(negedge clk_in);
+    endtask
+
+    // Asserted just after a falling edge of clk_in, so no transfer is on its way.
+    task automatic pulse_input_reset(int cycles, logic [1:0] first_kind, logic [63:0] first_data);
+        int edges;
+        bit taken;
+
+        #2;
+        in_valid       = 1'b0;
+        rst_in_n       = 1'b0;
+        in_reset_since = 1'b1;
+        model.input_reset();
+        #1;
+        if (in_ready !== 1'b0) begin
+            fail("in_ready still high 1 ns after rst_in_n fell");
+        end
+        repeat (cycles) @(in_sample);
+        @(negedge clk_in);
+        #2;
+        rst_in_n = 1'b1;
+
+        // first access: offered at once, held until taken
+        in_type  = first_kind;
+        in_data  = first_data;
+        in_valid = 1'b1;
+        edges    = 0;
+        taken    = 1'b0;
+        while (!taken && edges < 400) begin
+            @(in_sample);
+            edges++;
+            taken = (in_ready === 1'b1);
+        end
+        @(negedge clk_in);
+        if (edges <= 2) begin
+            fail($sformatf("beat taken at clk_in edge %0d after rst_in_n rose, before a synchronous release", edges));
+        end
+        if (edges > 17) begin
+            fail($sformatf("beat offered after rst_in_n rose was taken at clk_in edge %0d, beyond 16 cycles", edges));
+        end
+        $display("%t rst_in_n released, first beat taken at clk_in edge %0d", $realtime, edges);
+        record_beat(first_kind, first_data);
+        in_valid = 1'b0;
+    endtask
+
+    // Asserted just after a falling edge of clk_in with no beat offered.
+    task automatic pulse_core_reset(int cycles, logic [1:0] first_kind, logic [63:0] first_data);
+        bit partly_sent;
+        bit presented;
+        int edges;
+        bit taken;
+
+        #2;
+        presented   = (out_valid === 1'b1);
+        partly_sent = (word_index > 0);
+        if (partly_sent) begin
+            pad_from = presented ? word_index : word_index - 1;
+        end
+        if (model.images.size() > (partly_sent ? 1 : 0)) begin
+            fail("bench: an image formed by the model may not be formed by the design yet at rst_core_n");
+        end
+        rst_core_n = 1'b0;
+        model.core_reset(partly_sent);
+        $display("%t rst_core_n asserted, image %0d %s at word %0d", $realtime, image_ordinal,
+                 partly_sent ? "partly sent" : "not started", word_index);
+
+        // the input side hears of the core reset through a synchronizer
+        repeat (4) @(in_sample);
+        repeat (cycles) begin
+            @(in_sample);
+            if (in_ready !== 1'b0) begin
+                fail("in_ready high during rst_core_n");
+            end
+        end
+        @(negedge clk_in);
+        #2;
+        rst_core_n = 1'b1;
+
+        in_type  = first_kind;
+        in_data  = first_data;
+        in_valid = 1'b1;
+        edges    = 0;
+        taken    = 1'b0;
+        while (!taken && edges < 2000) begin
+            @(in_sample);
+            edges++;
+            taken = (in_ready === 1'b1);
+            if (edges <= 2 && taken) begin
+                fail($sformatf("in_ready high at clk_in edge %0d after rst_core_n rose", edges));
+            end
+        end
+        @(negedge clk_in);
+        if (!taken) begin
+            fail("no beat taken within 2000 clk_in cycles of rst_core_n rising");
+        end
+        $display("%t rst_core_n released, first beat taken at clk_in edge %0d", $realtime, edges);
+        record_beat(first_kind, first_data);
+        in_valid = 1'b0;
+    endtask
+
+    // Asserted just after a falling edge of clk_out, well before the next sample.
+    task automatic pulse_output_reset(int cycles);
+        bit presented;
+
+        @(negedge clk_out);
+        #2;
+        presented = (out_valid === 1'b1);
+        if (presented && model.images.size() == 0) begin
+            fail("word presented at rst_out_n with no image due");
+        end
+        if (word_index > 0 || presented) begin
+            $display("%t rst_out_n asserted, image %0d discarded at word %0d%s", $realtime, image_ordinal,
+                     word_index, presented ? ", a word presented" : "");
+            images_discarded++;
+            next_image();
+        end else begin
+            $display("%t rst_out_n asserted between images", $realtime);
+        end
+        rst_out_n       = 1'b0;
+        out_reset_since = 1'b1;
+        #1;
+        if (out_valid !== 1'b0) begin
+            fail("out_valid still high 1 ns after rst_out_n fell");
+        end
+        repeat (cycles) @(out_sample);
+        ready_forced_low = 1'b0;
+        stall_left       = 0;
+        @(negedge clk_out);
+        #2;
+        rst_out_n = 1'b1;
+        repeat (2) begin
+            @(out_sample);
+            if (out_valid !== 1'b0) begin
+                fail("out_valid high within two clk_out edges of rst_out_n rising");
+            end
+        end
+        @(negedge clk_in);
+    endtask
+
+    // ========================================================================
+    // Position tables
+    // ========================================================================
+
+    // set 0 in the grid, set 1 anywhere, set 2 around the origin, set 3 in a 2 x 2 cell patch
+    task automatic random_tables();
+        int patch_row;
+        int patch_column;
+        patch_row    = random_range(0, 31);
+        patch_column = random_range(0, 31);
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_position(0, a, random_range(0, 511), random_range(0, 511));
+        end
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_position(1, a, random_range(-32768, 32767), random_range(-32768, 32767));
+        end
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_position(2, a, random_range(-512, 511), random_range(-512, 511));
+        end
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_position(3, a, 16 * patch_column + random_range(0, 31), 16 * patch_row + random_range(0, 31));
+        end
+    endtask
+
+    task automatic standard_scales();
+        for (int c = 0; c < 4; c++) begin
+            write_scale(c, 4096);
+        end
+        write_scale(4, 8192);
+        write_scale(5, random_range(0, 65535));
+        write_scale(6, 2048);
+        write_scale(7, 65535);
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    int expected_images   = 0;
+    int expected_received = 0;
+    int expected_errors   = 0;
+
+    // ------------------------------------------------------------------------
+    // Workload at full input rate
+    // ------------------------------------------------------------------------
+
+    task automatic run_workload();
+        random_tables();
+        standard_scales();
+        write_length(2);
+
+        measure_frames = 1'b1;
+        for (int f = 0; f < 36; f++) begin
+            random_frame();
+            send_frame(random_range(0, 7), random_range(0, 3));
+        end
+        measure_frames = 1'b0;
+
+        expected_images   = 18;
+        expected_received = 18;
+    endtask
+
+    // The figure is the longest interval between consecutive header
+    // transfers, in core cycles rounded up, over the pairs whose first header
+    // was taken after in_ready had first fallen, leaving out the first four
+    // such pairs while the input buffer settles.
+    task automatic report_frame_cycles();
+        real longest;
+        int  pairs;
+        int  skipped;
+        longest = 0.0;
+        pairs   = 0;
+        skipped = 0;
+        for (int h = 1; h < header_times.size(); h++) begin
+            if (header_after_fall[h - 1]) begin
+                if (skipped < 4) begin
+                    skipped++;
+                end else begin
+                    pairs++;
+                    if (header_times[h] - header_times[h - 1] > longest) begin
+                        longest = header_times[h] - header_times[h - 1];
+                    end
+                end
+            end
+        end
+        if (!in_ready_fell) begin
+            fail("in_ready never fell at full input rate");
+        end else if (pairs < 20) begin
+            fail($sformatf("only %0d frame intervals measured", pairs));
+        end else begin
+            $display("frame interval: longest %0.1f ns over %0d intervals", longest, pairs);
+            $display("FIGURE frame_cycles %0d", int'($ceil(longest / core_period - 0.001)));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Several antennas on one cell
+    // ------------------------------------------------------------------------
+
+    int group_cell [64];
+
+    // antennas of one group share a cell; the rest get cells of their own
+    task automatic conflict_groups();
+        int groups [$];
+        int next_cell;
+        for (int a = 0; a < ANTENNAS; a++) begin
+            group_cell[a] = -1;
+        end
+        next_cell = 0;
+        groups = '{0, 1, -1, 2, 4, -1, 3, 6, -1, 5, 9, -1, 7, 12, -1, 8, 16, 17, -1,
+                   10, 11, 13, -1, 14, 15, 18, 19, 20, -1, 21, 22, 23, 24, 25, 26, 27, 28, -1,
+                   29, 37, -1, 30, 45, -1, 31, 32, -1, 33, 63, -1, 34, 36, 38, 40, -1,
+                   35, 39, 43, -1, 41, 42, -1, 44, 47, 50, 53, -1};
+        foreach (groups[g]) begin
+            if (groups[g] < 0) begin
+                next_cell++;
+            end else begin
+                group_cell[groups[g]] = next_cell;
+            end
+        end
+        for (int a = 0; a < ANTENNAS; a++) begin
+            if (group_cell[a] < 0) begin
+                group_cell[a] = next_cell;
+                next_cell++;
+            end
+        end
+    endtask
+
+    task automatic run_conflicts();
+        conflict_groups();
+        write_scale(0, 4096);
+        write_scale(1, 4096);
+        write_length(2);
+
+        // set 0: groups on one cell, half of them with a common fraction
+        for (int a = 0; a < ANTENNAS; a++) begin
+            int place;
+            place = (group_cell[a] * 37) % 1024;
+            write_cell(0, a, place / 32, place % 32, (group_cell[a] % 2) ? 5 : 0, (group_cell[a] % 2) ? 11 : 0);
+        end
+
+        // set 1: footprints sharing four, two and one cells at distances 1 to 3,
+        // with the last group wrapping at the grid edge
+        for (int k = 0; k < 16; k++) begin
+            int row;
+            int column;
+            row    = (k == 15) ? 31 : (2 * k) % 32;
+            column = (k == 15) ? 31 : (3 * k) % 32;
+            write_cell(1, 4 * k,     row,     column,     5,  9);
+            write_cell(1, 4 * k + 1, row,     column + 1, 5,  3);
+            write_cell(1, 4 * k + 2, row + 1, column + 1, 7,  2);
+            write_cell(1, 4 * k + 3, row,     column,     12, 14);
+        end
+
+        // set 2: every footprint inside one 2 x 2 cell patch
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_cell(2, a, 7, 20, random_range(0, 15), random_range(0, 15));
+        end
+
+        // set 3: each antenna copies an earlier one at a random distance
+        for (int a = 0; a < ANTENNAS; a++) begin
+            int x;
+            int y;
+            x = random_range(0, 511);
+            y = random_range(0, 511);
+            write_position(3, a, x, y);
+            if (a + 1 < ANTENNAS && random_range(0, 1) == 1) begin
+                int distance;
+                distance = (random_range(0, 2) == 0) ? random_range(5, 63 - a > 5 ? 63 - a : 5) : random_range(1, 4);
+                if (a + distance < ANTENNAS) begin
+                    write_position(3, a + distance, x, y);
+                end
+            end
+        end
+
+        for (int set = 0; set < 4; set++) begin
+            random_frame();
+            send_frame(set % 2, set);
+            uniform_frame(-8, -8);
+            send_frame(set % 2, set);
+            uniform_frame(7, -8);
+            for (int a = 0; a < ANTENNAS; a += 3) begin
+                set_antenna(a, -8, 7);
+            end
+            send_frame(set % 2, set);
+            random_frame();
+            send_frame(set % 2, set);
+        end
+
+        expected_images   = 8;
+        expected_received = 8;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration written while frames are in flight
+    // ------------------------------------------------------------------------
+
+    task automatic run_config();
+        random_tables();
+        standard_scales();
+        write_length(4);
+
+        // integration of 4, with writes between and inside frames
+        random_frame();
+        send_frame(0, 0);
+        for (int a = 0; a < 16; a++) begin
+            write_position(0, a, random_range(0, 511), random_range(0, 511));
+        end
+        write_scale(0, 3000);
+
+        random_frame();
+        send_header(0, 0);
+        send_beat(BEAT_VOLTAGE, frame_beats[0]);
+        write_position(0, 3, random_range(0, 511), random_range(0, 511));
+        write_position(0, 12, random_range(0, 511), random_range(0, 511));
+        for (int b = 1; b < 8; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+
+        random_frame();
+        send_header(2, 1);
+        for (int b = 0; b < 8; b++) begin
+            if (b == 5) begin
+                write_scale(2, 5000);
+            end
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+
+        random_frame();
+        send_frame(0, 0);
+        write_length(8);
+
+        // integration of 8; a length of 2 written after its fourth frame waits for the next
+        for (int f = 0; f < 8; f++) begin
+            random_frame();
+            send_header(f % 8, f % 4);
+            for (int b = 0; b < 8; b++) begin
+                if (b == 3) begin
+                    for (int a = 24; a < 32; a++) begin
+                        write_position(f % 4, a, random_range(0, 511), random_range(0, 511));
+                    end
+                end
+                send_beat(BEAT_VOLTAGE, frame_beats[b]);
+
+                // right behind the beat: its own last antenna and channel must not change for it
+                if (b == 6 || f >= 4) begin
+                    write_position(f % 4, 8 * b + 7, random_range(0, 511), random_range(0, 511));
+                    write_scale(f % 8, random_range(1000, 9000));
+                end
+                if (b == 6) begin
+                    write_scale((f + 1) % 8, random_range(1000, 9000));
+                end
+            end
+            if (f == 3) begin
+                write_length(2);
+            end
+        end
+
+        // integration of 2, then lengths 0 and 1 that act as 2, then 3
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(1, f);
+        end
+        write_length(0);
+        random_frame();
+        send_frame(3, 2);
+        write_length(1);
+        random_frame();
+        send_frame(3, 3);
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(4, f);
+        end
+        // a length written inside the first frame of an integration is taken by the next
+        write_length(3);
+        for (int f = 0; f < 3; f++) begin
+            random_frame();
+            send_header(0, 0);
+            for (int b = 0; b < 8; b++) begin
+                write_position(0, 8 * b + f, random_range(0, 511), random_range(0, 511));
+                send_beat(BEAT_VOLTAGE, frame_beats[b]);
+                if (f == 0 && b == 2) begin
+                    write_length(2);
+                end
+            end
+        end
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(6, f);
+        end
+
+        expected_images   = 7;
+        expected_received = 7;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // out_ready stalls
+    // ------------------------------------------------------------------------
+
+    task automatic run_stalls();
+        random_tables();
+        standard_scales();
+        write_length(2);
+
+        image_ready_percent[0] = 50;
+        add_stall(1, 955, 1500);
+        add_stall(2, 1024, 600);
+        add_stall(3, 0, 400);
+        add_stall(3, 512, 300);
+        add_stall(4, 960, 900);
+        add_stall(4, 1000, 250);
+        image_ready_percent[5] = 85;
+        add_stall(6, 1, 120);
+        add_stall(6, 1023, 700);
+        image_ready_percent[7] = 30;
+
+        for (int f = 0; f < 16; f++) begin
+            random_frame();
+            send_frame(random_range(0, 7), random_range(0, 3));
+        end
+
+        expected_images   = 8;
+        expected_received = 8;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_in_n
+    // ------------------------------------------------------------------------
+
+    task automatic run_reset_in();
+        logic [63:0] header;
+
+        random_tables();
+        write_scale(0, 4096);
+        write_scale(1, 4096);
+        write_length(2);
+
+        // image 0, then a frame left open after three voltage beats
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(0, f);
+        end
+        wait_word(0, 1);
+        uniform_frame(-8, -8);
+        send_header(1, 2);
+        for (int b = 0; b < 3; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+
+        // Two frame intervals take in the four beats after image 0's frames.
+        wait_core(2400);
+        header      = header_data(0, 1);
+        header[63]  = 1'b1;
+        pulse_input_reset(5, BEAT_HEADER, header);
+        random_frame();
+        for (int b = 0; b < 8; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        random_frame();
+        send_frame(1, 3);
+
+        // input idle while image 1 is read out
+        wait_word(1, 300);
+        pulse_input_reset(3, BEAT_CONFIG, config_data(OP_SCALE, 1, 4000));
+
+        // frames complete in the core when rst_in_n falls
+        wait_images(2);
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(1, f);
+        end
+        // The second frame is taken in within two frame intervals and is still in process.
+        wait_core(2600);
+        pulse_input_reset(8, BEAT_CONFIG, config_data(OP_LENGTH, 0, 3));
+        for (int f = 0; f < 3; f++) begin
+            random_frame();
+            send_frame(0, f);
+        end
+
+        // Five voltage beats open, then three after the reset: the frame must
+        // not be completed by them.
+        wait_word(3, 1);
+        uniform_frame(7, 7);
+        send_header(0, 0);
+        for (int b = 0; b < 5; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        wait_core(2400);
+        pulse_input_reset(4, BEAT_VOLTAGE, frame_beats[5]);
+        for (int b = 6; b < 8; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        for (int f = 0; f < 3; f++) begin
+            random_frame();
+            send_frame(1, f);
+        end
+
+        expected_images   = 5;
+        expected_received = 5;
+        expected_errors   = 2;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_core_n
+    // ------------------------------------------------------------------------
+
+    task automatic run_reset_core();
+        random_tables();
+        standard_scales();
+        write_length(4);
+
+        // image 0 of four frames, then two frames of the next integration in process
+        for (int f = 0; f < 4; f++) begin
+            random_frame();
+            send_frame(f % 4, f);
+        end
+        wait_images(1);
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(0, 0);
+        end
+        // Both frames are taken in within two frame intervals.
+        wait_core(3000);
+        pulse_core_reset(10, BEAT_HEADER, header_data(5, 1));
+
+        // scales are 0 again, so every antenna lands on cell (0, 0); the length is 2
+        random_frame();
+        for (int b = 0; b < 8; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        uniform_frame(-8, -8);
+        send_frame(2, 0);
+
+        // the table survived: image 2 uses it with fresh scales
+        write_scale(0, 4096);
+        write_scale(1, 8192);
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(f, f);
+        end
+
+        // rst_core_n while word 300 of image 3 waits with out_ready low
+        random_frame();
+        send_frame(0, 3);
+        random_frame();
+        send_frame(1, 2);
+        wait_word(3, 300);
+        ready_forced_low = 1'b1;
+        random_frame();
+        send_frame(0, 1);
+        // One frame interval takes in the frame sent during the stall.
+        wait_core(2000);
+        if (out_valid !== 1'b1) begin
+            fail("bench: no word presented when rst_core_n falls");
+        end
+        pulse_core_reset(6, BEAT_CONFIG, config_data(OP_SCALE, 0, 4096));
+        wait_core(300);
+        ready_forced_low = 1'b0;
+
+        // images 4 and 5: sequence restarts, padded flag on the first only
+        for (int f = 0; f < 4; f++) begin
+            random_frame();
+            send_frame(0, f);
+        end
+
+        expected_images   = 6;
+        expected_received = 6;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_out_n
+    // ------------------------------------------------------------------------
+
+    task automatic run_reset_out();
+        random_tables();
+        standard_scales();
+        write_length(2);
+
+        // image 0 cut at word 500 while the next frames stream in
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(f, f);
+        end
+        wait_word(0, 500);
+        fork
+            pulse_output_reset(4);
+            begin
+                for (int f = 0; f < 2; f++) begin
+                    random_frame();
+                    send_frame(2, 3);
+                end
+            end
+        join
+
+        // image 1 cut while word 1000 waits with out_ready low
+        wait_word(1, 1000);
+        ready_forced_low = 1'b1;
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(3, f);
+        end
+        // Image 2 cannot form before its second frame, a frame interval after this reset.
+        wait_core(400);
+        if (out_valid !== 1'b1) begin
+            fail("bench: no word presented when rst_out_n falls");
+        end
+        pulse_output_reset(6);
+
+        // between images: image 2 drained, the next frame in process
+        wait_images(3);
+        random_frame();
+        send_frame(4, 1);
+        // The frame is in process and image 3 waits for the second one.
+        wait_core(300);
+        pulse_output_reset(3);
+        random_frame();
+        send_frame(5, 2);
+
+        expected_images   = 4;
+        expected_received = 2;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Malformed streams
+    // ------------------------------------------------------------------------
+
+    // Each flagged event is sent after the previous image's header has
+    // arrived and before the last frame of its own integration, so the image
+    // it belongs to does not depend on the block's latency.
+    task automatic run_malformed();
+        int images;
+
+        random_tables();
+        standard_scales();
+        write_length(2);
+        images = 0;
+
+        // clean
+        random_frame();
+        send_frame(0, 0);
+        random_frame();
+        send_frame(1, 1);
+        wait_word(images, 1);
+        images++;
+
+        // reserved beat between frames
+        send_beat(BEAT_RESERVED, {$urandom, $urandom});
+        random_frame();
+        send_frame(0, 0);
+        random_frame();
+        send_frame(0, 1);
+        wait_word(images, 1);
+        images++;
+
+        // reserved beat and unused opcodes inside an open frame, which continues
+        random_frame();
+        send_header(2, 2);
+        for (int b = 0; b < 8; b++) begin
+            if (b == 3) begin
+                send_beat(BEAT_RESERVED, {$urandom, $urandom});
+            end
+            if (b == 6) begin
+                send_config(4'd0, 64 * 2 + 50, 32'h0100_0100);
+                send_config(4'd7, 64 * 2 + 51, 32'h0100_0100);
+            end
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        random_frame();
+        send_frame(2, 2);
+        wait_word(images, 1);
+        images++;
+
+        // every unused opcode between frames, aimed at the set and channel in use
+        random_frame();
+        send_frame(3, 3);
+        for (int opcode = 4; opcode < 16; opcode++) begin
+            send_config(opcode[3:0], (opcode % 2 == 1) ? 3 : 192 + random_range(0, 63), $urandom);
+        end
+        random_frame();
+        send_frame(3, 3);
+        wait_word(images, 1);
+        images++;
+
+        // clean again, so the flag is cleared
+        random_frame();
+        send_frame(0, 0);
+        random_frame();
+        send_frame(0, 2);
+        wait_word(images, 1);
+        images++;
+
+        // voltage beats with no frame open, before the first and after an eighth
+        send_beat(BEAT_VOLTAGE, {8{8'h88}});
+        random_frame();
+        send_frame(1, 0);
+        send_beat(BEAT_VOLTAGE, {8{8'h77}});
+        random_frame();
+        send_frame(1, 1);
+        wait_word(images, 1);
+        images++;
+
+        // short frame: five voltage beats then a header
+        uniform_frame(-8, -8);
+        send_header(0, 0);
+        for (int b = 0; b < 5; b++) begin
+            send_beat(BEAT_VOLTAGE, frame_beats[b]);
+        end
+        random_frame();
+        send_frame(0, 1);
+        random_frame();
+        send_frame(0, 1);
+        wait_word(images, 1);
+        images++;
+
+        // missing voltage beat: seven of eight, and a header with none at all
+        uniform_frame(7, 7);
+        send_header(2, 3);
+        for (int b = 0; b < 8; b++) begin
+            if (b != 4) begin
+                send_beat(BEAT_VOLTAGE, frame_beats[b]);
+            end
+        end
+        send_header(2, 3);
+        random_frame();
+        send_frame(2, 0);
+        random_frame();
+        send_frame(2, 1);
+        wait_word(images, 1);
+        images++;
+
+        // clean
+        random_frame();
+        send_frame(5, 0);
+        random_frame();
+        send_frame(6, 0);
+
+        expected_images   = 9;
+        expected_received = 9;
+        expected_errors   = 6;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Saturation
+    // ------------------------------------------------------------------------
+
+    task automatic run_saturation();
+        write_scale(0, 4096);
+        write_length(2);
+
+        // set 0: 23 antennas on (2, 3), 17 on (10, 10), 16 on (20, 5), 8 spread over the corner
+        for (int a = 0; a < 23; a++) begin
+            write_cell(0, a, 2, 3, 0, 0);
+        end
+        for (int a = 23; a < 40; a++) begin
+            write_cell(0, a, 10, 10, 0, 0);
+        end
+        for (int a = 40; a < 56; a++) begin
+            write_cell(0, a, 20, 5, 0, 0);
+        end
+        for (int a = 56; a < 64; a++) begin
+            write_cell(0, a, 31, 31, 8, 8);
+        end
+
+        // sets 1 to 3: four full cells in a row, in a column and on a square
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_cell(1, a, 0, 8 * (a / 16), 0, 0);
+            write_cell(2, a, 8 * (a / 16), 0, 0, 0);
+            write_cell(3, a, 16 * ((a / 16) / 2), 16 * ((a / 16) % 2), 0, 0);
+        end
+
+        // 20 of -8-8j saturate before three of 7+7j are added
+        uniform_frame(-8, -8);
+        for (int a = 20; a < 23; a++) begin
+            set_antenna(a, 7, 7);
+        end
+        send_frame(0, 0);
+        uniform_frame(7, 7);
+        for (int a = 20; a < 23; a++) begin
+            set_antenna(a, -8, -8);
+        end
+        for (int a = 23; a < 40; a++) begin
+            set_antenna(a, 7, -8);
+        end
+        send_frame(0, 0);
+
+        // largest transform inputs
+        for (int set = 1; set < 4; set++) begin
+            uniform_frame(-8, -8);
+            send_frame(0, set);
+            uniform_frame(7, 7);
+            for (int a = 16; a < 32; a++) begin
+                set_antenna(a, -8, -8);
+            end
+            for (int a = 48; a < 64; a++) begin
+                set_antenna(a, -8, 7);
+            end
+            send_frame(0, set);
+        end
+        for (int set = 1; set < 4; set++) begin
+            uniform_frame(-8, 7);
+            send_frame(0, set);
+            uniform_frame(7, -8);
+            send_frame(0, set);
+        end
+
+        // image sums: 129 frames of 2^25 at pixel (0, 0) pass 2^32 - 1
+        for (int a = 0; a < ANTENNAS; a++) begin
+            write_cell(0, a, a / 32, a % 32, 0, 0);
+        end
+        write_length(129);
+        uniform_frame(-8, -8);
+        for (int f = 0; f < 129; f++) begin
+            send_frame(0, 0);
+        end
+
+        expected_images   = 8;
+        expected_received = 8;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Random mix with input gaps
+    // ------------------------------------------------------------------------
+
+    task automatic run_random();
+        int lengths [$];
+        int frames;
+
+        random_tables();
+        standard_scales();
+        gap_percent   = 30;
+        ready_percent = 70;
+
+        frames = 0;
+        for (int i = 0; i < 5; i++) begin
+            lengths.push_back(random_range(2, 4));
+            frames += lengths[i];
+        end
+        write_length(lengths[0]);
+        for (int i = 0; i < lengths.size(); i++) begin
+            for (int f = 0; f < lengths[i]; f++) begin
+                random_frame();
+                send_header(random_range(0, 7), random_range(0, 3));
+                for (int b = 0; b < 8; b++) begin
+                    case (random_range(0, 15))
+                        0: write_position(random_range(0, 3), random_range(0, 63), random_range(-600, 600), random_range(-600, 600));
+                        1: write_scale(random_range(0, 7), random_range(0, 12000));
+                        default: ;
+                    endcase
+                    send_beat(BEAT_VOLTAGE, frame_beats[b]);
+                end
+                if (f == 0 && i + 1 < lengths.size()) begin
+                    write_length(lengths[i + 1]);
+                end
+            end
+        end
+
+        expected_images   = lengths.size();
+        expected_received = lengths.size();
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+
+    task automatic finish_run();
+        while ((model.images.size() > 0 || word_index != 0) && $realtime - last_progress < 400_000.0) begin
+            @(negedge clk_out);
+        end
+        if (model.images.size() > 0) begin
+            fail($sformatf("%0d images still due at the end", model.images.size()));
+        end
+        repeat (3000) @(negedge clk_out);
+        run_done = 1'b1;
+
+        if (test_name == "workload") begin
+            report_frame_cycles();
+        end
+        if (model.images_formed != expected_images) begin
+            fail($sformatf("model formed %0d images, the run expects %0d", model.images_formed, expected_images));
+        end
+        if (images_received != expected_received) begin
+            fail($sformatf("%0d images received, expected %0d", images_received, expected_received));
+        end
+        if (error_headers != expected_errors) begin
+            fail($sformatf("%0d headers with the error flag, expected %0d", error_headers, expected_errors));
+        end
+        if (model.transform_overflows != 0) begin
+            fail("bench input drove the model's transform beyond 16 bits");
+        end
+        if (test_name == "conflicts" && model.cells_saturated == 0) begin
+            fail("bench: no grid cell saturated");
+        end
+        if (test_name == "saturation" && (model.cells_saturated == 0 || model.pixels_saturated == 0)) begin
+            fail("bench: no grid cell or image sum saturated");
+        end
+        if (test_name == "malformed" && model.frames_abandoned != 3) begin
+            fail($sformatf("bench: %0d frames abandoned, expected 3", model.frames_abandoned));
+        end
+
+        $display("%s: %0d beats, %0d frames (%0d abandoned), %0d images formed, %0d received, %0d discarded, %0d words",
+                 test_name, beats_sent, model.frames_completed, model.frames_abandoned, model.images_formed,
+                 images_received, images_discarded, words_received);
+        $display("%s: %0d cell and %0d pixel saturations in the model, last header %s",
+                 test_name, model.cells_saturated, model.pixels_saturated, header_text(last_header));
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d failed checks, first: %s", failures, first_failure);
+        end
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Watchdogs
+    // ------------------------------------------------------------------------
+
+    real watchdog_ns = 4_000_000.0;
+
+    initial begin
+        #1;
+        while (!run_done) begin
+            #(10_000.0);
+            if ($realtime > watchdog_ns) begin
+                $display("%t watchdog: run not finished after %0.0f us", $realtime, watchdog_ns / 1000.0);
+                $display("BENCH FAIL watchdog, %0d images received, %0d still due", images_received, model.images.size());
+                $finish;
+            end
+            if ($realtime - last_progress > 500_000.0) begin
+                $display("%t watchdog: no transfer on either stream for 500 us", $realtime);
+                $display("BENCH FAIL watchdog, %0d images received, %0d still due", images_received, model.images.size());
+                $finish;
+            end
+        end
+    end
+
+    initial begin
+        $timeformat(-9, 1, " ns", 14);
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        model = new();
+        $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+        initial_reset();
+        last_progress = $realtime;
+
+        case (test_name)
+            "workload":    run_workload();
+            "conflicts":   run_conflicts();
+            "config":      run_config();
+            "stalls":      run_stalls();
+            "reset_in":    run_reset_in();
+            "reset_core":  run_reset_core();
+            "reset_out":   run_reset_out();
+            "malformed":   run_malformed();
+            "random":      run_random();
+            "saturation": begin
+                watchdog_ns = 6_000_000.0;
+                run_saturation();
+            end
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+            end
+        endcase
+
+        finish_run();
+    end
+
+endmodule
