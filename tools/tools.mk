@@ -21,6 +21,10 @@ SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR          := laypnr
 PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# The few laypnr commands beyond OpenROAD's that the layout scripts use,
+# each behind a proc of its own.
+export PNR_HOOKS := tools/layout_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Pictures and layout checks
 # ----------------------------------------------------------------------------
@@ -30,3 +34,10 @@ PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
 OPENROAD     := openroad
 OPENROAD_RUN  = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+
+KLAYOUT      := klayout
+KLAYOUT_RUN   = $(KLAYOUT) -zz -r
