@@ -13,7 +13,7 @@ export FLOW_DIR
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place pictures check check_cases clean FORCE
+.PHONY: all synth floorplan place clock route gds views pictures check check_cases clean FORCE
 
 all: place
 
@@ -49,6 +49,16 @@ $(FLOW_DIR)/views/%.lib: $(KIT_REF)/sky130_sram_macros/lib/%.lib
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
 export SRAM_VIEWS
+
+# The SRAM LEFs give their pins no gate area, so antenna repair would not
+# see the nets into them. The copies give every input pin one.
+SRAM_LEFS := $(addprefix $(FLOW_DIR)/views/,$(notdir $(KIT_SRAM_LEFS)))
+
+$(FLOW_DIR)/views/%.lef: $(KIT_REF)/sky130_sram_macros/lef/%.lef flow/config.mk
+	@mkdir -p $(@D)
+	sed -e '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA $(ROUTE_SRAM_GATE_AREA) ;' $< > $@
+
+export SRAM_LEFS
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -104,14 +114,131 @@ place: $(call stage_def,detail_place)
 	@cat $(FLOW_DIR)/reports/timing.txt
 
 # ----------------------------------------------------------------------------
+# Clock, repair and routing stages
+# ----------------------------------------------------------------------------
+
+# These stages read the database of the one before, with the libraries of
+# both corners, and save a database and a DEF.
+ROUTE_STAGES := clock_trunk clock_tree repair global_route detail_route finish
+
+stage_db = $(FLOW_DIR)/$(1).odb
+previous_clock_trunk  := $(call stage_def,detail_place)
+previous_clock_tree   := $(call stage_db,clock_trunk)
+previous_repair       := $(call stage_db,clock_tree)
+previous_global_route := $(call stage_db,repair)
+previous_detail_route := $(call stage_db,global_route)
+previous_finish       := $(call stage_db,detail_route)
+
+ROUTE_COMMON := flow/common.tcl flow/corners.tcl tools/tools.mk $(PNR_HOOKS) $(PLACE_SDC) $(SRAM_VIEWS) $(SRAM_LEFS)
+
+# $(1) stage
+define route_stage
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
+
+$(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
+	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp OUT_DB=$(call stage_db,$(1)).tmp \
+	  $$(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	mv $(call stage_db,$(1)).tmp $(call stage_db,$(1))
+	mv $$@.tmp $$@
+
+$(call stage_db,$(1)): $(call stage_def,$(1))
+endef
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
+
+clock: $(call stage_def,clock_tree)
+	@cat $(FLOW_DIR)/reports/clock_tree.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN_NAME).def
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+
+$(FINAL_DEF): $(call stage_def,finish)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py $(SRAM_LEFS)
+	GDS_DEF=$< GDS_OUT=$(@:.gds=.tmp.gds) $(KLAYOUT_RUN) flow/merge_gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.tmp.gds) $@
+
+route: $(FINAL_DEF)
+	@cat $(FLOW_DIR)/reports/finish.txt
+
+gds: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+FINAL_DB     := $(call stage_db,finish)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDC     := $(FLOW_DIR)/views/$(DESIGN_NAME)_func_view.sdc
+MODE_SDCS    := $(addprefix $(FLOW_DIR)/final/,$(notdir $(wildcard constraints/$(DESIGN_NAME)_func.sdc constraints/$(DESIGN_NAME)_shift.sdc)))
+
+# A timing view counts the ports' driving cell into its arcs, so the views
+# are written from a copy of the functional constraints without it.
+$(VIEW_SDC): constraints/$(DESIGN_NAME)_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' $< > $@
+
+$(FLOW_DIR)/final/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's view and parasitics in a session of its own.
+# $(1) corner
+define corner_views
+$$(eval $$(call checksum,views_$(1),$$(FINAL_DB) flow/views.tcl $$(ROUTE_COMMON) $$(VIEW_SDC),KIT_% PLACE_% TRUNK_% DESIGN_NAME))
+
+$(FLOW_DIR)/final/$(DESIGN_NAME)_$(1).lib: $(FLOW_DIR)/views_$(1).sum
+	@mkdir -p $$(@D)
+	STAGE=views_$(1) IN_FILE=$$(FINAL_DB) VIEW_CORNER=$(1) VIEW_SDC=$$(VIEW_SDC) \
+	  VIEW_LIB=$$@.tmp VIEW_SPEF=$(FLOW_DIR)/final/$(DESIGN_NAME)_$(1).spef \
+	  $$(PNR_RUN) -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
+	mv $$@.tmp $$@
+
+$(FLOW_DIR)/final/$(DESIGN_NAME)_$(1).spef: $(FLOW_DIR)/final/$(DESIGN_NAME)_$(1).lib
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+$(eval $(call checksum,abstract,$(FINAL_DB) flow/abstract.tcl $(ROUTE_COMMON),KIT_% DESIGN_NAME))
+
+$(FLOW_DIR)/final/$(DESIGN_NAME).lef: $(FLOW_DIR)/abstract.sum
+	@mkdir -p $(@D)
+	STAGE=abstract IN_FILE=$(FINAL_DB) VIEW_LEF=$@.tmp VIEW_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v \
+	  $(PNR_RUN) -log $(FLOW_DIR)/logs/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/abstract.log; exit 1; }
+	mv $@.tmp $@
+
+$(FLOW_DIR)/final/$(DESIGN_NAME).v: $(FLOW_DIR)/final/$(DESIGN_NAME).lef
+
+VIEWS := $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN_NAME).lef $(FLOW_DIR)/final/$(DESIGN_NAME).v $(MODE_SDCS) \
+         $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/$(DESIGN_NAME)_$(corner).lib $(FLOW_DIR)/final/$(DESIGN_NAME)_$(corner).spef)
+
+views: $(VIEWS)
+	@cat $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).txt)
+
+# ----------------------------------------------------------------------------
 # Pictures and checks
 # ----------------------------------------------------------------------------
 
-PICTURES := $(FLOW_DIR)/pictures/power_grid.png $(FLOW_DIR)/pictures/detail_place.png
+PICTURES := $(FLOW_DIR)/pictures/power_grid.png $(FLOW_DIR)/pictures/detail_place.png \
+            $(FLOW_DIR)/pictures/finish.png $(FLOW_DIR)/pictures/trunk.png
 
 $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(FLOW_DIR)/logs/picture_$*.log 2>&1
+
+$(FLOW_DIR)/pictures/trunk.png: $(call stage_def,finish) flow/trunk_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE=$@ $(VIEWER_RUN) flow/trunk_picture.tcl > $(FLOW_DIR)/logs/picture_trunk.log 2>&1
 
 pictures: $(PICTURES)
 
@@ -138,3 +265,5 @@ check_cases: $(call stage_def,detail_place)
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+include tools/verify.mk tests/verify.mk

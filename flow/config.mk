@@ -14,12 +14,23 @@ export KIT_CELL_LEF   := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 export KIT_SRAM_LEFS  := $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                          $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export KIT_LIB_SLOW   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export KIT_LIB_TYPICAL := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export KIT_LIB_FAST   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export KIT_SRAM_LIBS  := $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                          $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export KIT_RC         := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 export KIT_SITE       := unithd
 export KIT_TAP_CELL   := sky130_fd_sc_hd__tapvpwrvgnd_1
 export KIT_TAP_DISTANCE := 14
+export KIT_CELL_GDS   := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export KIT_SRAM_GDS   := $(KIT_REF)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                         $(KIT_REF)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+export KIT_LAYER_MAP  := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+export KIT_RCX_SLOW   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export KIT_RCX_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export KIT_RCX_FAST   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export KIT_DIODE      := sky130_fd_sc_hd__diode_2
+export KIT_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # Probe and low-power cells stay out. Scan and enable flops are barred
 # from synthesis, so that every register gets a plain scan twin.
@@ -116,6 +127,79 @@ export PLACE_SDC       := constraints/sardinella_epic_flow.sdc
 export PLACE_DENSITY   := 0.62
 export PLACE_SIGNAL_LAYERS := met1-met4
 export PLACE_CLOCK_LAYERS  := met3-met5
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The regional gates and the ungated taps hang on a met5 trunk. Each
+# ungated tap takes the core root's registers whose names match its
+# pattern, the last one the rest. The trunk is cut into arms, NAME:FEED:TAPS,
+# fed by the root or another arm, and the taps with the slowest trees sit
+# on the short arms. Delay cells pad the faster taps to the latency of the
+# slowest.
+export TRUNK_DRIVER    := sky130_fd_sc_hd__clkbuf_16
+export TRUNK_TAP       := sky130_fd_sc_hd__clkbuf_4
+export TRUNK_UNGATED   := input:u_input_fifo.* output:u_output_fifo.* sequencer:*
+export TRUNK_GATES     := u_gate_iw u_gate_sg u_gate_fft u_gate_pi
+export TRUNK_ARMS      := east:root:pi,output west:root:fft,sg,sequencer far_west:west:iw,input
+export TRUNK_LAYERS    := met5
+export TRUNK_PADS      := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+                          sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+
+# Delay pads of one footprint, fastest first, with their delay at the slow
+# corner in ns, among which a routed pad may change.
+export TRUNK_PAD_FAMILY := sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+                           sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export TRUNK_PAD_DELAYS := 0.45 0.52 0.68 0.95
+
+# The input and output roots move into their own domain's region, next to
+# the clock pin, and scan_clk reaches them through a buffer each. A clock
+# pin further than the reach (um) from its root gets a buffer by the pin.
+export TRUNK_DOMAIN_MUXES := u_mux_in:in u_mux_out:out
+export TRUNK_SCAN_BUFFER  := sky130_fd_sc_hd__clkbuf_8
+export TRUNK_PORT_REACH   := 100
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW    := 0.25
+export CTS_BALANCE_TOLERANCE := 0.04
+export CTS_CLOCK_LAYERS := met3-met4
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Margins on the limits cover the extracted wires' extra load.
+export REPAIR_SETUP_MARGIN := 0.10
+export REPAIR_HOLD_MARGIN  := 0.10
+export REPAIR_SLEW_MARGIN  := 20
+export REPAIR_CAP_MARGIN   := 20
+export REPAIR_PORT_BUFFER  := sky130_fd_sc_hd__buf_4
+export REPAIR_PORT_HOLD_GUARD := 0.40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity taken off met1 to met4 for the router's own use, and the ratio
+# margin that antenna repair keeps below the kit's limits. The router reads
+# the side-area ratio of long met3 and met4 wires at about a third of what
+# the sign-off check finds, so the margin is wide.
+export ROUTE_ADJUSTMENT     := 0.45 0.35 0.15 0.10
+export ROUTE_ANTENNA_MARGIN := 75
+export ROUTE_SRAM_GATE_AREA := 0.06
+
+# Detailed routing starts only with no overflow and at most this much of
+# setup or hold missing at global route, in ns.
+export ROUTE_MAX_MISS       := 0.15
+
+# Margins of the repair on extracted wires after routing, in ns.
+export ROUTE_SETUP_MARGIN   := 0.05
+export ROUTE_HOLD_MARGIN    := 0.05
 
 # ----------------------------------------------------------------------------
 # Checks

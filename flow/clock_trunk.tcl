@@ -1,0 +1,277 @@
+# ============================================================================
+# clock_trunk.tcl  Core clock trunk, its taps and the domain roots
+# ============================================================================
+
+source flow/corners.tcl
+load_stage slow
+read_constraints $::env(PLACE_SDC)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# The clock plan's cells are rewired here, and kept untouched again after.
+set plan_cells [lmap cell [get_cells {u_mux_*.* u_gate_*.u_cell}] {$block findInst [get_full_name $cell]}]
+foreach inst $plan_cells {
+    $inst setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
+# Trunk track
+# ----------------------------------------------------------------------------
+
+# The same met5 track that the power grid left free between two straps.
+set macro_top 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, [um [[$inst getBBox] yMax]])}]
+    }
+}
+set met5       [[ord::get_db_tech] findLayer met5]
+set track_step [um [$met5 getPitch]]
+set track_base [um [$met5 getOffset]]
+set trunk_y    [expr {$track_base + round(($macro_top + $::env(PDN_TRUNK_HEIGHT) - $track_base) / $track_step) * $track_step}]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# A region keeps every cell that is not its member out, so the trunk's and
+# the trees' cells would have to stand outside and reach in from afar. The
+# regions have done their work at placement, and are dropped once the
+# domain roots have found their place in them.
+set region_boxes [dict create]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        dict lappend region_boxes [$region getName] \
+            [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2}]] [dbu [expr {$y - [um [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+}
+
+proc centroid_x {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set sum [expr {$sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    }
+    return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc new_cell {master name} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    if {$cell eq "NULL"} {
+        error "cannot create $name of $master"
+    }
+    return $cell
+}
+
+# ----------------------------------------------------------------------------
+# Domain roots
+# ----------------------------------------------------------------------------
+
+# Each functional root mux stands in its domain's region at the point next
+# to its clock pin, and scan_clk reaches it through a buffer by the pin.
+set scan_net  [[$block findBTerm scan_clk] getNet]
+set scan_box  [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x    [um [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
+set scan_y    [um [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]]
+foreach entry $::env(TRUNK_DOMAIN_MUXES) {
+    lassign [split $entry :] wrapper region
+    set mux  [$block findInst $wrapper.u_cell]
+    set port [[[$mux findITerm A0] getNet] getBTerms]
+    set box  [[lindex [[lindex $port 0] getBPins] 0] getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set best ""
+    foreach area [dict get $region_boxes $region] {
+        lassign $area x0 y0 x1 y1
+        set x [expr {min(max($pin_x, $x0 + 10), $x1 - 10)}]
+        set y [expr {min(max($pin_y, $y0 + 5), $y1 - 5)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    place_at $mux [lindex $best 1] [lindex $best 2]
+
+    # A clock pin far from its root gets a buffer of its own, so that the
+    # long wire is driven by a cell, whose diffusion the antenna rules count,
+    # and not by the pin alone.
+    if {[lindex $best 0] > $::env(TRUNK_PORT_REACH)} {
+        set port_buffer [new_cell $::env(TRUNK_SCAN_BUFFER) $wrapper.port_buffer]
+        place_at $port_buffer $pin_x [expr {$pin_y < [lindex $best 2] ? $pin_y + 15 : $pin_y - 15}]
+        set port_net [[$mux findITerm A0] getNet]
+        set net [odb::dbNet_create $block $wrapper.port_clk]
+        $net setSigType CLOCK
+        [$mux findITerm A0] disconnect
+        [$mux findITerm A0] connect $net
+        [$port_buffer findITerm X] connect $net
+        [$port_buffer findITerm A] connect $port_net
+    }
+
+    set buffer [new_cell $::env(TRUNK_SCAN_BUFFER) $wrapper.scan_buffer]
+    place_at $buffer $scan_x [expr {$scan_y - 15}]
+    set net [odb::dbNet_create $block $wrapper.scan_clk]
+    $net setSigType CLOCK
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $net
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $scan_net
+}
+
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Regional gates
+# ----------------------------------------------------------------------------
+
+# Each gate stands on the track over the middle of its registers.
+set root_mux [$block findInst u_mux_core.u_cell]
+set root_net [[$root_mux findITerm X] getNet]
+set root_box [$root_mux getBBox]
+set root_x   [um [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
+set sinks    [loads $root_net]
+$root_net setSigType CLOCK
+
+set taps [dict create]
+set gate_cells [lmap wrapper $::env(TRUNK_GATES) {string cat $wrapper .u_cell}]
+foreach wrapper $::env(TRUNK_GATES) {
+    set gate  [$block findInst $wrapper.u_cell]
+    set gated [loads [[$gate findITerm GCLK] getNet]]
+    set x     [centroid_x $gated]
+    place_at $gate $x $trunk_y
+    [$gate findITerm CLK] disconnect
+    dict set taps [string map {u_gate_ ""} $wrapper] [list [$gate findITerm CLK] $x [llength $gated]]
+}
+
+# ----------------------------------------------------------------------------
+# Ungated taps
+# ----------------------------------------------------------------------------
+
+# Each tap buffer stands on the track over the middle of its registers.
+set remaining {}
+foreach iterm $sinks {
+    if {[[$iterm getInst] getName] ni $gate_cells} {
+        lappend remaining $iterm
+    }
+}
+foreach entry $::env(TRUNK_UNGATED) {
+    lassign [split $entry :] name pattern
+    set own {}
+    set rest {}
+    foreach iterm $remaining {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+            lappend own $iterm
+        } else {
+            lappend rest $iterm
+        }
+    }
+    set remaining $rest
+    if {![llength $own]} {
+        error "the ungated tap $name takes no register of the core root"
+    }
+
+    set x   [centroid_x $own]
+    set tap [new_cell $::env(TRUNK_TAP) u_mux_core.tap_$name]
+    place_at $tap $x $trunk_y
+    set net [odb::dbNet_create $block clk_core_$name]
+    $net setSigType CLOCK
+    [$tap findITerm X] connect $net
+    foreach iterm $own {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set taps $name [list [$tap findITerm A] $x [llength $own]]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The trunk is one line on the track, cut into arms. An arm off the root
+# has its driver on the track below the root mux; an arm off another arm
+# has its repeater at that arm's last tap on the way out.
+set lines [list [format "%-10s %-10s %9s %8s" tap arm "x um" sinks]]
+set arms [dict create]
+foreach entry $::env(TRUNK_ARMS) {
+    lassign [split $entry :] arm parent members
+    set members [split $members ,]
+    set xs [lmap member $members {lindex [dict get $taps $member] 1}]
+    if {$parent eq "root"} {
+        set x $root_x
+        set feed $root_net
+    } else {
+        set parent_xs [lmap member [dict get $arms $parent] {lindex [dict get $taps $member] 1}]
+        set toward [expr {[tcl::mathfunc::min {*}$xs] < $root_x ? "min" : "max"}]
+        set x [tcl::mathfunc::$toward {*}$parent_xs]
+        set feed [$block findNet clk_core_trunk_$parent]
+    }
+    dict set arms $arm $members
+
+    set driver [new_cell $::env(TRUNK_DRIVER) u_mux_core.trunk_$arm]
+    place_at $driver $x $trunk_y
+    set net [odb::dbNet_create $block clk_core_trunk_$arm]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $feed
+    [$driver findITerm X] connect $net
+    foreach member $members {
+        lassign [dict get $taps $member] pin tap_x count
+        $pin connect $net
+        lappend lines [format "%-10s %-10s %9.1f %8d" $member $arm $tap_x $count]
+    }
+}
+foreach {name tap} $taps {
+    if {[[lindex $tap 0] getNet] eq "NULL"} {
+        error "tap $name is on no arm of the trunk"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+connect_supplies
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# The trunk's cells stay where they are through every later step.
+foreach inst [$block getInsts] {
+    if {[string match u_mux_*.* [$inst getName]] || [$inst getName] in $gate_cells} {
+        $inst setPlacementStatus FIRM
+    }
+}
+set_dont_touch [get_cells {u_mux_*.* u_gate_*.u_cell}]
+
+# ----------------------------------------------------------------------------
+# Record and save
+# ----------------------------------------------------------------------------
+
+lappend lines "" [format "%-10s %-10s %9.2f um" track met5 $trunk_y]
+write_report clock_trunk.txt [join $lines \n]
+
+check_constraints
+save_stage

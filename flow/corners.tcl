@@ -1,0 +1,332 @@
+# ============================================================================
+# corners.tcl  Corner libraries and design loading after placement
+# ============================================================================
+
+source flow/common.tcl
+source $::env(PNR_HOOKS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# The SRAMs have a typical view only, which every corner reads; the
+# constraints derate it.
+set corner_names [dict create \
+    slow    ss_100C_1v60 \
+    typical tt_025C_1v80 \
+    fast    ff_n40C_1v95]
+set corner_libs [dict create \
+    slow    $::env(KIT_LIB_SLOW) \
+    typical $::env(KIT_LIB_TYPICAL) \
+    fast    $::env(KIT_LIB_FAST)]
+set corner_rules [dict create \
+    slow    $::env(KIT_RCX_SLOW) \
+    typical $::env(KIT_RCX_TYPICAL) \
+    fast    $::env(KIT_RCX_FAST)]
+
+proc corner_name {role} {
+    return [dict get $::corner_names $role]
+}
+
+proc corner_role {name} {
+    dict for {role corner} $::corner_names {
+        if {$corner eq $name} {
+            return $role
+        }
+    }
+    error "no corner is named $name"
+}
+
+# ----------------------------------------------------------------------------
+# Load
+# ----------------------------------------------------------------------------
+
+# Reads the libraries of the given corners and the stage's input, a DEF or
+# a database. The constraints come later, once the caller has parasitics,
+# because the port budgets measure the tree when they are read.
+proc load_stage {roles} {
+    define_corners {*}[lmap role $roles {corner_name $role}]
+    foreach role $roles {
+        read_liberty -corner [corner_name $role] [dict get $::corner_libs $role]
+        foreach view $::env(SRAM_VIEWS) {
+            read_liberty -corner [corner_name $role] $view
+        }
+    }
+
+    if {[file extension $::env(IN_FILE)] eq ".odb"} {
+        read_db $::env(IN_FILE)
+    } else {
+        read_lef $::env(KIT_TECH_LEF)
+        read_lef $::env(KIT_CELL_LEF)
+        foreach lef $::env(SRAM_LEFS) {
+            read_lef $lef
+        }
+        read_def $::env(IN_FILE)
+    }
+
+    source $::env(KIT_RC)
+    set_dont_use $::env(KIT_DONT_USE)
+    set_dont_touch [get_cells {u_mux_*.* u_gate_*.u_cell}]
+    set_layers
+    hold_clock_layers
+}
+
+# The trunk's arms alone run on met5. Every other clock net that feeds no
+# register stays on the tree's layers; the nets at the registers take the
+# signal layers.
+proc hold_clock_layers {} {
+    set arms {}
+    set tree {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {[string match clk_core_trunk_* [$net getName]]} {
+            lappend arms [$net getName]
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            lappend tree [$net getName]
+        }
+    }
+    if {[llength $arms]} {
+        hold_net_layers $arms $::env(TRUNK_LAYERS)
+    }
+    if {[llength $tree]} {
+        hold_net_layers $tree $::env(CTS_CLOCK_LAYERS)
+    }
+}
+
+# Constraints of the built tree: clocks propagated, port budgets from the
+# mean arrival at the port registers.
+proc read_tree_constraints {{path ""}} {
+    set ::clock_tree_built 1
+    read_constraints [expr {$path eq "" ? $::env(PLACE_SDC) : $path}]
+    set_propagated_clock [all_clocks]
+}
+
+# Port budgets count from the mean clock arrival, but the first register
+# behind a port may be clocked a few hundred ps after that mean, which the
+# repairs' estimates do not foresee. Hold repair gets that much more at the
+# budgeted inputs: their least input delay is lowered by the guard.
+proc guard_port_hold {} {
+    foreach clock {clk_in clk_out scan_clk} {
+        set ports {}
+        foreach port [all_inputs -no_clocks] {
+            set name [get_full_name $port]
+            if {[llength [get_clocks -quiet $clock]] && [string match [dict get {clk_in in_* clk_out out_* scan_clk scan_in*} $clock] $name]} {
+                lappend ports $port
+            }
+        }
+        if {[llength $ports]} {
+            set_input_delay {*}[at_mean_arrival $clock] -min -$::env(REPAIR_PORT_HOLD_GUARD) $ports
+        }
+    }
+}
+
+proc save_stage {} {
+    write_def $::env(OUT_DEF)
+    write_db $::env(OUT_DB)
+}
+
+# ----------------------------------------------------------------------------
+# Core clock taps
+# ----------------------------------------------------------------------------
+
+# The trunk's taps by name, each with the cell on the trunk, the pin that
+# takes the clock off it and the net that the tap's tree hangs on.
+proc core_taps {} {
+    set block [ord::get_db_block]
+    set taps [dict create]
+    foreach wrapper $::env(TRUNK_GATES) {
+        set gate [$block findInst $wrapper.u_cell]
+        dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [[$gate findITerm GCLK] getNet]]
+    }
+    foreach entry $::env(TRUNK_UNGATED) {
+        set name [lindex [split $entry :] 0]
+        set tap [$block findInst u_mux_core.tap_$name]
+        dict set taps $name [list $tap A [[$tap findITerm X] getNet]]
+    }
+    return $taps
+}
+
+# The tap behind a clock pin, found back through the tree's buffers.
+proc tap_of {taps iterm} {
+    set nets [dict create]
+    dict for {name tap} $taps {
+        dict set nets [[lindex $tap 2] getName] $name
+    }
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[dict exists $nets [$net getName]]} {
+            return [dict get $nets [$net getName]]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Clock pins of the registers and SRAMs behind each tap.
+proc tap_sinks {taps} {
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    foreach pin [concat [all_registers -clock_pins -edge_triggered] \
+                        [get_pins -quiet -of_objects [get_cells -quiet *.u_sram] -filter "name =~ clk*"]] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL"} continue
+        set tap [tap_of $taps $iterm]
+        if {$tap ne ""} {
+            dict lappend sinks $tap $pin
+        }
+    }
+    return $sinks
+}
+
+# The input and output domain roots, in the form of the core taps, with
+# the pin that takes scan_clk in.
+proc domain_roots {} {
+    set block [ord::get_db_block]
+    set roots [dict create]
+    foreach entry $::env(TRUNK_DOMAIN_MUXES) {
+        lassign [split $entry :] wrapper region
+        set mux [$block findInst $wrapper.u_cell]
+        dict set roots $region [list $mux A1 [[$mux findITerm X] getNet]]
+    }
+    return $roots
+}
+
+# Late rising arrival of a clock at a pin, in ns, at the slow corner.
+proc clock_arrival {pin {clock clk_core}} {
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set corner [expr {[corner_name slow] in $scenes ? [corner_name slow] : [lindex $scenes 0]}]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# First and last arrival and sink count behind each tap.
+proc tap_latencies {taps sinks {clock clk_core}} {
+    set found [dict create]
+    dict for {tap pins} $sinks {
+        set times {}
+        foreach pin $pins {
+            set time [clock_arrival $pin $clock]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        dict set found $tap [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+    return $found
+}
+
+proc latency_table {measured} {
+    set lines [list [format "%-12s %8s %10s %10s %10s" tap sinks "first ns" "last ns" "skew ns"]]
+    set first 1e9
+    set last -1e9
+    dict for {tap range} $measured {
+        lassign $range low high count
+        set first [expr {min($first, $low)}]
+        set last  [expr {max($last, $high)}]
+        lappend lines [format "%-12s %8d %10.3f %10.3f %10.3f" $tap $count $low $high [expr {$high - $low}]]
+    }
+    lappend lines [format "%-12s %8s %10.3f %10.3f %10.3f" clk_core all $first $last [expr {$last - $first}]]
+    return [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst slack, total negative slack and failing endpoints for each path
+# group, setup at the slow corner and hold at the fast one, or both at the
+# typical corner when it is loaded alone.
+proc timing_table {} {
+    set groups [concat [lmap clock [all_clocks] {get_name $clock}] {{path delay} asynchronous}]
+    set lines [list [format "%-12s %-5s %-14s %10s %10s %8s" group check corner "WNS ns" "TNS ns" failing]]
+    set loaded [lmap scene [sta::scenes] {$scene name}]
+    foreach {check role} {max slow max typical min typical min fast} {
+        if {[corner_name $role] ni $loaded || ($role eq "typical" && [llength $loaded] > 1)} continue
+        foreach group $groups {
+            set ends [find_timing_paths -path_group [list $group] -path_delay $check -group_path_count 100000 \
+                -endpoint_path_count 1 -sort_by_slack -corner [corner_name $role]]
+            if {![llength $ends]} continue
+            set slacks [lmap end $ends {get_property $end slack}]
+            set failing [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
+            lappend lines [format "%-12s %-5s %-14s %10.3f %10.3f %8d" $group \
+                [expr {$check eq "max" ? "setup" : "hold"}] [corner_name $role] \
+                [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
+        }
+    }
+    return [join $lines \n]
+}
+
+# The worst setup and hold slack over all groups, in ns.
+proc worst_slacks {} {
+    set slacks {}
+    foreach check {max min} {
+        set paths [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
+        lappend slacks [tcl::mathfunc::min 1e9 {*}[lmap path $paths {get_property $path slack}]]
+    }
+    return $slacks
+}
+
+# Nets with a wire on met5 that the core root mux's cells do not drive,
+# which the floorplan check would refuse.
+proc nets_on_met5 {} {
+    set above {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match u_mux_core.* [[$driver getInst] getName]]} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION]
+                && [[$decoder getLayer] getName] eq "met5"} {
+                lappend above [$net getName]
+                break
+            }
+        }
+    }
+    return $above
+}
+
+proc check_top_layer {} {
+    set above [nets_on_met5]
+    if {[llength $above]} {
+        error "[llength $above] nets besides the trunk have wires on met5, first [lrange $above 0 9]"
+    }
+}
+
+proc utilization {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER}} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+}

@@ -1,0 +1,94 @@
+# ============================================================================
+# repair.tcl  Electrical, setup and hold repair behind the tree
+# ============================================================================
+
+source flow/corners.tcl
+load_stage {slow fast}
+
+# The port budgets follow the tree, so the constraints are read again with
+# it in place and parasitics estimated.
+estimate_parasitics -placement
+read_tree_constraints
+guard_port_hold
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets a buffer of its own. Placement left many inputs bare;
+# each gets one by its pin here. Ports into the clock plan's cells (clocks
+# and test_mode) stay as they are.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set bare 0
+    set planned 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            set planned 1
+        } elseif {![string match *__buf_* [[$inst getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare || $planned} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -net [$net getName] \
+        -buffer_name [$bterm getName].port_buffer \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
+# Each port's own buffer stands at its pin, so that the wire from the pin,
+# which no cell drives and no diffusion protects, stays short.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[$buffer isDoNotTouch] || ![string match *buf_* [[$buffer getMaster] getName]]} continue
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match *buf_* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
+        $buffer setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Pins and logic stay as synthesized, as at placement. Setup is judged at
+# the slow corner and hold at the fast one.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_macros
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Record and save
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set lines [list [timing_table] "" [format "%-24s %8.1f %%" utilization [utilization]]]
+write_report repair.txt [join $lines \n]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage
