@@ -1,0 +1,168 @@
+# ============================================================================
+# verify.mk  Equivalence, scan shift, reset and CI targets
+# ============================================================================
+
+VERIFY_DIR ?= build/verify
+VERIFY_DEF ?= $(call stage_def,detail_place)
+
+SIM_MACROS := $(foreach macro,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),tb/macros/$(macro).sv)
+
+.PHONY: equiv scan_shift scan_shift_cases reset_known reset_known_cases tool_check ci
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+NETLIST       := $(VERIFY_DIR)/netlist/$(DESIGN_NAME).v
+EQUIV_DIR     := $(VERIFY_DIR)/equiv
+EQUIV_NETLIST := $(EQUIV_DIR)/in/netlist.v
+
+$(NETLIST): $(VERIFY_DEF) tests/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST=$@.tmp $(NETLIST_RUN) tests/write_netlist.tcl > $(@D)/write.log 2>&1 \
+	  || { tail -20 $(@D)/write.log; exit 1; }
+	mv $@.tmp $@
+
+$(EQUIV_NETLIST): $(VERIFY_DEF) tests/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST=$@.tmp NETLIST_DROP_PORTS='scan_out*' \
+	  $(NETLIST_RUN) tests/write_netlist.tcl > $(EQUIV_DIR)/write.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/write.log; exit 1; }
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+$(EQUIV_DIR)/in/reference.v: $(RTL_FILES) $(SRAM_VIEWS) tools/verify.mk
+	@mkdir -p $(@D)
+	$(call reference_write,$@)
+
+# The placed netlist, scan chains stitched, against the RTL in functional mode.
+equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB)
+	$(call equiv_check,$(EQUIV_DIR))
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Chain lengths and the set and reset nets come from the netlist itself.
+# $(1) netlist, $(2) output folder
+define scan_shift_run
+	@mkdir -p $(2)
+	python3 tests/scan_chains.py --netlist $(1) --liberty $(KIT_LIB_SLOW) --chains $(SCAN_CHAINS) \
+	  --include $(2)/scan_chains.svh --report $(2)/chains.txt
+	$(SIM_RUN) $(SIM_INCLUDE)$(2) $(SIM_TOP) sardinella_scan_shift_tb \
+	  tests/scan_shift.sv $(1) $(SIM_MACROS) $(SIM_CELLS) > $(2)/sim.log 2>&1 \
+	  || { grep -v -i warning $(2)/sim.log | tail -30; exit 1; }
+	@grep -v -i warning $(2)/sim.log | tail -16
+endef
+
+scan_shift: $(NETLIST)
+	$(call scan_shift_run,$(NETLIST),$(VERIFY_DIR)/scan_shift)
+
+# Each case edits the placed design before its netlist is written, and the
+# flush must then fail.
+SCAN_SHIFT_CASES := $(wildcard tests/cases/scan_shift/*.tcl)
+
+scan_shift_cases: $(VERIFY_DEF)
+	@test -n "$(SCAN_SHIFT_CASES)" || { echo "tests/cases/scan_shift holds no case"; exit 1; }
+	@for case in $(SCAN_SHIFT_CASES); do \
+	  folder=$(VERIFY_DIR)/scan_shift_cases/$$(basename $$case .tcl); \
+	  mkdir -p $$folder; \
+	  NETLIST_DEF=$< NETLIST=$$folder/netlist.v NETLIST_CASE=$$case \
+	    $(NETLIST_RUN) tests/write_netlist.tcl > $$folder/write.log 2>&1 \
+	    || { tail -5 $$folder/write.log; echo "$$case: the edit stopped short"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -s scan_shift_case CASE_NETLIST=$$folder/netlist.v CASE_DIR=$$folder \
+	       > $$folder/check.log 2>&1; then \
+	    echo "$$case: the flush passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q -E '^FAIL|SCAN SHIFT FAIL' $$folder/check.log \
+	    || { tail -5 $$folder/check.log; echo "$$case: the flush stopped short"; exit 1; }; \
+	  grep -E '^FAIL|^[1-9][0-9]* internal' $$folder/check.log; \
+	  grep -E '^chain .* [1-9][0-9]* wrong$$' $$folder/check.log | head -4; \
+	  echo "$$case: the flush fails, as it must"; \
+	done
+
+.PHONY: scan_shift_case
+scan_shift_case:
+	$(call scan_shift_run,$(CASE_NETLIST),$(CASE_DIR))
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset, in four states
+# ----------------------------------------------------------------------------
+
+# $(1) design files, $(2) output folder
+define reset_known_run
+	@mkdir -p $(2)
+	$(SIM_RUN) $(SIM_TOP) sardinella_reset_known_tb tests/reset_known.sv $(1) $(SIM_MACROS) $(SIM_CELLS) \
+	  > $(2)/sim.log 2>&1 || { grep -v -i warning $(2)/sim.log | tail -16; exit 1; }
+	@grep -v -i warning $(2)/sim.log | tail -2
+endef
+
+# The RTL and the placed netlist both run, and either can fail the target.
+reset_known: $(NETLIST)
+	@status=0; \
+	echo "RTL:"; $(MAKE) --no-print-directory -s reset_known_case \
+	  CASE_FILES="$(RTL_FILES)" CASE_DIR=$(VERIFY_DIR)/reset_known/rtl || status=1; \
+	echo "netlist:"; $(MAKE) --no-print-directory -s reset_known_case \
+	  CASE_FILES="$(NETLIST)" CASE_DIR=$(VERIFY_DIR)/reset_known/netlist || status=1; \
+	exit $$status
+
+# Each case is a sed script for the RTL file of the same name, and the RTL
+# run must then fail.
+RESET_KNOWN_CASES := $(wildcard tests/cases/reset_known/*.sed)
+
+reset_known_cases:
+	@test -n "$(RESET_KNOWN_CASES)" || { echo "tests/cases/reset_known holds no case"; exit 1; }
+	@for case in $(RESET_KNOWN_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  folder=$(VERIFY_DIR)/reset_known_cases/$$name; \
+	  mkdir -p $$folder; \
+	  edited=$$folder/$$name.sv; \
+	  sed -f $$case rtl/$$name.sv > $$edited || exit 1; \
+	  if cmp -s rtl/$$name.sv $$edited; then echo "$$case: the edit changes nothing"; exit 1; fi; \
+	  files=$$(echo "$(RTL_FILES)" | sed "s|rtl/$$name.sv|$$edited|"); \
+	  if $(MAKE) --no-print-directory -s reset_known_case CASE_FILES="$$files" CASE_DIR=$$folder \
+	       > $$folder/check.log 2>&1; then \
+	    echo "$$case: the reset check passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q 'RESET KNOWN FAIL' $$folder/check.log \
+	    || { tail -5 $$folder/check.log; echo "$$case: the reset check stopped short"; exit 1; }; \
+	  grep -E 'unknown at' $$folder/check.log; \
+	  echo "$$case: the reset check fails, as it must"; \
+	done
+
+.PHONY: reset_known_case
+reset_known_case:
+	$(call reset_known_run,$(CASE_FILES),$(CASE_DIR))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Everything is built anew under build/ci, and the first failure stops the
+# run. A partial or open verdict of the sign-off command passes.
+CI_DIR := build/ci
+CI_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR)/flow VERIFY_DIR=$(CI_DIR)/verify
+
+tool_check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "$$command is not on PATH"; exit 1; }; \
+	done
+
+ci: tool_check
+	rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "== function at $$(date +%T)"
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	@echo "== flow through placement at $$(date +%T)"
+	$(CI_MAKE) place
+	@echo "== equivalence at $$(date +%T)"
+	$(CI_MAKE) equiv
+	@echo "== early sign-off at $$(date +%T)"
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(CI_DIR)/flow/detail_place.def --out $(CI_DIR)/early
+	@echo "== floorplan check at $$(date +%T)"
+	$(CI_MAKE) check
+	$(CI_MAKE) check_cases
+	@echo "== passed at $$(date +%T)"
