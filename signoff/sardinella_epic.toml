@@ -2,16 +2,19 @@
 # sardinella_epic.toml  Sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/sardinella_epic.limits.toml"
+include = ["signoff/sardinella_epic.limits.toml", "signoff/sardinella_epic.power.toml"]
 design  = "design.json"
 
 [vars]
-layout = "build/flow/final/sardinella_epic.def"
+views   = "build/flow/views"
+netlist = "build/flow/synth/sardinella_epic.v"
+layout  = "build/flow/final/sardinella_epic.def"
+stream  = "build/flow/final/sardinella_epic.gds"
 
 [files]
-synth = "build/flow/synth/sardinella_epic.v"
+synth = "$netlist"
 def   = "$layout"
-gds   = "build/flow/final/sardinella_epic.gds"
+gds   = "$stream"
 
 # ----------------------------------------------------------------------------
 # Timing modes
@@ -74,17 +77,29 @@ modes   = ["shift"]
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
+# meets; the SDC's max_transition holds these pins instead.
+[[timing.macro_pin]]
+name   = ["u_table.u_sram/addr0*", "u_table.u_sram/addr1*", "u_table.u_sram/wmask0*",
+          "u_grid_bank*.u_sram/addr0*", "u_grid_bank*.u_sram/addr1*", "u_grid_bank*.u_sram/wmask0*",
+          "u_image_bank*.u_sram/addr0*", "u_image_bank*.u_sram/addr1*", "u_image_bank*.u_sram/wmask0*"]
+reason = "the SRAM views' 0.04 ns slew limit on address and mask pins lies below any driver's output slew"
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
 # The kit's models print every access; these keep its timing and stay quiet.
+# The LEF copies add an antenna gate area to every SRAM input, which the
+# kit's LEFs lack, so that the antenna check sees those pins.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "$views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ----------------------------------------------------------------------------

@@ -161,7 +161,8 @@ ci: tool_check
 	@echo "== equivalence at $$(date +%T)"
 	$(CI_MAKE) equiv
 	@echo "== early sign-off at $$(date +%T)"
-	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(CI_DIR)/flow/detail_place.def --out $(CI_DIR)/early
+	$(CI_MAKE) $(addprefix $(CI_DIR)/flow/views/,$(notdir $(KIT_SRAM_LEFS)))
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(CI_DIR)/flow/detail_place.def -D views=$(CI_DIR)/flow/views --out $(CI_DIR)/early
 	@echo "== floorplan check at $$(date +%T)"
 	$(CI_MAKE) check
 	$(CI_MAKE) check_cases
