@@ -24,7 +24,7 @@ config.read_lef_with_def = False
 # Relative LEF paths would count from the DEF's folder.
 lefs = [os.environ["KIT_TECH_LEF"], os.environ["KIT_CELL_LEF"]] + os.environ["SRAM_LEFS"].split()
 config.lef_files = [os.path.abspath(lef) for lef in lefs]
-config.macro_resolution_mode = 0
+config.macro_resolution_mode = 2
 config.macro_layout_files = cell_layouts
 options.lefdef_config = config
 
