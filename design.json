@@ -90,7 +90,8 @@
       "+test=malformed",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,10 +17,12 @@ module sardinella_epic_tb;
 
     real core_period = 13.333;
 
-    logic clk_core = 1'b0;
-    logic clk_in   = 1'b0;
-    logic clk_out  = 1'b0;
-    logic scan_clk = 1'b0;
+    logic clk_core  = 1'b0;
+    logic clk_in    = 1'b0;
+    logic clk_out   = 1'b0;
+    logic scan_clk  = 1'b0;
+    logic test_mode = 1'b0;
+    logic scan_en   = 1'b0;
 
     // Every bench input changes on a falling edge and every port is sampled
     // one nanosecond before the rising edge, so no result depends on the
@@ -37,7 +39,10 @@ module sardinella_epic_tb;
 
     initial begin
         forever begin
-            #(IN_PERIOD / 2.0 - STROBE_LEAD) -> in_sample;
+            #(IN_PERIOD / 2.0 - STROBE_LEAD);
+            if (!test_mode) begin
+                -> in_sample;
+            end
             #(STROBE_LEAD) clk_in = 1'b1;
             #(IN_PERIOD / 2.0) clk_in = 1'b0;
         end
@@ -45,7 +50,10 @@ module sardinella_epic_tb;
 
     initial begin
         forever begin
-            #(OUT_PERIOD / 2.0 - STROBE_LEAD) -> out_sample;
+            #(OUT_PERIOD / 2.0 - STROBE_LEAD);
+            if (!test_mode) begin
+                -> out_sample;
+            end
             #(STROBE_LEAD) clk_out = 1'b1;
             #(OUT_PERIOD / 2.0) clk_out = 1'b0;
         end
@@ -53,9 +61,21 @@ module sardinella_epic_tb;
 
     initial begin
         forever begin
-            #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+            #(SCAN_PERIOD / 2.0 - STROBE_LEAD);
+            if (test_mode) begin
+                -> in_sample;
+                -> out_sample;
+            end
+            #(STROBE_LEAD) scan_clk = 1'b1;
+            #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
         end
     end
+
+    // In test mode scan_clk drives all three roots, so the bench times both
+    // streams and the core from it while the functional clocks run unused.
+    wire core_clock = test_mode ? scan_clk : clk_core;
+    wire in_clock   = test_mode ? scan_clk : clk_in;
+    wire out_clock  = test_mode ? scan_clk : clk_out;
 
     // ========================================================================
     // Design under test
@@ -71,8 +91,6 @@ module sardinella_epic_tb;
     logic        out_valid;
     logic        out_ready  = 1'b0;
     logic [31:0] out_data;
-    logic        test_mode  = 1'b0;
-    logic        scan_en    = 1'b0;
     logic [11:0] scan_in    = '0;
     logic [11:0] scan_out;
 
@@ -134,6 +152,7 @@ module sardinella_epic_tb;
     int  gap_percent = 0;
     real header_times [$];
     bit  header_after_fall [$];
+    real last_voltage_time = 0.0;
     bit  measure_frames = 1'b0;
     bit  in_ready_fell  = 1'b0;
 
@@ -145,6 +164,9 @@ module sardinella_epic_tb;
             header_times.push_back($realtime);
             header_after_fall.push_back(in_ready_fell);
         end
+        if (kind == BEAT_VOLTAGE) begin
+            last_voltage_time = $realtime;
+        end
     endfunction
 
     // Called on a falling edge of clk_in; returns on the falling edge after the transfer.
@@ -152,7 +174,7 @@ module sardinella_epic_tb;
         bit  taken;
         real start;
         while (random_range(0, 99) < gap_percent) begin
-            @(negedge clk_in);
+            @(negedge in_clock);
         end
         in_type  = kind;
         in_data  = data;
@@ -162,7 +184,7 @@ module sardinella_epic_tb;
         while (!taken) begin
             @(in_sample);
             taken = (in_ready === 1'b1) && rst_in_n;
-            @(negedge clk_in);
+            @(negedge in_clock);
             if (!taken && $realtime - start > 400_000.0) begin
                 fail("beat not accepted within 400 us");
                 break;
@@ -248,8 +270,8 @@ module sardinella_epic_tb;
     // ------------------------------------------------------------------------
 
     task automatic wait_core(int cycles);
-        repeat (cycles) @(posedge clk_core);
-        @(negedge clk_in);
+        repeat (cycles) @(posedge core_clock);
+        @(negedge in_clock);
     endtask
 
     // ========================================================================
@@ -272,6 +294,10 @@ module sardinella_epic_tb;
     logic [31:0] held_data        = '0;
     bit          out_reset_since  = 1'b0;
     logic [31:0] last_header      = '0;
+    bit          image_optional   = 1'b0;
+    int          images_lost      = 0;
+    int          presented_image  = -1;
+    real         presented_time   = 0.0;
 
     function automatic string header_text(logic [31:0] header);
         return $sformatf("%h (padded %0d, error %0d, sequence %0d, length %0d)",
@@ -286,6 +312,32 @@ module sardinella_epic_tb;
         padding    = 1'b0;
     endfunction
 
+    // The image after a cut one carries the padded flag.
+    function automatic void pad_next_header();
+        if (model.images.size() > 1) begin
+            model.images[1].padded     = 1'b1;
+            model.images[1].header[31] = 1'b1;
+        end else begin
+            model.padded_pending = 1'b1;
+        end
+    endfunction
+
+    // An image that the model had formed when rst_core_n fell, with no word
+    // of it taken, is either lost or sends its header, up to four buffered
+    // words and zeros.
+    function automatic void resolve_optional_image(logic [31:0] word);
+        image_optional = 1'b0;
+        if (word === model.images[0].header) begin
+            $display("%t image %0d header left the buffer after rst_core_n", $realtime, image_ordinal);
+            pad_from = 0;
+            pad_next_header();
+        end else begin
+            $display("%t image %0d lost at rst_core_n", $realtime, image_ordinal);
+            images_lost++;
+            next_image();
+        end
+    endfunction
+
     function automatic void receive_word(logic [31:0] word);
         sardinella_image image;
         logic [31:0]     expected;
@@ -293,6 +345,9 @@ module sardinella_epic_tb;
 
         words_received++;
         last_progress = $realtime;
+        if (image_optional && word_index == 0) begin
+            resolve_optional_image(word);
+        end
         if (model.images.size() == 0) begin
             fail($sformatf("word %h arrived with no image due", word));
             return;
@@ -351,6 +406,10 @@ module sardinella_epic_tb;
                                    held_data, out_data, out_valid));
                 end
             end
+            if (out_valid === 1'b1 && rst_out_n && word_index == 0 && presented_image != image_ordinal) begin
+                presented_image = image_ordinal;
+                presented_time  = $realtime;
+            end
             if (out_valid === 1'b1 && out_ready && rst_out_n) begin
                 receive_word(out_data);
             end
@@ -378,7 +437,7 @@ module sardinella_epic_tb;
         stall_cycles.push_back(cycles);
     endtask
 
-    always @(negedge clk_out) begin
+    always @(negedge out_clock) begin
         if (ready_forced_low) begin
             out_ready = 1'b0;
         end else if (stall_left > 0) begin
@@ -438,13 +497,13 @@ module sardinella_epic_tb;
         real start;
         start = $realtime;
         while (image_ordinal < count) begin
-            @(negedge clk_out);
+            @(negedge out_clock);
             if ($realtime - start > 400_000.0) begin
                 fail($sformatf("image %0d not complete after 400 us", count - 1));
                 break;
             end
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
     endtask
 
     // until word number word (0 is the header) of image ordinal has been taken
@@ -452,13 +511,13 @@ module sardinella_epic_tb;
         real start;
         start = $realtime;
         while (image_ordinal < ordinal || (image_ordinal == ordinal && word_index < word)) begin
-            @(negedge clk_out);
+            @(negedge out_clock);
             if ($realtime - start > 400_000.0) begin
                 fail($sformatf("word %0d of image %0d not taken after 400 us", word, ordinal));
                 break;
             end
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
     endtask
 
     // ========================================================================
@@ -471,15 +530,15 @@ module sardinella_epic_tb;
         rst_core_n = 1'b0;
         rst_in_n   = 1'b0;
         rst_out_n  = 1'b0;
-        repeat (20) @(posedge clk_core);
-        @(negedge clk_in);
+        repeat (20) @(posedge core_clock);
+        @(negedge in_clock);
         #2;
         rst_core_n = 1'b1;
         rst_in_n   = 1'b1;
         rst_out_n  = 1'b1;
-        repeat (4) @(negedge clk_out);
+        repeat (4) @(negedge out_clock);
         checking = 1'b1;
-        @(negedge clk_in);
+        @(negedge in_clock);
     endtask
 
     // Asserted just after a falling edge of clk_in, so no transfer is on its way.
@@ -497,7 +556,7 @@ module sardinella_epic_tb;
             fail("in_ready still high 1 ns after rst_in_n fell");
         end
         repeat (cycles) @(in_sample);
-        @(negedge clk_in);
+        @(negedge in_clock);
         #2;
         rst_in_n = 1'b1;
 
@@ -512,7 +571,7 @@ module sardinella_epic_tb;
             edges++;
             taken = (in_ready === 1'b1);
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
         if (edges <= 2) begin
             fail($sformatf("beat taken at clk_in edge %0d after rst_in_n rose, before a synchronous release", edges));
         end
@@ -524,12 +583,14 @@ module sardinella_epic_tb;
         in_valid = 1'b0;
     endtask
 
-    // Asserted just after a falling edge of clk_in with no beat offered.
-    task automatic pulse_core_reset(int cycles, logic [1:0] first_kind, logic [63:0] first_data);
-        bit partly_sent;
-        bit presented;
-        int edges;
-        bit taken;
+    // Asserted just after a falling edge of clk_in or clk_out with no beat
+    // offered. With forming set, the model's next image may still be forming.
+    task automatic pulse_core_reset(int cycles, logic [1:0] first_kind, logic [63:0] first_data, bit forming = 1'b0);
+        bit    partly_sent;
+        bit    presented;
+        int    edges;
+        bit    taken;
+        string state;
 
         #2;
         presented   = (out_valid === 1'b1);
@@ -538,12 +599,22 @@ module sardinella_epic_tb;
             pad_from = presented ? word_index : word_index - 1;
         end
         if (model.images.size() > (partly_sent ? 1 : 0)) begin
-            fail("bench: an image formed by the model may not be formed by the design yet at rst_core_n");
+            if (forming && model.images.size() == 1) begin
+                image_optional = 1'b1;
+            end else begin
+                fail("bench: an image formed by the model may not be formed by the design yet at rst_core_n");
+            end
+        end
+        if (partly_sent) begin
+            state = "partly sent";
+        end else if (image_optional) begin
+            state = "forming";
+        end else begin
+            state = "not started";
         end
         rst_core_n = 1'b0;
         model.core_reset(partly_sent);
-        $display("%t rst_core_n asserted, image %0d %s at word %0d", $realtime, image_ordinal,
-                 partly_sent ? "partly sent" : "not started", word_index);
+        $display("%t rst_core_n asserted, image %0d %s at word %0d", $realtime, image_ordinal, state, word_index);
 
         // the input side hears of the core reset through a synchronizer
         repeat (4) @(in_sample);
@@ -553,7 +624,7 @@ module sardinella_epic_tb;
                 fail("in_ready high during rst_core_n");
             end
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
         #2;
         rst_core_n = 1'b1;
 
@@ -570,7 +641,7 @@ module sardinella_epic_tb;
                 fail($sformatf("in_ready high at clk_in edge %0d after rst_core_n rose", edges));
             end
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
         if (!taken) begin
             fail("no beat taken within 2000 clk_in cycles of rst_core_n rising");
         end
@@ -583,7 +654,7 @@ module sardinella_epic_tb;
     task automatic pulse_output_reset(int cycles);
         bit presented;
 
-        @(negedge clk_out);
+        @(negedge out_clock);
         #2;
         presented = (out_valid === 1'b1);
         if (presented && model.images.size() == 0) begin
@@ -606,7 +677,7 @@ module sardinella_epic_tb;
         repeat (cycles) @(out_sample);
         ready_forced_low = 1'b0;
         stall_left       = 0;
-        @(negedge clk_out);
+        @(negedge out_clock);
         #2;
         rst_out_n = 1'b1;
         repeat (2) begin
@@ -615,7 +686,7 @@ module sardinella_epic_tb;
                 fail("out_valid high within two clk_out edges of rst_out_n rising");
             end
         end
-        @(negedge clk_in);
+        @(negedge in_clock);
     endtask
 
     // ========================================================================
@@ -1085,6 +1156,87 @@ module sardinella_epic_tb;
 
         expected_images   = 6;
         expected_received = 6;
+
+        sweep_core_reset();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_core_n swept across the forming of an image
+    // ------------------------------------------------------------------------
+
+    localparam int SWEEP_BEFORE = 24;
+    localparam int SWEEP_AFTER  = 3;
+
+    // until the header of image ordinal is presented
+    task automatic wait_presented(int ordinal);
+        real start;
+        start = $realtime;
+        while (presented_image < ordinal) begin
+            @(negedge out_clock);
+            if ($realtime - start > 400_000.0) begin
+                fail($sformatf("header of image %0d not presented after 400 us", ordinal));
+                break;
+            end
+        end
+    endtask
+
+    // Each step sends a two-frame integration into an idle block, asserts
+    // rst_core_n some core cycles after its last voltage beat, and then
+    // checks one clean integration behind it. The window is placed from the
+    // delay between the last beat and the header in an uncut run, and spans
+    // resets that lose the image and resets that cut it after its header.
+    task automatic sweep_core_reset();
+        int  latency;
+        int  images;
+        int  steps;
+        int  received_before;
+        int  sent_cut;
+        real start;
+
+        wait_images(expected_images);
+        images = expected_images;
+
+        // delay to the header, from an idle block
+        for (int f = 0; f < 2; f++) begin
+            random_frame();
+            send_frame(0, f);
+        end
+        start = last_voltage_time;
+        wait_presented(images);
+        latency = int'($ceil((presented_time - start) / core_period));
+        $display("%t header presented %0d core cycles after the last voltage beat", $realtime, latency);
+        images++;
+        wait_images(images);
+
+        // sweep
+        steps           = 0;
+        received_before = images_received;
+        for (int offset = latency - SWEEP_BEFORE; offset <= latency + SWEEP_AFTER; offset++) begin
+            for (int f = 0; f < 2; f++) begin
+                random_frame();
+                send_frame(0, random_range(0, 3));
+            end
+            repeat (offset) @(posedge core_clock);
+            @(negedge out_clock);
+            pulse_core_reset(2, BEAT_CONFIG, config_data(OP_SCALE, 0, 4096), 1'b1);
+
+            for (int f = 0; f < 2; f++) begin
+                random_frame();
+                send_frame(0, random_range(0, 3));
+            end
+            images += 2;
+            steps++;
+            wait_images(images);
+        end
+
+        sent_cut = images_received - received_before - steps;
+        $display("sweep: %0d resets, %0d images lost, %0d cut after their header left", steps, images_lost, sent_cut);
+        if (images_lost == 0 || sent_cut == 0) begin
+            fail("bench: the sweep did not span the forming of an image");
+        end
+
+        expected_images   = images;
+        expected_received = images - images_lost;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1338,6 +1490,28 @@ module sardinella_epic_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Capture mode on scan_clk
+    // ------------------------------------------------------------------------
+
+    // Every root runs on scan_clk, so both FIFOs cross between equal clocks.
+    // The input fills behind the first frame and out_ready holds back the
+    // readout, to exercise the full and empty flags of both.
+    task automatic run_test_mode();
+        random_tables();
+        standard_scales();
+        write_length(3);
+        ready_percent = 60;
+
+        for (int f = 0; f < 3; f++) begin
+            random_frame();
+            send_frame(random_range(0, 7), random_range(0, 3));
+        end
+
+        expected_images   = 1;
+        expected_received = 1;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Random mix with input gaps
     // ------------------------------------------------------------------------
 
@@ -1384,12 +1558,12 @@ module sardinella_epic_tb;
 
     task automatic finish_run();
         while ((model.images.size() > 0 || word_index != 0) && $realtime - last_progress < 400_000.0) begin
-            @(negedge clk_out);
+            @(negedge out_clock);
         end
         if (model.images.size() > 0) begin
             fail($sformatf("%0d images still due at the end", model.images.size()));
         end
-        repeat (3000) @(negedge clk_out);
+        repeat (3000) @(negedge out_clock);
         run_done = 1'b1;
 
         if (test_name == "workload") begin
@@ -1457,6 +1631,7 @@ module sardinella_epic_tb;
         $timeformat(-9, 1, " ns", 14);
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        test_mode = (test_name == "test_mode");
         void'($urandom(seed));
         model = new();
         $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
@@ -1472,6 +1647,7 @@ module sardinella_epic_tb;
             "reset_in":    run_reset_in();
             "reset_core":  run_reset_core();
             "reset_out":   run_reset_out();
+            "test_mode":   run_test_mode();
             "malformed":   run_malformed();
             "random":      run_random();
             "saturation": begin
