@@ -267,3 +267,4 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 include tools/verify.mk tests/verify.mk
+include scripts/trunk_record.mk
