@@ -27,26 +27,29 @@ Interface specification. This document gives the internal organisation, the
 budgets and the physical plan from which the implementation is built.
 
 The units are listed below in data-flow order, which is also their west-to-east
-order in the floorplan. Cell counts are estimates until the first synthesis
-replaces them (section 3.6).
+order in the floorplan. The planned counts were estimates. The synthesized
+counts come from the synthesis of commit 0387cc7 with FFT_PATHS = 2, the wrappers
+of each unit's memories included (section 3.6).
 
-======================== ======== ======================================================== =========
-Unit                     Region   Function                                                 Cells
-======================== ======== ======================================================== =========
-input stage              iw       asynchronous FIFO from clk_in, beat parser,              3,300
+======================== ======== ======================================================== ======= ===========
+Unit                     Region   Function                                                 Planned Synthesized
+======================== ======== ======================================================== ======= ===========
+input stage              iw       asynchronous FIFO from clk_in, beat parser,              3,300   4,029
                                   configuration registers
-position and weight      iw       table read, two 16 x 16 scale multipliers, cell index,   3,500
+position and weight      iw       table read, two 16 x 16 scale multipliers, cell index,   3,500   2,369
                                   fraction, four bilinear weights, weighted voltages
-scatter                  sg       four bank lanes, each a read-modify-write loop with      3,000
+scatter                  sg       four bank lanes, each a read-modify-write loop with      3,000   3,207
                                   forwarding, grid bank port multiplexer
-FFT                      fft      FFT_PATHS pipelined 32-point paths (radix-2 single-path  22,000
+FFT                      fft      FFT_PATHS pipelined 32-point paths (radix-2 single-path  22,000  22,321
                                   delay feedback), pass address generation, readout hold
-power accumulator        pi       one lane a path, squared magnitude, 32-bit saturating    4,000
+power accumulator        pi       one lane a path, squared magnitude, 32-bit saturating    4,000   2,585
                                   read-modify-write
-image readout            pi       sweep in the column pass's write order into a 48-word    4,000
+image readout            pi       sweep in the column pass's write order into a 48-word    4,000   5,460
                                   asynchronous FIFO to clk_out, output port
-frame sequencer          ungated  frame phases, regional enables, grid clear               500
-======================== ======== ======================================================== =========
+frame sequencer          ungated  frame phases, regional enables, grid clear               500     119
+clocks, resets, top      ungated  clock muxes, gates, reset synchronizers, glue            \-      422
+total                                                                                      40,300  40,512
+======================== ======== ======================================================== ======= ===========
 
 2 Interfaces
 ============
@@ -138,7 +141,10 @@ power write.
 ----------------
 
 The frame budget at two paths, in core cycles, is given in the table below.
-The interval between frame starts is measured by the testbench's workload run.
+The interval between frame starts is measured by the testbench's workload run,
+which gave 1,153 cycles at commit 765ceef. The row and column passes each take
+550 cycles from their start pulse to their last write, and the scatter of a
+frame 74 cycles to its last grid write.
 
 ========================================================= ===========
 Phase                                                     Cycles
@@ -157,7 +163,11 @@ specification                                             at most 1,200
 
 With one path the same phases take about 2,180 cycles. FFT_PATHS is the sizing
 parameter: it is set to the value whose synthesized cell count lies nearest to
-38,000.
+38,000. The first synthesis of the whole block gave 41,734 cells with two
+paths. Synthesized alone, the FFT and the power accumulator shrink from 19,362
+and 2,411 cells with two paths to 10,176 and 1,269 with one, which would put
+the block near 30,200 cells, 7,800 below the target against 2,500 above it with
+two. FFT_PATHS is therefore 2.
 
 3.7 Output FIFO depth
 ---------------------
