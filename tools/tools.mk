@@ -29,11 +29,15 @@ export PNR_HOOKS := tools/layout_hooks.tcl
 # Pictures and layout checks
 # ----------------------------------------------------------------------------
 
-# The layout tool draws no pictures, so OpenROAD reads the saved DEF for them
-# and for the floorplan check.
+# The layout tool draws no pictures, so OpenROAD reads the saved DEF for them,
+# for the floorplan check and for the antenna check of the routed layout.
 OPENROAD     := openroad
 OPENROAD_RUN  = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+# The layout tool reads antenna ratios on long upper wires low, so the
+# antenna stage has OpenROAD check each round's DEF, as sign-off does.
+export LAYOUT_CHECK_RUN = $(OPENROAD_RUN)
 
 # ----------------------------------------------------------------------------
 # Layout stream

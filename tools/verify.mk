@@ -14,11 +14,11 @@ NETLIST_RUN = $(PNR) -exit -no_splash -threads $(VERIFY_THREADS)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The reference is the RTL in word-level cells. scan_out goes, because the
-# RTL ties it low until the chains are stitched in the layout.
+# The reference is the RTL in word-level cells. scan_out stays: the chain
+# ends pass an AND with scan_en, so they are low in functional mode, as the
+# RTL ties them.
 REFERENCE_RUN = gatesyn ref --threads $(VERIFY_THREADS) --top $(DESIGN_NAME) \
-                $(foreach liberty,$(KIT_LIB_SLOW) $(SRAM_VIEWS),--lib $(liberty)) \
-                --remove-port scan_out
+                $(foreach liberty,$(KIT_LIB_SLOW) $(SRAM_VIEWS),--lib $(liberty))
 
 # $(1) reference file, with its list of black boxes and findings beside it
 define reference_write
