@@ -13,7 +13,7 @@ export FLOW_DIR
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clock route gds views pictures check check_cases clean FORCE
+.PHONY: all synth floorplan place clock route gds views pictures check check_cases signoff clean FORCE
 
 all: place
 
@@ -119,7 +119,7 @@ place: $(call stage_def,detail_place)
 
 # These stages read the database of the one before, with the libraries of
 # both corners, and save a database and a DEF.
-ROUTE_STAGES := clock_trunk clock_tree repair global_route detail_route finish
+ROUTE_STAGES := clock_trunk clock_tree repair global_route detail_route antenna finish
 
 stage_db = $(FLOW_DIR)/$(1).odb
 previous_clock_trunk  := $(call stage_def,detail_place)
@@ -127,13 +127,20 @@ previous_clock_tree   := $(call stage_db,clock_trunk)
 previous_repair       := $(call stage_db,clock_tree)
 previous_global_route := $(call stage_db,repair)
 previous_detail_route := $(call stage_db,global_route)
-previous_finish       := $(call stage_db,detail_route)
+previous_antenna      := $(call stage_db,detail_route)
+previous_finish       := $(call stage_db,antenna)
+
+# The antenna stage has OpenROAD check each round's DEF with a script of
+# its own, and reads the global route's guides.
+extra_antenna := flow/antenna_check.tcl $(FLOW_DIR)/global_route.guide
+
+$(FLOW_DIR)/global_route.guide: $(call stage_db,global_route)
 
 ROUTE_COMMON := flow/common.tcl flow/corners.tcl tools/tools.mk $(PNR_HOOKS) $(PLACE_SDC) $(SRAM_VIEWS) $(SRAM_LEFS)
 
 # $(1) stage
 define route_stage
-$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(extra_$(1)) $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
 
 $(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
 	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp OUT_DB=$(call stage_db,$(1)).tmp \
@@ -242,12 +249,14 @@ $(FLOW_DIR)/pictures/trunk.png: $(call stage_def,finish) flow/trunk_picture.tcl
 
 pictures: $(PICTURES)
 
-# The placed design against the floorplan and scan targets. CHECK_CASE names
-# an edit from tests/cases that the check must catch.
+# The placed design against the floorplan and scan targets, or the routed
+# one with CHECK_DEF set to it. CHECK_CASE names an edit from tests/cases
+# that the check must catch.
+CHECK_DEF  ?= $(call stage_def,detail_place)
 CHECK_CASE ?=
 export CHECK_CASE
 
-check: $(call stage_def,detail_place)
+check: $(CHECK_DEF)
 	CHECK_DEF=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # Every case in tests/cases must make the check fail.
@@ -262,6 +271,38 @@ check_cases: $(call stage_def,detail_place)
 	  grep -q 'checks failed' $$log || { tail -5 $$log; echo "$$case: the check stopped short"; exit 1; }; \
 	  grep '^FAIL' $$log; echo "$$case: the check fails, as it must"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage again from an empty build folder to GDS and the views, the
+# sign-off command on them, then the project's own checks of the same
+# layout. Each step after the build runs whatever the others gave, and the
+# target fails if any of them failed. A whole run takes about an hour and
+# 25 GB, so it is kept out of CI.
+SIGNOFF_OUT  = $(FLOW_DIR)/signoff
+SIGNOFF_VARS = -D views=$(FLOW_DIR)/views -D netlist=$(SYNTH_NETLIST) -D layout=$(FINAL_DEF) -D stream=$(FINAL_GDS)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FLOW_DIR) VERIFY_DIR=$(FLOW_DIR)/verify
+
+signoff:
+	@if [ -n "$$CI" ]; then echo "signoff: not in CI, a whole run takes an hour and 25 GB"; exit 1; fi
+	@test -n "$(FLOW_DIR)" && rm -rf $(FLOW_DIR)
+	$(SIGNOFF_MAKE) gds views
+	@failed=""; \
+	step() { name=$$1; shift; echo "== $$name at $$(date +%T)"; "$$@" || failed="$$failed $$name"; }; \
+	step sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT); \
+	step scan_shift $(SIGNOFF_MAKE) scan_shift; \
+	step reset_known $(SIGNOFF_MAKE) reset_known; \
+	if [ -f scripts/trunk_record.mk ]; then \
+	  step trunk_record $(SIGNOFF_MAKE) trunk_record RECORD_DIR=$(FLOW_DIR)/trunk RECORD_STRICT=1; \
+	else \
+	  echo "== trunk_record: scripts/trunk_record.mk is missing"; failed="$$failed trunk_record"; \
+	fi; \
+	step check_placed $(SIGNOFF_MAKE) check; \
+	step check_routed $(SIGNOFF_MAKE) check CHECK_DEF=$(FINAL_DEF); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -110,10 +110,5 @@ set_false_path -hold -from $reset_ports
 # are held at 0 as well, which leaves out paths that carry no data here.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-set scan_outputs [get_ports {scan_out[*]}]
-
-# The scan outputs carry no chain data here, so they keep a bound as an
-# asynchronous output does.
-set_max_delay 13.000 -ignore_clock_latency -to $scan_outputs
-# They have no hold relation to the functional clocks.
-set_false_path -hold -to $scan_outputs
+# Each scan output passes an AND with scan_en, so it is held low here and
+# carries no path.

@@ -29,7 +29,7 @@ estimate_parasitics -placement
 
 set tree_nets [concat [lmap {name tap} $taps {lindex $tap 2}] $domain_nets]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+    -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

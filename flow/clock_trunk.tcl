@@ -119,7 +119,7 @@ foreach entry $::env(TRUNK_DOMAIN_MUXES) {
         set port_buffer [new_cell $::env(TRUNK_SCAN_BUFFER) $wrapper.port_buffer]
         place_at $port_buffer $pin_x [expr {$pin_y < [lindex $best 2] ? $pin_y + 15 : $pin_y - 15}]
         set port_net [[$mux findITerm A0] getNet]
-        set net [odb::dbNet_create $block $wrapper.port_clk]
+        set net [odb::dbNet_create $block ${wrapper}_port_clk]
         $net setSigType CLOCK
         [$mux findITerm A0] disconnect
         [$mux findITerm A0] connect $net
@@ -129,7 +129,7 @@ foreach entry $::env(TRUNK_DOMAIN_MUXES) {
 
     set buffer [new_cell $::env(TRUNK_SCAN_BUFFER) $wrapper.scan_buffer]
     place_at $buffer $scan_x [expr {$scan_y - 15}]
-    set net [odb::dbNet_create $block $wrapper.scan_clk]
+    set net [odb::dbNet_create $block ${wrapper}_scan_clk]
     $net setSigType CLOCK
     [$mux findITerm A1] disconnect
     [$mux findITerm A1] connect $net

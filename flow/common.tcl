@@ -35,6 +35,7 @@ proc load_design {} {
     if {[file extension $::env(IN_FILE)] eq ".def"} {
         set_layers
     }
+    note_names
 }
 
 # Tracks must exist first, so the floorplan calls this once it made them.
@@ -43,7 +44,56 @@ proc set_layers {} {
 }
 
 proc save_design {} {
+    plain_new_names
     write_def $::env(OUT_DEF)
+}
+
+# ----------------------------------------------------------------------------
+# Names of added cells and nets
+# ----------------------------------------------------------------------------
+
+# A bracket in a name that a stage makes is written to DEF without the
+# escape that the synthesized names carry, and extraction then matches
+# neither form. Every cell and net that a stage adds therefore has a plain
+# name of letters, digits and underscores. Only the clock plan's cells keep
+# the dot of their root wrapper (u_mux_core.tap_fft), by which the trunk
+# record and the dont_touch patterns find them. Tools derive some names
+# from their loads (tie cells), so each save renames what the stage added
+# in any other form.
+proc plain_name {name} {
+    return [string trim [regsub -all {[^A-Za-z0-9_]+} $name _] _]
+}
+
+proc note_names {} {
+    array unset ::noted_names
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set ::noted_names(inst,[$inst getName]) 1
+    }
+    foreach net [$block getNets] {
+        set ::noted_names(net,[$net getName]) 1
+    }
+}
+
+proc plain_new_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach kind {inst net} objects [list [$block getInsts] [$block getNets]] {
+        foreach object $objects {
+            set name [$object getName]
+            if {[regexp {^[A-Za-z0-9_]+$} $name] || [info exists ::noted_names($kind,$name)]} continue
+            if {$kind eq "inst" && [regexp {^u_mux_[a-z]+\.[A-Za-z0-9_]+$} $name]} continue
+            set base [plain_name $name]
+            set plain $base
+            for {set index 1} {[$block find[string totitle $kind] $plain] ne "NULL"} {incr index} {
+                set plain ${base}_$index
+            }
+            $object rename $plain
+            set ::noted_names($kind,$plain) 1
+            incr renamed
+        }
+    }
+    puts "added cells and nets given plain names: $renamed"
 }
 
 # ----------------------------------------------------------------------------
@@ -222,6 +272,29 @@ proc clock_port {iterm} {
         set iterm $next
     }
     return ""
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# The routing layers that a net's wire takes, paths and vias alike, read
+# with odb's wire decoder; empty for an unrouted net.
+proc wire_layers {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set layers [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    return [dict keys $layers]
 }
 
 # ----------------------------------------------------------------------------

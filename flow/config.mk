@@ -19,6 +19,11 @@ export KIT_LIB_FAST   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 export KIT_SRAM_LIBS  := $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                          $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export KIT_RC         := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Sign-off reads the routed layout with the platform's LEFs, whose diode
+# has no gate area, and the flow's antenna check reads the same.
+export KIT_SIGNOFF_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export KIT_SIGNOFF_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export KIT_SITE       := unithd
 export KIT_TAP_CELL   := sky130_fd_sc_hd__tapvpwrvgnd_1
 export KIT_TAP_DISTANCE := 14
@@ -119,6 +124,11 @@ export SCAN_MAX_LENGTH  := 1000
 export SCAN_FIRST_STAGE := *stage1_q*
 export SCAN_ROW_HEIGHT  := 20
 
+# Each scan port has a buffer at its pin, and each scan output an AND with
+# scan_en ahead of it.
+export SCAN_PORT_BUFFER := sky130_fd_sc_hd__buf_4
+export SCAN_OUT_GATE    := sky130_fd_sc_hd__and2_1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -164,7 +174,12 @@ export TRUNK_PORT_REACH   := 100
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Leaves aim at a clock slew of CTS_MAX_SLEW ns at the slow corner, above
+# the library's 0.163, so that each drives a larger cluster and the trees
+# need fewer levels. About 0.14 ns then reaches the typical corner, within
+# sign-off's 0.15.
 export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SLEW    := 0.20
 export CTS_MAX_SKEW    := 0.25
 export CTS_BALANCE_TOLERANCE := 0.04
 export CTS_CLOCK_LAYERS := met3-met4
@@ -200,6 +215,15 @@ export ROUTE_MAX_MISS       := 0.15
 # Margins of the repair on extracted wires after routing, in ns.
 export ROUTE_SETUP_MARGIN   := 0.05
 export ROUTE_HOLD_MARGIN    := 0.05
+
+# Diodes at the cell pins and buffers at the SRAM pins that sign-off's
+# antenna check fails on the routed layout: the margin in percent below the
+# limit, the most diodes at one pin, and the rounds of repair and routing
+# before the stage gives up.
+export ROUTE_ANTENNA_CHECK_MARGIN := 15
+export ROUTE_ANTENNA_MAX_DIODES   := 12
+export ROUTE_ANTENNA_BUFFER       := sky130_fd_sc_hd__buf_2
+export ROUTE_ANTENNA_ROUNDS       := 3
 
 # ----------------------------------------------------------------------------
 # Checks

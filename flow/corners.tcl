@@ -69,6 +69,7 @@ proc load_stage {roles} {
     set_dont_touch [get_cells {u_mux_*.* u_gate_*.u_cell}]
     set_layers
     hold_clock_layers
+    note_names
 }
 
 # The trunk's arms alone run on met5. Every other clock net that feeds no
@@ -131,6 +132,7 @@ proc guard_port_hold {} {
 }
 
 proc save_stage {} {
+    plain_new_names
     write_def $::env(OUT_DEF)
     write_db $::env(OUT_DB)
 }
@@ -294,18 +296,11 @@ proc worst_slacks {} {
 proc nets_on_met5 {} {
     set above {}
     foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} continue
+        if {[$net isSpecial]} continue
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match u_mux_core.* [[$driver getInst] getName]]} continue
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION]
-                && [[$decoder getLayer] getName] eq "met5"} {
-                lappend above [$net getName]
-                break
-            }
+        if {"met5" in [wire_layers $net]} {
+            lappend above [$net getName]
         }
     }
     return $above

@@ -103,6 +103,8 @@ if {$swapped} {
 # the slew limit once extracted, and hold at the fast corner loses a few
 # ps. They are mended here, on the slow corner's wires, with a hold margin
 # that covers the fast corner's lighter ones.
+# The repair also splits tie cells, which need their padding here too.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_routed $::env(KIT_RCX_SLOW) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
     $::env(REPAIR_SLEW_MARGIN) $::env(REPAIR_CAP_MARGIN)
 
@@ -126,6 +128,7 @@ if {[llength $lifted]} {
 
 set violations [detailed_route_num_drvs]
 check_top_layer
+check_placement -verbose
 set antennas [check_antennas -report_file [report_path detail_route_antenna.rpt]]
 set lines {}
 lappend lines [format "%-24s %8d" "router violations" $violations]

@@ -30,15 +30,26 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if {[$inst isDoNotTouch]} {
             set planned 1
-        } elseif {![string match *__buf_* [[$inst getMaster] getName]]} {
+        } elseif {![string match *buf_* [[$inst getMaster] getName]]} {
             set bare 1
         }
     }
     if {!$bare || $planned} continue
     set box [$bterm getBBox]
-    insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -net [$net getName] \
-        -buffer_name [$bterm getName].port_buffer \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set name [plain_name [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -net [$net getName] \
+        -buffer_name port_buffer_$name -net_name port_buffered_$name \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+
+    # The tool numbers the names it is given; buffer and net keep the port's.
+    set inst [$block findInst [get_full_name $buffer]]
+    if {[$block findInst port_buffer_$name] eq "NULL"} {
+        $inst rename port_buffer_$name
+    }
+    set buffered [[$inst findITerm X] getNet]
+    if {[$block findNet port_buffered_$name] eq "NULL"} {
+        $buffered rename port_buffered_$name
+    }
     incr port_buffers
 }
 puts "port buffers added: $port_buffers"

@@ -131,14 +131,30 @@ proc arrange {order} {
 
 # Chains are numbered west to east and take the scan pins in the same order.
 # Each scan port gets a buffer of its own at the pin.
-set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
+set gate_master   [$db findMaster $::env(SCAN_OUT_GATE)]
 
-proc port_buffer {bterm name} {
-    set buffer [odb::dbInst_create $::block $::buffer_master $name]
+proc new_cell {master name bterm} {
+    set cell [odb::dbInst_create $::block $master $name]
     set box [$bterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# The root of the scan_en tree: the net behind the port's own buffer.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend enable_loads $iterm
+    }
+}
+if {[llength $enable_loads] == 1} {
+    set output [[[lindex $enable_loads 0] getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set enable_net [$output getNet]
+    }
 }
 
 set pins [lsort -real -index 0 [lmap port [get_ports {scan_in[*]}] {
@@ -152,10 +168,12 @@ foreach chain [lsort -real -index 0 $chains] pin $pins {
     set order    [arrange $order]
     set scan_in  [lindex $pin 1]
     set scan_out [$block findBTerm [string map {scan_in scan_out} [$scan_in getName]]]
+    set in_name  [plain_name [$scan_in getName]]
+    set out_name [plain_name [$scan_out getName]]
 
-    set buffer [port_buffer $scan_in [$scan_in getName].buffer]
+    set buffer [new_cell $buffer_master port_buffer_$in_name $scan_in]
     [$buffer findITerm A] connect [$scan_in getNet]
-    set net [odb::dbNet_create $block [$scan_in getName].scan]
+    set net [odb::dbNet_create $block ${in_name}_chain]
     [$buffer findITerm X] connect $net
 
     foreach flop $order {
@@ -177,9 +195,18 @@ foreach chain [lsort -real -index 0 $chains] pin $pins {
         }
     }
 
-    set buffer [port_buffer $scan_out [$scan_out getName].buffer]
+    # The last flop reaches its scan output through an AND with scan_en, so
+    # that the output stays low outside shift, as the RTL's tie holds it, and
+    # a flop without a reset leaves no unknown on the port after reset.
+    set gate [new_cell $gate_master ${out_name}_gate $scan_out]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    set net [odb::dbNet_create $block ${out_name}_gated]
+    [$gate findITerm X] connect $net
+
+    set buffer [new_cell $buffer_master port_buffer_$out_name $scan_out]
     [$buffer findITerm A] connect $net
-    set out_net [odb::dbNet_create $block [$scan_out getName].port]
+    set out_net [odb::dbNet_create $block $out_name]
     [$buffer findITerm X] connect $out_net
     $scan_out connect $out_net
 
@@ -191,8 +218,8 @@ write_report scan_chains.txt [join $lines \n]
 # Scan enable tree and repair
 # ----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and regional gate; repair gives that net
-# and the new chain nets their buffer trees.
+# scan_en reaches every scan flop, regional gate and scan output gate;
+# repair gives that net and the new chain nets their buffer trees.
 connect_supplies
 estimate_parasitics -placement
 repair_design

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     }
     set output [$flop findITerm Q]
     if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block $name.scan_q]
+        $output connect [odb::dbNet_create $block [plain_name $name]_scan_q]
     }
     [$flop findITerm SCD] connect [$output getNet]
     [$flop findITerm SCE] connect $scan_enable

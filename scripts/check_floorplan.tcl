@@ -17,7 +17,6 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
@@ -39,11 +38,17 @@ set core_y1 [um [$core yMax]]
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Cells, taps and macros over the core, as sign-off counts it. The floorplan
-# is sized for the synthesized netlist; scan, taps and repair add to it.
+# Cells, taps and macros over the core, as sign-off counts it: fill and
+# decap cells, which only a routed layout holds, stay out. The floorplan is
+# sized for the synthesized netlist; scan, taps and repair add to it.
+proc is_filler {master} {
+    return [expr {[$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]]}]
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_filler $master]} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
@@ -102,7 +107,7 @@ foreach {name soft keepout} $keepouts {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [is_filler $master]} continue
         set box [$inst getBBox]
         if {[um [$box xMax]] > $x0 + 0.01 && [um [$box xMin]] < $x1 - 0.01
             && [um [$box yMax]] > $y0 + 0.01 && [um [$box yMin]] < $y1 - 0.01} {
@@ -195,30 +200,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set met5 [$tech findLayer met5]
+# A placed layout has no wires yet, and passes.
 set above 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $trunk_nets} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] >= [$met5 getRoutingLevel]} {
-            incr above
-            break
-        }
+    if {"met5" in [wire_layers $net]} {
+        incr above
     }
 }
 expect {$above == 0} "$above signal nets have wires on met5"
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Scan enable
 # ----------------------------------------------------------------------------
 
-# Each chain is traced from its scan input through buffers, inverter pairs
-# and flops to its scan output: at most SCAN_MAX_LENGTH flops, one clock
-# domain, and no synchronizer first stage at its end. Every scan flop is in
-# one chain.
 # A buffer or inverter: one signal in, one signal out, no clock.
 proc is_buffer {inst} {
     set inputs 0
@@ -233,28 +228,93 @@ proc is_buffer {inst} {
     return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# The next scan input, or the scan output, that a net reaches through buffers.
+# scan_en reaches every scan flop and regional gate through a tree of
+# buffers and inverters, no net of which drives more than the limit.
+set enable_nets [dict create]
+set enables 0
+set widest 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set enable_nets [$net getName] 1
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enables
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr gates
+    }
+}
+expect {$enables == $gates} "scan_en reaches $enables of $gates scan enable pins"
+expect {$widest <= $::env(CHECK_MAX_ENABLE_FANOUT)} "a net of the scan_en tree drives $widest pins"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is traced from its scan input through buffers, inverter pairs
+# and flops to its scan output: at most SCAN_MAX_LENGTH flops, one clock
+# domain, and no synchronizer first stage at its end. Every scan flop is in
+# one chain. The last flop reaches the output through one AND of the kind
+# in SCAN_OUT_GATE (any size), whose other input is on the scan_en tree.
+set gate_pattern [regsub {_[0-9]+$} $::env(SCAN_OUT_GATE) _*]
+
+# The other input of an enable gate, or NULL where the cell is none.
+proc enable_input {inst iterm} {
+    if {![string match $::gate_pattern [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && $input ne $iterm && [$input getNet] ne "NULL"
+            && [dict exists $::enable_nets [[$input getNet] getName]]} {
+            return $input
+        }
+    }
+    return NULL
+}
+
+# The next scan input, or the scan output, that a net reaches through
+# buffers and enable gates, with the count of enable gates passed.
 proc next_in_chain {net} {
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net gated
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                return [list port $bterm]
+                return [list port $bterm $gated]
             }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return [list flop $inst]
+                return [list flop $inst $gated]
             }
             if {[is_buffer $inst]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
+                set step 0
+            } elseif {[enable_input $inst $iterm] ne "NULL"} {
+                set step 1
+            } else {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$gated + $step}]]
                 }
             }
         }
@@ -289,11 +349,13 @@ foreach bterm [$block getBTerms] {
             expect 0 "the chain from $name ends after $length flops without a scan output"
             break
         }
-        lassign $next kind object
+        lassign $next kind object gated
         if {$kind eq "port"} {
             expect {[string map {scan_in scan_out} $name] eq [$object getName]} "the chain from $name ends at [$object getName]"
+            expect {$gated == 1} "the chain from $name reaches [$object getName] through $gated scan_en gates, not one"
             break
         }
+        expect {$gated == 0} "the chain from $name passes a scan_en gate before [$object getName]"
         if {[dict exists $seen [$object getName]]} {
             expect 0 "the chain from $name loops at [$object getName]"
             break
@@ -316,38 +378,6 @@ foreach bterm [$block getBTerms] {
 }
 expect {$chains == $::env(SCAN_CHAINS)} "$chains chains, not $::env(SCAN_CHAINS)"
 expect {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a chain"
-
-# scan_en reaches every scan flop and regional gate through a tree of
-# buffers and inverters, no net of which drives more than the limit.
-set enables 0
-set widest 0
-set queue [list [[$block findBTerm scan_en] getNet]]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCE"} {
-            incr enables
-        } elseif {[is_buffer $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-}
-set gates 0
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
-        incr gates
-    }
-}
-expect {$enables == $gates} "scan_en reaches $enables of $gates scan enable pins"
-expect {$widest <= $::env(CHECK_MAX_ENABLE_FANOUT)} "a net of the scan_en tree drives $widest pins"
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -49,6 +49,16 @@ def read_liberty(paths):
     return cells
 
 
+def is_and2(pins):
+    """True for a cell of two inputs whose one output is their AND."""
+    inputs = sorted(name for name, pin in pins.items() if pin["direction"] == "input")
+    outputs = [pin for pin in pins.values() if pin["direction"] == "output"]
+    if len(inputs) != 2 or len(outputs) != 1:
+        return False
+    function = (outputs[0]["function"] or "").replace(" ", "").strip("()")
+    return function in (f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}")
+
+
 def repeater_kind(pins):
     """'buffer' or 'inverter' for a cell of one input and one output that
     passes or inverts it, else None."""
@@ -201,6 +211,7 @@ def trace(netlist, cells, chain_count):
     loads = defaultdict(list)
     flops = {}
     repeaters = {}
+    gates = {}
     async_nets = set()
     port_nets = {}
 
@@ -223,6 +234,24 @@ def trace(netlist, cells, chain_count):
             output = [pin for pin, value in directions.items() if value["direction"] == "output"][0]
             if pins.get(output) is not None:
                 repeaters[name] = (kind, netlist.resolve(pins[output]))
+        elif directions and is_and2(directions):
+            inputs = {pin: netlist.resolve(pins[pin]) for pin, value in directions.items()
+                      if value["direction"] == "input" and pins.get(pin) is not None}
+            output = [pin for pin, value in directions.items() if value["direction"] == "output"][0]
+            if len(inputs) == 2 and pins.get(output) is not None:
+                gates[name] = (inputs, netlist.resolve(pins[output]))
+
+    # Nets that carry scan_en through buffers
+    enable_nets = set()
+    queue = [netlist.resolve("scan_en")]
+    while queue:
+        net = queue.pop()
+        if net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for name, pin in loads.get(net, []):
+            if name in repeaters and repeaters[name][0] == "buffer":
+                queue.append(repeaters[name][1])
 
     for index in range(chain_count):
         port_nets[netlist.resolve(f"scan_out[{index}]")] = index
@@ -246,6 +275,12 @@ def trace(netlist, cells, chain_count):
                 elif name in repeaters:
                     kind, output = repeaters[name]
                     queue.append((output, inversions + (kind == "inverter")))
+                elif name in gates:
+                    # A chain end gated by scan_en passes while scan_en is high.
+                    inputs, output = gates[name]
+                    other = [value for key, value in inputs.items() if key != pin]
+                    if other and other[0] in enable_nets:
+                        queue.append((output, inversions))
         return found
 
     chains = []

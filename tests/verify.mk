@@ -25,7 +25,7 @@ $(NETLIST): $(VERIFY_DEF) tests/write_netlist.tcl
 
 $(EQUIV_NETLIST): $(VERIFY_DEF) tests/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$< NETLIST=$@.tmp NETLIST_DROP_PORTS='scan_out*' \
+	NETLIST_DEF=$< NETLIST=$@.tmp \
 	  $(NETLIST_RUN) tests/write_netlist.tcl > $(EQUIV_DIR)/write.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/write.log; exit 1; }
 	mv $@.tmp $@

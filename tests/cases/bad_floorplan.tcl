@@ -47,3 +47,11 @@ set second_net [[$second findITerm SCD] getNet]
 [$second findITerm SCD] disconnect
 [$first findITerm SCD] connect $second_net
 [$second findITerm SCD] connect $first_net
+
+# The first scan output is fed straight from its chain, past its scan_en
+# gate.
+set port_buffer [[[[$block findBTerm {scan_out[0]}] getNet] getFirstOutput] getInst]
+set gate [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
+set chain_net [[$gate findITerm A] getNet]
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect $chain_net
