@@ -26,16 +26,19 @@ module sardinella_async_fifo #(
     localparam int INDEX_WIDTH = $clog2(DEPTH);
     localparam int CODE_WIDTH  = $clog2(2 * DEPTH);
 
-    logic write_closed;
-    logic write_need;
-    logic write_token;
-    logic write_clear;
-    logic write_at_start;
-    logic read_closed;
-    logic read_need;
-    logic read_token;
-    logic read_clear;
-    logic read_at_start;
+    logic       write_closed;
+    logic       write_need;
+    logic       write_token;
+    logic       write_clear;
+    logic       write_at_start;
+    logic       write_clear_taken;
+    logic       read_closed;
+    logic       read_need;
+    logic       read_token;
+    logic       read_clear;
+    logic       read_at_start;
+    logic       read_clear_taken;
+    logic [3:0] read_running;
 
     logic [INDEX_WIDTH-1:0] write_index;
     logic [CODE_WIDTH-1:0]  write_gray;
@@ -49,15 +52,27 @@ module sardinella_async_fifo #(
     // Clear handshake
     // ------------------------------------------------------------------------
 
+    // A reset of the read side closes the write port at once, as the write
+    // side's own reset does, and holds the write token. The chain releases
+    // four edges later, by which time the handshake has closed the write side.
+    always_ff @(posedge wr_sync_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_running <= '0;
+        end else begin
+            read_running <= {read_running[2:0], 1'b1};
+        end
+    end
+
     sardinella_fifo_clear #(
         .WRITE_SIDE (1'b1)
     ) u_write_control (
         .clk              (wr_sync_clk),
         .rst_n            (wr_rst_n),
+        .peer_running     (read_running[3]),
         .peer_closed      (read_closed),
         .peer_need        (read_need),
         .peer_token       (read_token),
-        .pointer_at_start (write_at_start),
+        .pointer_at_start (write_clear_taken && write_at_start),
         .clear            (write_clear),
         .closed           (write_closed),
         .need             (write_need),
@@ -69,10 +84,11 @@ module sardinella_async_fifo #(
     ) u_read_control (
         .clk              (rd_sync_clk),
         .rst_n            (rd_rst_n),
+        .peer_running     (1'b1),
         .peer_closed      (write_closed),
         .peer_need        (write_need),
         .peer_token       (write_token),
-        .pointer_at_start (read_at_start),
+        .pointer_at_start (read_clear_taken && read_at_start),
         .clear            (read_clear),
         .closed           (read_closed),
         .need             (read_need),
@@ -82,13 +98,32 @@ module sardinella_async_fifo #(
     assign wr_clearing = write_closed;
     assign rd_clearing = read_closed;
 
+    // The pointers have no reset, so in four states their start compare is
+    // unknown until the first clear. The handshake also waits for a flag,
+    // reset with its side, that the pointer clock sets when it takes a clear,
+    // and which masks the compare until then.
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_clear_taken <= 1'b0;
+        end else begin
+            write_clear_taken <= write_clear;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_clear_taken <= 1'b0;
+        end else begin
+            read_clear_taken <= read_clear;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
 
-    logic       full;
-    logic       push;
-    logic [3:0] read_running;
+    logic full;
+    logic push;
 
     sardinella_sync #(
         .WIDTH (CODE_WIDTH)
@@ -98,17 +133,6 @@ module sardinella_async_fifo #(
         .async_in (read_gray),
         .sync_out (read_gray_seen)
     );
-
-    // A reset of the read side closes the write port at once, as the write
-    // side's own reset does. The chain releases four edges later, by which
-    // time the handshake has closed the write side.
-    always_ff @(posedge wr_sync_clk or negedge rd_rst_n) begin
-        if (!rd_rst_n) begin
-            read_running <= '0;
-        end else begin
-            read_running <= {read_running[2:0], 1'b1};
-        end
-    end
 
     assign full     = (read_gray_seen == write_gray_full);
     assign wr_ready = !write_closed && !full && read_running[3];

@@ -7,6 +7,7 @@ module sardinella_fifo_clear #(
 ) (
     input  logic clk,
     input  logic rst_n,
+    input  logic peer_running,
 
     input  logic peer_closed,
     input  logic peer_need,
@@ -29,7 +30,8 @@ module sardinella_fifo_clear #(
     logic peer_token_seen;
 
     // Left out of reset on purpose. The views then never jump when this side
-    // is reset, and the side can act on them as soon as it is released.
+    // is reset, and they settle during a reset because every peer flop they
+    // sample has a reset or a load of its own.
     sardinella_sync #(
         .WIDTH (3)
     ) u_peer_sync (
@@ -45,6 +47,7 @@ module sardinella_fifo_clear #(
 
     logic holding;
     logic holding_q;
+    logic settled;
     logic held;
     logic pass;
 
@@ -55,21 +58,59 @@ module sardinella_fifo_clear #(
     assign holding = WRITE_SIDE ? (token == peer_token_seen) : (token != peer_token_seen);
 
     // The token must be seen for two cycles, so that the peer's levels, which
-    // change no later than its token, are at least as new as the token. Like
-    // the views, this flop is not reset.
-    assign held = holding && holding_q;
+    // change no later than its token, are at least as new as the token.
+    assign held = holding && holding_q && settled;
 
-    always_ff @(posedge clk) begin
-        holding_q <= holding;
-    end
+    // A read reset sets both tokens to 0, so that the write side holds the
+    // token after it. The write token loads 0 from the read reset's chain
+    // instead of resetting on it, so that a scan shift through the chain
+    // resets nothing. The write reset leaves the token alone, because a token
+    // taken from a read side that is still clearing would let both sides act.
+    generate
+        if (WRITE_SIDE) begin : g_write_token
+            always_ff @(posedge clk) begin
+                if (!peer_running) begin
+                    token     <= 1'b0;
+                    holding_q <= 1'b0;
+                end else begin
+                    holding_q <= holding;
+                    if (pass) begin
+                        token <= !token;
+                    end
+                end
+            end
 
-    // Kept through reset, as the pointers are, so that the token is never
-    // lost or duplicated.
-    always_ff @(posedge clk) begin
-        if (pass) begin
-            token <= !token;
+            assign settled = 1'b1;
+        end else begin : g_read_token
+            logic [3:0] settle_q;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    token     <= 1'b0;
+                    holding_q <= 1'b0;
+                end else begin
+                    holding_q <= holding;
+                    if (pass) begin
+                        token <= !token;
+                    end
+                end
+            end
+
+            // After its reset the read side ignores the token for four
+            // edges. The write token may still move once before the chain
+            // stops it, and this keeps that move from looking like a pass.
+            // The margin holds for clocks less than two to one apart.
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    settle_q <= '0;
+                end else begin
+                    settle_q <= {settle_q[2:0], 1'b1};
+                end
+            end
+
+            assign settled = settle_q[3];
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Handshake state
@@ -81,9 +122,13 @@ module sardinella_fifo_clear #(
     //   100  cleared, waiting for the token to come back
     //   000  open
     logic cleared;
+    logic hand_back;
 
-    assign cleared = clear && pointer_at_start;
-    assign pass    = cleared || (WRITE_SIDE && !closed && holding);
+    // A side that has cleared hands the token straight back while the peer
+    // still needs a clear. The peer may have been reset after its own clear.
+    assign cleared   = clear && pointer_at_start;
+    assign hand_back = closed && !need && held && peer_need_seen;
+    assign pass      = cleared || hand_back || (WRITE_SIDE && !closed && holding);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -107,7 +152,7 @@ module sardinella_fifo_clear #(
                 if (held && peer_closed_seen) begin
                     clear <= 1'b1;
                 end
-            end else if (held) begin
+            end else if (held && !peer_need_seen) begin
                 closed <= 1'b0;
             end
         end

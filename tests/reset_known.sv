@@ -58,8 +58,7 @@ module sardinella_reset_known_tb;
 
     // From the assertion of the resets on, every control output is sampled
     // at each falling edge of its own clock, and scan_out at both stream
-    // clocks. The FIFO clear tokens have no reset, so in four states neither
-    // clear handshake finishes and in_ready is never expected to rise.
+    // clocks.
     bit checking = 1'b0;
     int unknown_in_ready  = 0;
     int unknown_out_valid = 0;
