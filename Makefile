@@ -284,6 +284,8 @@ check_cases: $(call stage_def,detail_place)
 SIGNOFF_OUT  = $(FLOW_DIR)/signoff
 SIGNOFF_VARS = -D views=$(FLOW_DIR)/views -D netlist=$(SYNTH_NETLIST) -D layout=$(FINAL_DEF) -D stream=$(FINAL_GDS)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FLOW_DIR) VERIFY_DIR=$(FLOW_DIR)/verify
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@if [ -n "$$CI" ]; then echo "signoff: not in CI, a whole run takes an hour and 25 GB"; exit 1; fi
@@ -291,7 +293,7 @@ signoff:
 	$(SIGNOFF_MAKE) gds views
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name at $$(date +%T)"; "$$@" || failed="$$failed $$name"; }; \
-	step sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT); \
+	step sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	step scan_shift $(SIGNOFF_MAKE) scan_shift; \
 	step reset_known $(SIGNOFF_MAKE) reset_known; \
 	if [ -f scripts/trunk_record.mk ]; then \
