@@ -16,4 +16,5 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 === =========== ================= ========= ========= ========= ========= ===== ================ =======================
 01  e616bf5     detail placement  +0.845    0         not run   not run   -     48.9%, 40,740    01-first-placement.rst
 02  d0724f8     GDS, sign-off     +0.504    0         +0.110    none      1     49.8%, 40,512    02-first-signoff.rst
+03  9957786     GDS, sign-off     +0.358    0         +0.010    none      1     49.4%, 40,683    03-second-signoff.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ =======================
