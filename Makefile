@@ -294,8 +294,8 @@ signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name at $$(date +%T)"; "$$@" || failed="$$failed $$name"; }; \
 	step sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
-	step scan_shift $(SIGNOFF_MAKE) scan_shift; \
-	step reset_known $(SIGNOFF_MAKE) reset_known; \
+	step scan_shift $(SIGNOFF_MAKE) scan_shift VERIFY_DEF=$(FINAL_DEF); \
+	step reset_known $(SIGNOFF_MAKE) reset_known VERIFY_DEF=$(FINAL_DEF); \
 	if [ -f scripts/trunk_record.mk ]; then \
 	  step trunk_record $(SIGNOFF_MAKE) trunk_record RECORD_DIR=$(FLOW_DIR)/trunk RECORD_STRICT=1; \
 	else \

@@ -318,6 +318,12 @@ through a synchronizer never resets the chains.
 Both asynchronous FIFOs are emptied when either of their two domains is reset.
 The side that leaves reset requests a clear, the other side clears its pointer
 and acknowledges, and both sides stay closed until the handshake has completed.
+The handshake passes a token between the sides, and only the holder may clear
+its pointer. Its rules were proved in an explicit-state model for clocks less
+than 2:1 apart, which holds for every pair of the block's clocks (at most
+1.46:1) and in test mode, where both sides run on scan_clk. Every flop of the
+handshake takes a known value from reset, so a four-state simulation finds no
+unknown control output.
 The request and acknowledge cross through two-flop synchronizers on the
 ungated clock of each side. A side on a gated clock (the input FIFO's read side
 in iw, the output FIFO's write side in pi) reports its clear to the sequencer,
@@ -398,3 +404,11 @@ flops each. A chain never crosses a clock domain or ends on the first stage of
 a synchronizer. The estimated 8,000 flops need at least eight chains, and 12
 keep the domains and regions apart. The scan shift simulation flushes every
 chain of the routed netlist and puts zeros through every synchronizer stage.
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit 7824b27, after the last change that the sign-off
+runs called for (a known reset state for the FIFO clear handshake). From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit, and CI runs the coverage check as well.

@@ -155,7 +155,7 @@ ci: tool_check
 	rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@echo "== function at $$(date +%T)"
-	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	@echo "== flow through placement at $$(date +%T)"
 	$(CI_MAKE) place
 	@echo "== equivalence at $$(date +%T)"
