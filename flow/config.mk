@@ -38,12 +38,13 @@ export KIT_DIODE      := sky130_fd_sc_hd__diode_2
 export KIT_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # Probe and low-power cells stay out. Scan and enable flops are barred
-# from synthesis, so that every register gets a plain scan twin. An o21ai_0
-# abutting an and2_0 broke the kit's npc.2 rule in the GDS, so it is barred.
+# from synthesis, so that every register gets a plain scan twin. An and2_0
+# abutting an o21ai_0 or o21ai_1 on its left broke the kit's npc.2 rule in
+# the GDS, so both and2_0 and o21ai_0 are barred.
 export KIT_DONT_USE   := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
                          sky130_fd_sc_hd__lpflow_* \
                          sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
-                         sky130_fd_sc_hd__o21ai_0
+                         sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0
 
 # ----------------------------------------------------------------------------
 # Synthesis
