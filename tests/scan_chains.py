@@ -241,17 +241,21 @@ def trace(netlist, cells, chain_count):
             if len(inputs) == 2 and pins.get(output) is not None:
                 gates[name] = (inputs, netlist.resolve(pins[output]))
 
-    # Nets that carry scan_en through buffers
+    # Nets that carry scan_en through buffers and pairs of inverters
     enable_nets = set()
-    queue = [netlist.resolve("scan_en")]
+    seen = set()
+    queue = [(netlist.resolve("scan_en"), 0)]
     while queue:
-        net = queue.pop()
-        if net in enable_nets:
+        net, inversions = queue.pop()
+        if (net, inversions) in seen:
             continue
-        enable_nets.add(net)
+        seen.add((net, inversions))
+        if inversions == 0:
+            enable_nets.add(net)
         for name, pin in loads.get(net, []):
-            if name in repeaters and repeaters[name][0] == "buffer":
-                queue.append(repeaters[name][1])
+            if name in repeaters:
+                kind, output = repeaters[name]
+                queue.append((output, inversions ^ (kind == "inverter")))
 
     for index in range(chain_count):
         port_nets[netlist.resolve(f"scan_out[{index}]")] = index
