@@ -47,17 +47,17 @@ The last column names the bench run or layout run that covers the finding.
      - End macros flush with the core edge left their outer side pins unreachable.
      - serious
      - A 30 um channel with a placement blockage between each end macro and the core edge.
-     - floorplan check in CI (end channels and blockages); run 03: routing check with no open and no router violation, and LVS passed with every pin of the position table and image bank 1 on its net
+     - floorplan check in CI (end channels and blockages); run 05: routing check with no open and no router violation, and LVS passed with every pin of the position table and image bank 1 on its net
    * - DR-6
      - Macro pins lie on three edges, so about 55 nets pass through each gap.
      - minor
      - The plan states the real pin edges and the gap width is checked against them.
-     - run 03: global route with no overflow on real tracks (2,036 edges over the derated capacity, each with free tracks), routing check with no open
+     - run 03: global route with no overflow on real tracks (2,036 edges over the derated capacity, each with free tracks); run 05: routing check with no open
    * - DR-7
      - A zero shifted through a reset synchronizer reset that domain in mid-shift.
      - serious
      - While test_mode is high each domain's reset comes straight from its port.
-     - make scan_shift on the netlist of commit 9957786: 12 chains flushed with zeros, ones and random bits, no internal reset event; with the bypass turned off (tests/cases/scan_shift) it shows 853
+     - make scan_shift on the routed netlist of run 05: 12 chains flushed with zeros, ones and random bits, no internal reset event; with the bypass turned off (tests/cases/scan_shift) it shows 853
    * - DR-8
      - An output reset during readout lost the FIFO's words while the core went on sending, so the transport took a pixel for a header.
      - serious
