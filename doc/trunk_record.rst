@@ -12,32 +12,36 @@ sardinella-epic: Core Clock Trunk Record
 
 The core clock of sardinella_epic enters at the clk_core pin in the centre of
 the north edge and passes the test mux u_mux_core.u_cell
-(sky130_fd_sc_hd__mux2_4), from which about 260 um of met4 take it down to the
-trunk track at y = 766.7 um. The trunk runs east and west on met5 along the
-band in three arms, each driven by a sky130_fd_sc_hd__clkbuf_16. The east and
-west arms start below the root mux, and the far-west arm starts from a repeater
-at the westmost tap of the west arm. The four regional gates (u_gate_iw,
-u_gate_sg, u_gate_fft and u_gate_pi, each a sky130_fd_sc_hd__sdlclkp_4) and
-three ungated tap buffers hang on the arms. The ungated taps clock the core
-side of the input FIFO crossing, the core side of the output FIFO crossing, and
-the sequencer with the core reset synchronizer. Every tap except the sg gate
-reaches its arm through delay pads, which bring it to the latency of the
-slowest tree.
+(sky130_fd_sc_hd__mux2_4), from which about 255 um of met4 take it down to the
+trunk row, where the trunk cells are placed at y = 762.96 to 768.40 um. The
+trunk runs east and west on met5 along the row in three arms, each driven by a
+sky130_fd_sc_hd__clkbuf_16. The east and west arms start below the root mux,
+and the far-west arm starts from a repeater at the west end of the west arm,
+next to the sg gate. The four regional gates (u_gate_iw, u_gate_sg, u_gate_fft
+and u_gate_pi, each a sky130_fd_sc_hd__sdlclkp_4) and three ungated tap buffers
+hang on the arms. The ungated taps clock the core side of the input FIFO
+crossing, the core side of the output FIFO crossing, and the sequencer with the
+core reset synchronizer. The iw and sg gates take their clock straight off
+their arms. The fft and pi gates and the three ungated taps reach their arms
+through delay pads, which bring them towards the latency of the slowest tree.
 
-The figures in this record come from one run of the trunk record on the routed
-layout, with parasitics extracted at the three corners. The run is listed
-below.
+The figures in this record come from the trunk record step of one whole
+sign-off run, measured on the routed layout of that run with parasitics
+extracted at the three corners. The run is listed below.
 
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-command        ``make trunk_record``, record joined 2026-12-20 08:18:17
-record         build/trunk/trunk_record.txt
-commit         765ceef, with uncommitted changes in the working tree
-layout         build/flow/final/sardinella_epic.def as it was at the time of
-               the run (113,606,722 bytes, written 2026-12-20 07:47:17)
+command        ``make signoff``, whose trunk record step started at
+               11:11:04 with RECORD_DIR=build/flow/trunk and
+               RECORD_STRICT=1, record joined 2026-12-20 11:13:23
+record         build/trunk/trunk_record.txt, with the figures and logs of
+               the corner sessions in build/flow/trunk
+commit         64bcb5c, with uncommitted changes in the working tree
+layout         build/flow/final/sardinella_epic.def from the same run
+               (111,175,219 bytes, written 2026-12-20 10:39:09)
 parasitics     build/flow/final/sardinella_epic_CORNER.spef, written
-               2026-12-20 07:48 to 07:49 from the same layout
+               2026-12-20 10:39:24 to 10:39:37 from the same layout
 constraints    func constraints, tree built, every clock propagated
 ============== ==============================================================
 
@@ -46,101 +50,117 @@ constraints    func constraints, tree built, every clock propagated
 
 The specification's targets and the measured worst case over the three corners
 are given below. The insertion delay is missed at the slow corner, by
-1.136 ns. The skew and the gated share are met at every corner.
+0.999 ns, and so is the skew across all core sinks, by 0.282 ns. The gated
+share is met at every corner.
 
 ========================= ============ ========================= =========
 Target                    Limit        Measured                  Verdict
 ========================= ============ ========================= =========
-insertion delay           <= 3.5 ns    4.636 ns (ss_100C_1v60)   missed
-skew, all core sinks      <= 0.6 ns    0.415 ns (ss_100C_1v60)   met
-core flops behind gates   >= 90 %      98.8 % (every corner)     met
+insertion delay           <= 3.5 ns    4.499 ns (ss_100C_1v60)   missed
+skew, all core sinks      <= 0.6 ns    0.882 ns (ss_100C_1v60)   missed
+core flops behind gates   >= 90 %      98.7 % (every corner)     met
 ========================= ============ ========================= =========
 
-At the typical corner the latest sink sees the clock at 2.530 ns and at the
-fast corner at 1.651 ns, so the insertion delay is met there.
+At the typical corner the latest sink sees the clock at 2.359 ns, with a skew of
+0.447 ns, and at the fast corner at 1.513 ns, with a skew of 0.264 ns, so both
+targets are met there.
 
-.. figure:: trunk_record.png
+.. figure:: pictures/trunk.png
    :width: 100%
 
-   Clock nets of the routed layout, with the trunk's arms and cells and the
-   regional gates highlighted. The macro row lies along the south edge.
+   Clock nets of the routed layout of this record, drawn by make pictures from
+   the same build, with the trunk's arms and cells and the regional gates
+   highlighted. The macro row lies along the south edge.
 
 3 Trunk route
 =============
 
-The nets from the clk_core pin to the taps are listed below, with their wire
-length by layer in um. No route net has wire on li1.
+The nets from the clk_core pin to the taps are listed below by arm, with their
+wire length by layer in um. No route net has wire on li1.
 
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
 Net                      Driver                    Arm       met1   met2   met3   met4   met5   Total
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
-clk_core                 clk_core pin              root      0.0    0.8    6.4    11.1   0.0    18.3
-_3878_                   u_mux_core.u_cell         root      0.1    0.2    6.7    260.6  0.0    267.7
-clk_core_trunk_east      u_mux_core.trunk_east     east      2.3    3.7    0.5    4.9    1128.6 1140.0
-clk_core_trunk_west      u_mux_core.trunk_west     west      0.9    3.6    1.3    4.3    826.0  836.1
-clk_core_trunk_far_west  u_mux_core.trunk_far_west far_west  1.2    1.7    1.2    4.7    949.6  958.4
-clk_pad_pi2              u_mux_core.pad_pi2        east      0.0    0.3    4.1    1.8    0.0    6.3
-clk_pad_pi7              u_mux_core.pad_pi7        east      6.4    0.7    0.0    0.0    0.0    7.1
-clk_pad_output5          u_mux_core.pad_output5    east      0.0    0.3    4.5    3.7    0.0    8.5
-clk_pad_output9          u_mux_core.pad_output9    east      0.0    0.7    6.2    1.4    0.0    8.3
-clk_pad_output11         u_mux_core.pad_output11   east      0.0    0.5    2.9    0.0    0.0    3.4
-clk_pad_output12         u_mux_core.pad_output12   east      0.1    0.3    2.5    0.0    0.0    2.8
-clk_pad_fft1             u_mux_core.pad_fft1       west      1.8    2.0    0.0    0.0    0.0    3.9
-clk_pad_sequencer6       u_mux_core.pad_sequencer6 west      0.0    0.1    3.4    3.1    0.0    6.5
-clk_pad_iw4              u_mux_core.pad_iw4        far_west  1.4    2.0    0.0    0.0    0.0    3.4
-clk_pad_input3           u_mux_core.pad_input3     far_west  0.0    0.3    9.2    1.8    0.0    11.3
-clk_pad_input8           u_mux_core.pad_input8     far_west  0.0    0.3    1.4    0.0    0.0    1.7
-clk_pad_input10          u_mux_core.pad_input10    far_west  0.1    0.1    1.8    0.0    0.0    2.0
-all                                                          14.3   17.8   52.2   297.4  2904.2 3285.8
+clk_core                 clk_core pin              root      0.0    0.5    6.0    14.1   0.0    20.7
+_3878_                   u_mux_core.u_cell         root      0.0    0.2    9.8    255.2  0.0    265.2
+clk_core_trunk_east      u_mux_core.trunk_east     east      0.0    2.8    0.9    4.1    1119.6 1127.4
+clk_core_trunk_west      u_mux_core.trunk_west     west      3.7    3.1    0.8    2.2    631.7  641.5
+clk_core_trunk_far_west  u_mux_core.trunk_far_west far_west  0.0    3.5    1.2    1.4    1154.7 1160.8
+clk_pad_pi2              u_mux_core.pad_pi2        east      0.0    0.8    0.4    1.6    8.9    11.8
+clk_pad_output4          u_mux_core.pad_output4    east      0.0    0.2    0.5    2.5    0.0    3.2
+clk_pad_output7          u_mux_core.pad_output7    east      0.0    0.3    6.1    0.0    0.0    6.4
+clk_pad_fft1             u_mux_core.pad_fft1       west      0.0    0.7    0.2    1.7    6.2    8.8
+clk_pad_sequencer5       u_mux_core.pad_sequencer5 west      0.0    0.2    3.7    2.5    0.0    6.4
+clk_pad_sequencer8       u_mux_core.pad_sequencer8 west      0.0    0.5    2.5    0.0    0.0    3.0
+clk_pad_input3           u_mux_core.pad_input3     far_west  0.0    0.4    1.1    0.0    0.0    1.4
+clk_pad_input6           u_mux_core.pad_input6     far_west  0.0    0.2    4.6    2.5    0.0    7.3
+all                                                          3.7    13.6   37.7   287.7  2921.1 3263.8
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
 
-The met5 wire of the east arm spans x = 2133.3 to 3255.0 um, that of the west
-arm 1315.3 to 2133.9 um and that of the far-west arm 387.9 to 1323.9 um, so the
-trunk covers 2867 um of the 4185.5 um core width. Besides the pads and taps,
-the east arm drives the input of antload241 (sky130_fd_sc_hd__inv_2), the far-
-west arm that of antload242 (sky130_fd_sc_hd__inv_1), and the west arm two
-antenna diodes (ANTENNA_501, ANTENNA_502).
+The met5 wire of the east arm spans x = 2130.2 to 3246.4 um, that of the west
+arm 1525.0 to 2132.7 um and that of the far-west arm 387.9 to 1532.4 um, so the
+trunk covers 2858.5 um. The pads pad_pi2 and pad_fft1 also reach their gates
+on met5, over 8.9 um and 6.2 um. Besides the pads and taps, the east arm drives
+the input of antload220 (sky130_fd_sc_hd__inv_2), the far-west arm that of
+antload221 (sky130_fd_sc_hd__buf_1), and the west arm two antenna diodes
+(ANTENNA_433, ANTENNA_434).
 
 The cells on the route are listed below, each at its centre.
 
 ========================== ================================ ======== ======== ========================
 Cell                       Master                           x (um)   y (um)   Drives
 ========================== ================================ ======== ======== ========================
-u_mux_core.u_cell          sky130_fd_sc_hd__mux2_4          2130.26  1024.08  _3878_
-u_mux_core.trunk_east      sky130_fd_sc_hd__clkbuf_16       2130.26  771.12   clk_core_trunk_east
-u_mux_core.trunk_west      sky130_fd_sc_hd__clkbuf_16       2130.26  765.68   clk_core_trunk_west
-u_mux_core.trunk_far_west  sky130_fd_sc_hd__clkbuf_16       1319.74  765.68   clk_core_trunk_far_west
-u_mux_core.pad_pi2         sky130_fd_sc_hd__clkdlybuf4s15_1 3255.42  765.68   clk_pad_pi2
-u_mux_core.pad_pi7         sky130_fd_sc_hd__clkbuf_1        3252.43  768.40   clk_pad_pi7
-u_mux_core.pad_output5     sky130_fd_sc_hd__clkdlybuf4s50_1 2870.40  762.96   clk_pad_output5
-u_mux_core.pad_output9     sky130_fd_sc_hd__clkdlybuf4s50_1 2870.40  768.40   clk_pad_output9
-u_mux_core.pad_output11    sky130_fd_sc_hd__clkbuf_1        2866.49  765.68   clk_pad_output11
-u_mux_core.pad_output12    sky130_fd_sc_hd__clkbuf_1        2867.87  765.68   clk_pad_output12
-u_mux_core.pad_fft1        sky130_fd_sc_hd__clkdlybuf4s25_1 1880.48  762.96   clk_pad_fft1
-u_mux_core.pad_sequencer6  sky130_fd_sc_hd__clkdlybuf4s50_1 1320.20  771.12   clk_pad_sequencer6
-u_mux_core.pad_iw4         sky130_fd_sc_hd__clkdlybuf4s18_1 390.08   762.96   clk_pad_iw4
-u_mux_core.pad_input3      sky130_fd_sc_hd__clkdlybuf4s50_1 509.22   771.12   clk_pad_input3
-u_mux_core.pad_input8      sky130_fd_sc_hd__clkdlybuf4s50_1 503.24   768.40   clk_pad_input8
-u_mux_core.pad_input10     sky130_fd_sc_hd__clkbuf_1        505.77   768.40   clk_pad_input10
+u_mux_core.u_cell          sky130_fd_sc_hd__mux2_4          2129.80  1018.64  _3878_
+u_mux_core.trunk_east      sky130_fd_sc_hd__clkbuf_16       2127.04  768.40   clk_core_trunk_east
+u_mux_core.trunk_west      sky130_fd_sc_hd__clkbuf_16       2129.80  762.96   clk_core_trunk_west
+u_mux_core.trunk_far_west  sky130_fd_sc_hd__clkbuf_16       1529.50  768.40   clk_core_trunk_far_west
+u_mux_core.pad_pi2         sky130_fd_sc_hd__clkbuf_1        3245.53  765.68   clk_pad_pi2
+u_mux_core.pad_output4     sky130_fd_sc_hd__clkdlybuf4s50_1 2941.24  762.96   clk_pad_output4
+u_mux_core.pad_output7     sky130_fd_sc_hd__clkdlybuf4s50_1 2944.00  765.68   clk_pad_output7
+u_mux_core.pad_fft1        sky130_fd_sc_hd__clkbuf_1        1881.17  768.40   clk_pad_fft1
+u_mux_core.pad_sequencer5  sky130_fd_sc_hd__clkdlybuf4s50_1 1794.46  762.96   clk_pad_sequencer5
+u_mux_core.pad_sequencer8  sky130_fd_sc_hd__clkbuf_1        1791.93  765.68   clk_pad_sequencer8
+u_mux_core.pad_input3      sky130_fd_sc_hd__clkdlybuf4s50_1 508.76   762.96   clk_pad_input3
+u_mux_core.pad_input6      sky130_fd_sc_hd__clkdlybuf4s50_1 512.44   762.96   clk_pad_input6
 ========================== ================================ ======== ======== ========================
+
+The clock arrival at the input pin (A or A0) and the output pin (X) of each
+cell on the route is given below in ns.
+
+========================== ======== ======== ======== ======== ======== ========
+Cell                       ss in    ss out   tt in    tt out   ff in    ff out
+========================== ======== ======== ======== ======== ======== ========
+u_mux_core.u_cell          0.027    0.510    0.015    0.259    0.010    0.170
+u_mux_core.trunk_east      0.514    1.169    0.262    0.603    0.173    0.396
+u_mux_core.trunk_west      0.514    1.036    0.262    0.537    0.173    0.353
+u_mux_core.trunk_far_west  1.041    1.660    0.541    0.871    0.357    0.575
+u_mux_core.pad_pi2         1.179    1.575    0.611    0.792    0.402    0.502
+u_mux_core.pad_output4     1.179    2.194    0.610    1.176    0.402    0.765
+u_mux_core.pad_output7     2.194    3.049    1.176    1.679    0.765    1.099
+u_mux_core.pad_fft1        1.040    1.371    0.540    0.703    0.356    0.453
+u_mux_core.pad_sequencer5  1.041    1.989    0.540    1.081    0.357    0.712
+u_mux_core.pad_sequencer8  1.989    2.163    1.081    1.173    0.713    0.770
+u_mux_core.pad_input3      1.669    2.648    0.878    1.430    0.581    0.938
+u_mux_core.pad_input6      2.648    3.500    1.430    1.930    0.938    1.272
+========================== ======== ======== ======== ======== ======== ========
 
 4 Taps
 ======
 
-The taps are listed below from west to east, each at its centre, with the
-number of sinks that hang on it.
+The taps are listed below from west to east, each at its centre, with the net
+that feeds it and the number of sinks that hang on it.
 
-========= ======== ======================== ========================== ======== ======== ========= =====
-Tap       Kind     Cell                     Master                     x (um)   y (um)   Arm       Sinks
-========= ======== ======================== ========================== ======== ======== ========= =====
-iw        gated    u_gate_iw.u_cell         sky130_fd_sc_hd__sdlclkp_4 392.38   765.68   far_west  675
-input     ungated  u_mux_core.tap_input     sky130_fd_sc_hd__clkbuf_4  507.84   768.40   far_west  21
-sequencer ungated  u_mux_core.tap_sequencer sky130_fd_sc_hd__clkbuf_4  1319.74  768.40   west      41
-sg        gated    u_gate_sg.u_cell         sky130_fd_sc_hd__sdlclkp_4 1519.84  768.40   west      884
-fft       gated    u_gate_fft.u_cell        sky130_fd_sc_hd__sdlclkp_4 1882.78  765.68   west      3703
-output    ungated  u_mux_core.tap_output    sky130_fd_sc_hd__clkbuf_4  2869.94  765.68   east      29
-pi        gated    u_gate_pi.u_cell         sky130_fd_sc_hd__sdlclkp_4 3257.72  768.40   east      2235
-========= ======== ======================== ========================== ======== ======== ========= =====
+========= ======== ======================== ========================== ======== ======== ======================= ========= =====
+Tap       Kind     Cell                     Master                     x (um)   y (um)   Fed by                  Arm       Sinks
+========= ======== ======================== ========================== ======== ======== ======================= ========= =====
+iw        gated    u_gate_iw.u_cell         sky130_fd_sc_hd__sdlclkp_4 394.22   768.40   clk_core_trunk_far_west far_west  676
+input     ungated  u_mux_core.tap_input     sky130_fd_sc_hd__clkbuf_4  510.14   765.68   clk_pad_input6          far_west  25
+sg        gated    u_gate_sg.u_cell         sky130_fd_sc_hd__sdlclkp_4 1528.58  762.96   clk_core_trunk_west     west      884
+sequencer ungated  u_mux_core.tap_sequencer sky130_fd_sc_hd__clkbuf_4  1794.00  765.68   clk_pad_sequencer8      west      41
+fft       gated    u_gate_fft.u_cell        sky130_fd_sc_hd__sdlclkp_4 1886.00  768.40   clk_pad_fft1            west      3703
+output    ungated  u_mux_core.tap_output    sky130_fd_sc_hd__clkbuf_4  2940.78  765.68   clk_pad_output7         east      29
+pi        gated    u_gate_pi.u_cell         sky130_fd_sc_hd__sdlclkp_4 3250.36  765.68   clk_pad_pi2             east      2236
+========= ======== ======================== ========================== ======== ======== ======================= ========= =====
 
 The clock arrival at the input pin (CLK or A) and the output pin (GCLK or X) of
 each tap is given below in ns.
@@ -148,13 +168,13 @@ each tap is given below in ns.
 ========= ======== ======== ======== ======== ======== ========
 Tap       ss in    ss out   tt in    tt out   ff in    ff out
 ========= ======== ======== ======== ======== ======== ========
-iw        2.259    2.767    1.172    1.427    0.760    0.921
-input     3.732    4.020    2.045    2.201    1.343    1.445
-sequencer 2.120    2.510    1.141    1.353    0.747    0.886
-sg        1.133    1.673    0.586    0.840    0.386    0.538
-fft       1.776    2.242    0.911    1.140    0.589    0.732
-output    3.535    3.815    1.925    2.076    1.252    1.351
-pi        2.015    2.525    1.024    1.277    0.650    0.807
+iw        1.669    2.259    0.878    1.160    0.581    0.750
+input     3.500    3.799    1.931    2.092    1.272    1.378
+sg        1.041    1.755    0.541    0.895    0.357    0.578
+sequencer 2.163    2.491    1.173    1.349    0.771    0.887
+fft       1.371    1.756    0.703    0.886    0.454    0.566
+output    3.049    3.398    1.679    1.867    1.099    1.223
+pi        1.575    2.143    0.792    1.072    0.502    0.676
 ========= ======== ======== ======== ======== ======== ========
 
 5 Insertion delay and skew
@@ -171,16 +191,16 @@ below and are the same at every corner.
 ========= ======================= ====== ====== =========
 Region    Taps                    Sinks  Flops  SRAM pins
 ========= ======================= ====== ====== =========
-iw        iw                      675    673    2
+iw        iw                      676    674    2
 sg        sg                      884    876    8
 fft       fft                     3703   3703   0
-pi        pi                      2235   2231   4
-input     input                   21     21     0
+pi        pi                      2236   2232   4
+input     input                   25     25     0
 output    output                  29     29     0
 sequencer sequencer               41     41     0
-ungated   input, output,          91     91     0
+ungated   input, output,          95     95     0
           sequencer
-all       all seven               7588   7574   14
+all       all seven               7594   7580   14
 ========= ======================= ====== ====== =========
 
 The figures at the slow corner (ss_100C_1v60) are given below in ns.
@@ -188,15 +208,15 @@ The figures at the slow corner (ss_100C_1v60) are given below in ns.
 ========= ======== ======== ======== ========
 Region    Min      Max      Mean     Skew
 ========= ======== ======== ======== ========
-iw        4.435    4.506    4.487    0.070
-sg        4.350    4.512    4.401    0.162
-fft       4.407    4.534    4.456    0.127
-pi        4.513    4.636    4.581    0.123
-input     4.339    4.342    4.340    0.003
-output    4.631    4.636    4.635    0.005
-sequencer 4.221    4.294    4.263    0.073
-ungated   4.221    4.636    4.400    0.415
-all       4.221    4.636    4.488    0.415
+iw        3.618    3.680    3.648    0.063
+sg        3.731    3.834    3.803    0.103
+fft       3.674    3.760    3.716    0.087
+pi        4.103    4.499    4.166    0.396
+input     4.137    4.141    4.139    0.004
+output    4.120    4.130    4.126    0.010
+sequencer 3.909    4.013    3.973    0.104
+ungated   3.909    4.141    4.064    0.233
+all       3.618    4.499    3.857    0.882
 ========= ======== ======== ======== ========
 
 The figures at the typical corner (tt_025C_1v80) are given below in ns.
@@ -204,15 +224,15 @@ The figures at the typical corner (tt_025C_1v80) are given below in ns.
 ========= ======== ======== ======== ========
 Region    Min      Max      Mean     Skew
 ========= ======== ======== ======== ========
-iw        2.347    2.385    2.376    0.038
-sg        2.321    2.413    2.348    0.092
-fft       2.334    2.398    2.358    0.065
-pi        2.367    2.439    2.408    0.072
-input     2.381    2.384    2.382    0.002
-output    2.524    2.530    2.528    0.006
-sequencer 2.289    2.329    2.315    0.039
-ungated   2.289    2.530    2.398    0.241
-all       2.289    2.530    2.374    0.241
+iw        1.912    1.941    1.931    0.029
+sg        1.974    2.034    2.017    0.060
+fft       1.950    2.000    1.974    0.051
+pi        2.150    2.359    2.190    0.210
+input     2.285    2.288    2.287    0.004
+output    2.264    2.270    2.267    0.006
+sequencer 2.124    2.193    2.167    0.069
+ungated   2.124    2.288    2.229    0.164
+all       1.912    2.359    2.042    0.447
 ========= ======== ======== ======== ========
 
 The figures at the fast corner (ff_n40C_1v95) are given below in ns.
@@ -220,25 +240,31 @@ The figures at the fast corner (ff_n40C_1v95) are given below in ns.
 ========= ======== ======== ======== ========
 Region    Min      Max      Mean     Skew
 ========= ======== ======== ======== ========
-iw        1.536    1.562    1.556    0.027
-sg        1.516    1.575    1.533    0.059
-fft       1.522    1.562    1.539    0.040
-pi        1.513    1.565    1.544    0.052
-input     1.569    1.571    1.570    0.002
-output    1.646    1.651    1.648    0.005
-sequencer 1.505    1.530    1.522    0.025
-ungated   1.505    1.651    1.573    0.146
-all       1.505    1.651    1.542    0.146
+iw        1.249    1.276    1.265    0.027
+sg        1.272    1.315    1.304    0.043
+fft       1.270    1.305    1.286    0.035
+pi        1.375    1.505    1.406    0.129
+input     1.510    1.513    1.512    0.003
+output    1.482    1.486    1.484    0.004
+sequencer 1.397    1.448    1.428    0.050
+ungated   1.397    1.513    1.467    0.116
+all       1.249    1.513    1.324    0.264
 ========= ======== ======== ======== ========
 
-Within the sinks of any one tap the skew stays under 0.17 ns. Across all core
-sinks, those of the sequencer tap are the earliest at every corner and those of
-the output tap the latest (at the slow corner together with pi), so the ungated
-taps set the skew. The gated regions alone span 0.286 ns at the slow corner.
+Behind every tap except pi the skew stays at or under 0.104 ns at the slow
+corner. The pi region spans 0.396 ns there (0.210 ns at the typical corner and
+0.129 ns at the fast corner), and its mean of 4.166 ns lies 0.063 ns above its
+minimum and 0.333 ns below its maximum. Across all core sinks, those of the iw
+tap are the earliest at every corner. The latest is a pi sink at the slow and
+typical corners, so pi and iw set the skew there, and an input sink at the
+fast corner. At the slow corner the iw, sg and fft sinks together span 3.618 to
+3.834 ns and the ungated sinks 3.909 to 4.141 ns, while every pi sink arrives
+after 4.103 ns.
+
 Note that the derates widen the spread that the timer sees between two sinks
 that share little of the tree. The earliest early arrival leads the latest late
-arrival by 0.819 ns at the slow corner, 0.459 ns at the typical corner and
-0.289 ns at the fast corner.
+arrival by 1.228 ns at the slow corner, 0.630 ns at the typical corner and
+0.383 ns at the fast corner.
 
 6 Latency against the budget
 ============================
@@ -252,21 +278,25 @@ includes the pads.
 ===================================== ====== ====== ====== ====== ======
 Section                               Budget iw     sg     fft    pi
 ===================================== ====== ====== ====== ====== ======
-clock pin and test mux to the trunk   0.4    0.531  0.531  0.531  0.531
-trunk and pads, up to the gate        0.8    1.728  0.602  1.245  1.483
-regional gate                         0.4    0.508  0.540  0.466  0.510
-regional tree                         1.2    1.738  2.839  2.292  2.111
-total                                 2.8    4.506  4.512  4.534  4.636
+clock pin and test mux to the trunk   0.4    0.514  0.514  0.514  0.514
+trunk and pads, up to the gate        0.8    1.155  0.527  0.858  1.061
+regional gate                         0.4    0.590  0.714  0.385  0.568
+regional tree                         1.2    1.422  2.079  2.004  2.356
+total                                 2.8    3.680  3.834  3.760  4.499
 ===================================== ====== ====== ====== ====== ======
 
-The regional trees take 1.7 to 2.8 ns against their 1.2 ns, and they account
-for most of the miss. The sg tree, at 2.84 ns, is the slowest, and sg is the
-one gate without a pad, so the pads lift the other taps to its latency. The
-unpadded trunk is within its budget to the far east tap (0.724 ns from the
-trunk drivers to pad_pi2) but not to the far west, where the clock passes two
-clkbuf_16 (1.219 ns to pad_iw4). The root section takes 0.531 ns against 0.4
-ns, almost all of it in the mux2_4, which drives the 268 um net down to the
-track.
+The regional trees take 1.4 to 2.4 ns against their 1.2 ns, and they account
+for most of the miss. The pi tree, at 2.356 ns, is the slowest, followed by sg
+at 2.079 ns. Only the fft gate is within its 0.4 ns, and the sg gate takes the
+longest at 0.714 ns. The pad pad_pi2 (a clkbuf_1) puts 0.396 ns between the
+east arm and the pi gate, which is more than the margin by which the skew is
+missed, and pad_fft1 puts 0.331 ns before the fft gate.
+
+The trunk without pads is within its budget to the far east tap (0.665 ns from
+the trunk driver inputs to pad_pi2) but not to the far west, where the clock
+passes two clkbuf_16 and reaches the iw gate after 1.155 ns. The root section
+takes 0.514 ns against 0.4 ns, almost all of it in the mux2_4 (0.483 ns from
+its input to its output), which drives the 265 um net down to the trunk row.
 
 7 Gated share
 =============
@@ -277,11 +307,11 @@ behind the regional gates is given below, and is the same at every corner.
 ============================== ======
 Item                           Value
 ============================== ======
-core flops                     7574
-behind a regional gate         7483
-ungated (input 21, output 29,  91
+core flops                     7580
+behind a regional gate         7485
+ungated (input 25, output 29,  95
 sequencer 41)
-share behind regional gates    98.8 %
+share behind regional gates    98.7 %
 ============================== ======
 
 All 14 SRAM clock pins hang on regional gates, but they are not flops and are
@@ -294,12 +324,13 @@ left out of the share.
 other, with 4 threads. Each session reads the technology, cell and SRAM LEFs,
 the routed DEF, the cell Liberty of the corner, the typical Liberty views of
 the SRAMs and the SPEF of the corner, then the func constraints with the tree
-marked as built and every clock propagated. A session takes about 45 s and 1
-GB. A last session joins the figures of the corners into the record, which is
-written to build/trunk/trunk_record.txt and ends in one verdict line per
-target. The misses are printed, and the run fails on a miss only with
-``RECORD_STRICT=1``. The layout, parasitics and output folder can be changed
-with RECORD_DEF, RECORD_SPEF_DIR and RECORD_DIR. The target never rebuilds the
+marked as built and every clock propagated. In this run each corner session
+took 45 to 48 s. A last session joins the figures of the corners into the
+record, which ends in one verdict line per target. The misses are printed, and
+the run fails on a miss only with ``RECORD_STRICT=1``, which the sign-off run
+sets, so its trunk record step failed on the two misses. The layout,
+parasitics, output folder and record file can be changed with RECORD_DEF,
+RECORD_SPEF_DIR, RECORD_DIR and RECORD_FILE. The target never rebuilds the
 layout.
 
 A session stops with a non-zero exit, before anything is written, on any of
@@ -323,8 +354,9 @@ one route, the layout unchanged since        rewritten during the run
 
 Each case in tests/cases/trunk_record is a sed script for the routed DEF or
 for the slow corner's SPEF, and ``make trunk_record_cases`` runs a slow-corner
-session on each edited file and requires it to fail. The cases and the
-failures seen are listed below.
+session on each edited file and requires it to fail. The sign-off run does not
+run the cases, so the failures listed below are those seen when they were last
+run, on an earlier layout.
 
 ========================== =========================================== ==========================================
 Case                       Edit                                        Failure seen
@@ -340,15 +372,11 @@ other_design.spef.sed      the SPEF header names another design        edited.sp
 
 The following points are outside the record or were not checked.
 
-- In each session 1,068 drivers outside the clock nets have no parasitics as
-  read, mostly unloaded antenna inverters, SRAM read data pins, tie cells and
-  the stream and scan port buffers, whose bracketed names the SPEF reader does
-  not match. None is on a clock net, so the figures do not depend on them.
-- The clock reports that the layout flow writes with its corner views read
-  0.045 ns earlier at the slow corner for this layout, at the same skew,
-  because the constraints of the views leave out the clk_core driving cell.
+- In each session 932 drivers outside the clock nets have no parasitics as
+  read. None is on a clock net, since the session checks that, so the figures
+  do not depend on them.
+- The clock reports that the layout flow writes with its corner views are not
+  part of the record. Their constraints leave out the clk_core driving cell,
+  so they give earlier arrivals than this record.
 - The shift mode (scan_clk through the roots) and the clk_in and clk_out trees
   are not recorded.
-- The placement stages were run again at 08:03, after the routed layout
-  measured here was written, so the record must be run again once a new
-  routed layout is in build/flow/final.
