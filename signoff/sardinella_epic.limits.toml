@@ -93,3 +93,7 @@ max = 1200
 [[goal]]
 figure = "macro_area_um2"           # five 256x32 and two 512x32 macros placed
 min = 1522000
+
+[[goal]]
+figure = "die_area_um2"             # outline at 46% starting utilization of the frozen netlist, about 4,206 x 1,032 um
+max = 4400000
