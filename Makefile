@@ -119,7 +119,7 @@ place: $(call stage_def,detail_place)
 
 # These stages read the database of the one before, with the libraries of
 # both corners, and save a database and a DEF.
-ROUTE_STAGES := clock_trunk clock_tree repair global_route detail_route antenna finish
+ROUTE_STAGES := clock_trunk clock_tree repair global_route detail_route eco antenna finish
 
 stage_db = $(FLOW_DIR)/$(1).odb
 previous_clock_trunk  := $(call stage_def,detail_place)
@@ -127,7 +127,8 @@ previous_clock_tree   := $(call stage_db,clock_trunk)
 previous_repair       := $(call stage_db,clock_tree)
 previous_global_route := $(call stage_db,repair)
 previous_detail_route := $(call stage_db,global_route)
-previous_antenna      := $(call stage_db,detail_route)
+previous_eco          := $(call stage_db,detail_route)
+previous_antenna      := $(call stage_db,eco)
 previous_finish       := $(call stage_db,antenna)
 
 # The antenna stage has OpenROAD check each round's DEF with a script of
@@ -135,6 +136,9 @@ previous_finish       := $(call stage_db,antenna)
 extra_antenna := flow/antenna_check.tcl $(FLOW_DIR)/global_route.guide
 
 $(FLOW_DIR)/global_route.guide: $(call stage_db,global_route)
+
+# The ECO stage reroutes what it changes on the same guides.
+extra_eco := $(FLOW_DIR)/global_route.guide
 
 ROUTE_COMMON := flow/common.tcl flow/corners.tcl tools/tools.mk $(PNR_HOOKS) $(PLACE_SDC) $(SRAM_VIEWS) $(SRAM_LEFS)
 

@@ -160,12 +160,6 @@ export TRUNK_LAYERS    := met5
 export TRUNK_PADS      := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
                           sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
 
-# Delay pads of one footprint, fastest first, with their delay at the slow
-# corner in ns, among which a routed pad may change.
-export TRUNK_PAD_FAMILY := sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
-                           sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-export TRUNK_PAD_DELAYS := 0.45 0.52 0.68 0.95
-
 # The input and output roots move into their own domain's region, next to
 # the clock pin, and scan_clk reaches them through a buffer each. A clock
 # pin further than the reach (um) from its root gets a buffer by the pin.
@@ -215,7 +209,7 @@ export ROUTE_SRAM_GATE_AREA := 0.06
 # setup or hold missing at global route, in ns.
 export ROUTE_MAX_MISS       := 0.15
 
-# Margins of the repair on extracted wires after routing, in ns.
+# Margins of the ECO repair on extracted wires after routing, in ns.
 export ROUTE_SETUP_MARGIN   := 0.05
 export ROUTE_HOLD_MARGIN    := 0.05
 
