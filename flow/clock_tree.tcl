@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/corners.tcl
-load_stage slow
+load_stage {slow typical fast}
 read_constraints $::env(PLACE_SDC)
 
 set block [ord::get_db_block]
@@ -47,7 +47,8 @@ set sinks [tap_sinks $taps]
 # own pin, between trunk and tap. Delays are guessed low, so that each
 # round gets closer without passing the target.
 set pad_guess [dict create]
-foreach cell $::env(TRUNK_PADS) guess {0.90 0.55 0.40 0.20} {
+foreach entry $::env(TRUNK_PADS) {
+    lassign [split $entry :] cell guess
     dict set pad_guess $cell $guess
 }
 
@@ -92,6 +93,9 @@ proc balance {taps sinks clock prefix {target ""}} {
     return $pads
 }
 
+# The SRAM write clock chains are balanced with the taps, each on its own.
+set taps  [dict merge $taps [feed_taps]]
+set sinks [tap_sinks $taps]
 set pads [balance $taps $sinks clk_core u_mux_core.pad_TAP]
 
 # In shift mode scan_clk drives all three roots, and the registers at the
@@ -125,6 +129,33 @@ dict for {name middle} [dict merge [middles $roots $root_sinks scan_clk] [dict c
     lappend lines [format "%-12s %10.3f" $name $middle]
 }
 lappend lines "" [format "%-12s %8d" pads $pads]
+
+# Every corner, estimated wires: latency over the core sinks, the pads'
+# chains and SRAM write clocks included, and clock pin slew against the
+# sign-off limit of 0.150 ns at the typical corner.
+set core_sinks {}
+set clock_pins [get_pins [lsort -unique [lmap pin [concat [all_registers -clock_pins -edge_triggered] \
+    [get_pins -quiet -of_objects [get_cells -quiet *.u_sram] -filter "name =~ clk*"]] {get_full_name $pin}]]]
+foreach pin $clock_pins {
+    if {[clock_arrival $pin] ne ""} {
+        lappend core_sinks $pin
+    }
+}
+lappend lines "" [format "%-14s %8s %10s %10s %10s %12s %8s" corner sinks "first ns" "last ns" "skew ns" "slew max ns" "> 0.150"]
+foreach corner [lmap role {slow typical fast} {corner_name $role}] {
+    set times [lmap pin $core_sinks {clock_arrival $pin clk_core $corner}]
+    set slews {}
+    foreach pin $clock_pins {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+        if {[regexp {\^ [0-9.]+:([0-9.]+)} $text -> slew]} {
+            lappend slews $slew
+        }
+    }
+    set over [llength [lmap slew $slews {expr {$slew > 0.150 ? $slew : [continue]}}]]
+    lappend lines [format "%-14s %8d %10.3f %10.3f %10.3f %12.3f %8d" $corner [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [tcl::mathfunc::max {*}$slews] $over]
+}
 write_report clock_tree.txt [join $lines \n]
 
 report_clock_latency

@@ -56,13 +56,16 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc centroid_x {iterms} {
-    set sum 0.0
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm $iterms {
         set box [[$iterm getInst] getBBox]
-        set sum [expr {$sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     }
-    return [expr {$sum / max(1, [llength $iterms])}]
+    set count [expr {max(1, [llength $iterms])}]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 proc loads {net} {
@@ -73,6 +76,15 @@ proc loads {net} {
         }
     }
     return $found
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output pin"
 }
 
 proc new_cell {master name} {
@@ -145,26 +157,85 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Core root
+# ----------------------------------------------------------------------------
+
+# The test mux stands under the clk_core pin and is sized up, because it
+# drives the drop to the trunk row and the arm drivers there.
+set root_mux  [$block findInst u_mux_core.u_cell]
+set root_net  [[$root_mux findITerm X] getNet]
+set core_pin  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x    [um [expr {([$core_pin xMin] + [$core_pin xMax]) / 2}]]
+set root_y    [um [expr {([$core_pin yMin] + [$core_pin yMax]) / 2}]]
+$root_mux swapMaster [$db findMaster $::env(TRUNK_ROOT_MUX)]
+place_at $root_mux $root_x [expr {$root_y - 15}]
+set sinks [loads $root_net]
+$root_net setSigType CLOCK
+
+# ----------------------------------------------------------------------------
 # Regional gates
 # ----------------------------------------------------------------------------
 
-# Each gate stands on the track over the middle of its registers.
-set root_mux [$block findInst u_mux_core.u_cell]
-set root_net [[$root_mux findITerm X] getNet]
-set root_box [$root_mux getBBox]
-set root_x   [um [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
-set sinks    [loads $root_net]
-$root_net setSigType CLOCK
-
+# Each gate stands on the track over the middle of its registers, and
+# drives one large buffer beside it, on which the region's tree is built.
 set taps [dict create]
 set gate_cells [lmap wrapper $::env(TRUNK_GATES) {string cat $wrapper .u_cell}]
 foreach wrapper $::env(TRUNK_GATES) {
     set gate  [$block findInst $wrapper.u_cell]
     set gated [loads [[$gate findITerm GCLK] getNet]]
-    set x     [centroid_x $gated]
+    set x     [lindex [centroid $gated] 0]
     place_at $gate $x $trunk_y
     [$gate findITerm CLK] disconnect
+
+    set drive [new_cell $::env(TRUNK_REGION_DRIVER) $wrapper.drive]
+    place_at $drive $x [expr {$trunk_y - 5.44}]
+    set net [odb::dbNet_create $block ${wrapper}_drive]
+    $net setSigType CLOCK
+    foreach iterm $gated {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$drive findITerm X] connect $net
+    [$drive findITerm A] connect [[$gate findITerm GCLK] getNet]
     dict set taps [string map {u_gate_ ""} $wrapper] [list [$gate findITerm CLK] $x [llength $gated]]
+
+    # Each SRAM's write clock pin lies at the foot of its macro, 400 um
+    # under the logic strip. It gets a chain of its own from the gate, down
+    # the channel beside the macro, about as deep as the region's tree: the
+    # first stages beside the gate, the next above the macro row, the last
+    # by the pin. The tree builder would count a chain hung on the driver's
+    # net as one more sink and start it at the tree's leaves.
+    set index 0
+    foreach iterm $gated {
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock] || [[$iterm getMTerm] getName] ne $::env(TRUNK_FEED_PIN)} continue
+        set pin_box [$iterm getBBox]
+        set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set pin_y   [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set channel_x [expr {[um [[$macro getBBox] xMin]] - $::env(FP_MACRO_GAP) / 2.0}]
+        set channel_x [expr {max($channel_x, [um [[$block getCoreArea] xMin]] + 5)}]
+        set feed [[$gate findITerm GCLK] getNet]
+        for {set stage 1} {$stage <= $::env(TRUNK_FEED_STAGES)} {incr stage} {
+            set master [expr {$stage == 1 ? $::env(TRUNK_FEED_FIRST) : $::env(TRUNK_FEED_BUFFER)}]
+            set cell [new_cell $master $wrapper.feed_${index}_$stage]
+            if {$stage < $::env(TRUNK_FEED_STAGES) - 1} {
+                place_at $cell $x [expr {$trunk_y - 3 * ($index + $stage)}]
+            } elseif {$stage < $::env(TRUNK_FEED_STAGES)} {
+                place_at $cell $channel_x [expr {$macro_top + 8}]
+            } elseif {$pin_y < [um [[$macro getBBox] yMin]] + 2} {
+                place_at $cell $pin_x [expr {$pin_y - 8}]
+            } else {
+                place_at $cell [expr {$pin_x - 8}] $pin_y
+            }
+            [$cell findITerm A] connect $feed
+            set feed [odb::dbNet_create $block ${wrapper}_feed_${index}_$stage]
+            $feed setSigType CLOCK
+            [$cell findITerm X] connect $feed
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        incr index
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -194,7 +265,7 @@ foreach entry $::env(TRUNK_UNGATED) {
         error "the ungated tap $name takes no register of the core root"
     }
 
-    set x   [centroid_x $own]
+    set x   [lindex [centroid $own] 0]
     set tap [new_cell $::env(TRUNK_TAP) u_mux_core.tap_$name]
     place_at $tap $x $trunk_y
     set net [odb::dbNet_create $block clk_core_$name]
@@ -211,33 +282,30 @@ foreach entry $::env(TRUNK_UNGATED) {
 # Trunk
 # ----------------------------------------------------------------------------
 
-# The trunk is one line on the track, cut into arms. An arm off the root
-# has its driver on the track below the root mux; an arm off another arm
-# has its repeater at that arm's last tap on the way out.
+# Every arm starts at the foot of the drop under the root mux and runs along
+# the track to its farthest tap, with no repeater on the way, so that every
+# tap is the same number of stages from the pin. The arm's driver is an
+# inverter, which drives a long met5 wire faster than a buffer of its size;
+# a small inverter ahead of it keeps the clock's sense.
 set lines [list [format "%-10s %-10s %9s %8s" tap arm "x um" sinks]]
-set arms [dict create]
 foreach entry $::env(TRUNK_ARMS) {
-    lassign [split $entry :] arm parent members
-    set members [split $members ,]
-    set xs [lmap member $members {lindex [dict get $taps $member] 1}]
-    if {$parent eq "root"} {
-        set x $root_x
-        set feed $root_net
-    } else {
-        set parent_xs [lmap member [dict get $arms $parent] {lindex [dict get $taps $member] 1}]
-        set toward [expr {[tcl::mathfunc::min {*}$xs] < $root_x ? "min" : "max"}]
-        set x [tcl::mathfunc::$toward {*}$parent_xs]
-        set feed [$block findNet clk_core_trunk_$parent]
+    lassign [split $entry :] arm members
+    set feed $root_net
+    if {$::env(TRUNK_PREDRIVER) ne ""} {
+        set pre [new_cell $::env(TRUNK_PREDRIVER) u_mux_core.pre_$arm]
+        place_at $pre $root_x $trunk_y
+        [$pre findITerm A] connect $feed
+        set feed [odb::dbNet_create $block clk_core_pre_$arm]
+        $feed setSigType CLOCK
+        [output_of $pre] connect $feed
     }
-    dict set arms $arm $members
-
     set driver [new_cell $::env(TRUNK_DRIVER) u_mux_core.trunk_$arm]
-    place_at $driver $x $trunk_y
+    place_at $driver $root_x $trunk_y
     set net [odb::dbNet_create $block clk_core_trunk_$arm]
     $net setSigType CLOCK
     [$driver findITerm A] connect $feed
-    [$driver findITerm X] connect $net
-    foreach member $members {
+    [output_of $driver] connect $net
+    foreach member [split $members ,] {
         lassign [dict get $taps $member] pin tap_x count
         $pin connect $net
         lappend lines [format "%-10s %-10s %9.1f %8d" $member $arm $tap_x $count]
@@ -260,11 +328,11 @@ check_placement -verbose
 
 # The trunk's cells stay where they are through every later step.
 foreach inst [$block getInsts] {
-    if {[string match u_mux_*.* [$inst getName]] || [$inst getName] in $gate_cells} {
+    if {[string match u_mux_*.* [$inst getName]] || [string match u_gate_*.* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
-set_dont_touch [get_cells {u_mux_*.* u_gate_*.u_cell}]
+set_dont_touch [get_cells {u_mux_*.* u_gate_*.*}]
 
 # ----------------------------------------------------------------------------
 # Record and save

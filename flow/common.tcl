@@ -82,7 +82,7 @@ proc plain_new_names {} {
         foreach object $objects {
             set name [$object getName]
             if {[regexp {^[A-Za-z0-9_]+$} $name] || [info exists ::noted_names($kind,$name)]} continue
-            if {$kind eq "inst" && [regexp {^u_mux_[a-z]+\.[A-Za-z0-9_]+$} $name]} continue
+            if {$kind eq "inst" && [regexp {^u_(mux|gate)_[a-z]+\.[A-Za-z0-9_]+$} $name]} continue
             set base [plain_name $name]
             set plain $base
             for {set index 1} {[$block find[string totitle $kind] $plain] ne "NULL"} {incr index} {

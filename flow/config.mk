@@ -145,20 +145,31 @@ export PLACE_CLOCK_LAYERS  := met3-met5
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-# The regional gates and the ungated taps hang on a met5 trunk. Each
-# ungated tap takes the core root's registers whose names match its
-# pattern, the last one the rest. The trunk is cut into arms, NAME:FEED:TAPS,
-# fed by the root or another arm, and the taps with the slowest trees sit
-# on the short arms. Delay cells pad the faster taps to the latency of the
-# slowest.
-export TRUNK_DRIVER    := sky130_fd_sc_hd__clkbuf_16
+# The regional gates and the ungated taps hang on a met5 trunk of three
+# arms, NAME:TAPS, each driven from the foot of the drop under the root mux.
+# Each ungated tap takes the core root's registers whose names match its
+# pattern, the last one the rest.
+export TRUNK_ROOT_MUX  := sky130_fd_sc_hd__mux2_8
+export TRUNK_PREDRIVER := sky130_fd_sc_hd__clkinv_4
+export TRUNK_DRIVER    := sky130_fd_sc_hd__clkinv_16
+export TRUNK_ARMS      := east:pi,output west:fft,sg,sequencer far_west:iw,input
+export TRUNK_LAYERS    := met5
+export TRUNK_GATES     := u_gate_iw u_gate_sg u_gate_fft u_gate_pi
+export TRUNK_REGION_DRIVER := sky130_fd_sc_hd__clkbuf_16
 export TRUNK_TAP       := sky130_fd_sc_hd__clkbuf_4
 export TRUNK_UNGATED   := input:u_input_fifo.* output:u_output_fifo.* sequencer:*
-export TRUNK_GATES     := u_gate_iw u_gate_sg u_gate_fft u_gate_pi
-export TRUNK_ARMS      := east:root:pi,output west:root:fft,sg,sequencer far_west:west:iw,input
-export TRUNK_LAYERS    := met5
-export TRUNK_PADS      := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
-                          sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+
+# Each SRAM's write clock pin gets a chain of its own from its region's
+# gate, with about as many stages as the region's tree has levels.
+export TRUNK_FEED_PIN     := clk0
+export TRUNK_FEED_FIRST   := sky130_fd_sc_hd__clkbuf_2
+export TRUNK_FEED_BUFFER  := sky130_fd_sc_hd__clkbuf_16
+export TRUNK_FEED_STAGES  := 5
+
+# Balance stages ahead of the faster taps, each a cell and its delay at the
+# slow corner in ns with a light load, guessed low. They are buffers like
+# the trees' own, so their delay follows the corner as the trees' does.
+export TRUNK_PADS      := sky130_fd_sc_hd__clkbuf_4:0.25
 
 # The input and output roots move into their own domain's region, next to
 # the clock pin, and scan_clk reaches them through a buffer each. A clock
@@ -173,9 +184,10 @@ export TRUNK_PORT_REACH   := 100
 
 # Leaves aim at a clock slew of CTS_MAX_SLEW ns at the slow corner, above
 # the library's 0.163, so that each drives a larger cluster and the trees
-# need fewer levels. About 0.14 ns then reaches the typical corner, within
-# sign-off's 0.15.
-export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# need fewer levels. About 0.13 ns then reaches the typical corner, within
+# sign-off's 0.15. Inverters among the tree's cells take a level about 0.15
+# ns faster than buffers of the same size.
+export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_MAX_SLEW    := 0.20
 export CTS_MAX_SKEW    := 0.25
 export CTS_BALANCE_TOLERANCE := 0.04

@@ -66,7 +66,7 @@ proc load_stage {roles} {
 
     source $::env(KIT_RC)
     set_dont_use $::env(KIT_DONT_USE)
-    set_dont_touch [get_cells {u_mux_*.* u_gate_*.u_cell}]
+    set_dont_touch [get_cells {u_mux_*.* u_gate_*.*}]
     set_layers
     hold_clock_layers
     note_names
@@ -147,8 +147,10 @@ proc core_taps {} {
     set block [ord::get_db_block]
     set taps [dict create]
     foreach wrapper $::env(TRUNK_GATES) {
-        set gate [$block findInst $wrapper.u_cell]
-        dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [[$gate findITerm GCLK] getNet]]
+        set gate  [$block findInst $wrapper.u_cell]
+        set drive [$block findInst $wrapper.drive]
+        set tree  [expr {$drive eq "NULL" ? [$gate findITerm GCLK] : [$drive findITerm X]}]
+        dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [$tree getNet]]
     }
     foreach entry $::env(TRUNK_UNGATED) {
         set name [lindex [split $entry :] 0]
@@ -158,11 +160,30 @@ proc core_taps {} {
     return $taps
 }
 
-# The tap behind a clock pin, found back through the tree's buffers.
+# The SRAM write clock chains in the form of the taps, each with its first
+# stage, where a balance stage would go, and the net at the SRAM pin.
+proc feed_taps {} {
+    set block [ord::get_db_block]
+    set taps [dict create]
+    foreach wrapper $::env(TRUNK_GATES) {
+        for {set index 0} {[$block findInst $wrapper.feed_${index}_1] ne "NULL"} {incr index} {
+            set first [$block findInst $wrapper.feed_${index}_1]
+            set last  [$block findInst $wrapper.feed_${index}_$::env(TRUNK_FEED_STAGES)]
+            dict set taps [string map {u_gate_ ""} $wrapper]_feed$index [list $first A [[$last findITerm X] getNet]]
+        }
+    }
+    return $taps
+}
+
+# The tap behind a clock pin, found back through the tree's buffers to the
+# tap's tree net or to the tap cell itself (the SRAM write clock chains hang
+# on the gate's own output).
 proc tap_of {taps iterm} {
     set nets [dict create]
+    set cells [dict create]
     dict for {name tap} $taps {
         dict set nets [[lindex $tap 2] getName] $name
+        dict set cells [[lindex $tap 0] getName] $name
     }
     for {set depth 0} {$depth < 40} {incr depth} {
         set net [$iterm getNet]
@@ -176,6 +197,9 @@ proc tap_of {taps iterm} {
         if {$driver eq "NULL"} {
             return ""
         }
+        if {[dict exists $cells [[$driver getInst] getName]]} {
+            return [dict get $cells [[$driver getInst] getName]]
+        }
         set iterm [[$driver getInst] findITerm A]
         if {$iterm eq "NULL"} {
             return ""
@@ -188,8 +212,11 @@ proc tap_of {taps iterm} {
 proc tap_sinks {taps} {
     set block [ord::get_db_block]
     set sinks [dict create]
-    foreach pin [concat [all_registers -clock_pins -edge_triggered] \
-                        [get_pins -quiet -of_objects [get_cells -quiet *.u_sram] -filter "name =~ clk*"]] {
+    # The timer counts the SRAMs among the registers, so each clock pin is
+    # taken once by name.
+    set names [lsort -unique [lmap pin [concat [all_registers -clock_pins -edge_triggered] \
+        [get_pins -quiet -of_objects [get_cells -quiet *.u_sram] -filter "name =~ clk*"]] {get_full_name $pin}]]
+    foreach pin [get_pins $names] {
         set iterm [$block findITerm [get_full_name $pin]]
         if {$iterm eq "NULL"} continue
         set tap [tap_of $taps $iterm]
@@ -213,12 +240,15 @@ proc domain_roots {} {
     return $roots
 }
 
-# Late rising arrival of a clock at a pin, in ns, at the slow corner.
-proc clock_arrival {pin {clock clk_core}} {
+# Late rising arrival of a clock at a pin, in ns, at the slow corner or
+# the one given.
+proc clock_arrival {pin {clock clk_core} {corner ""}} {
     set scenes [lmap scene [sta::scenes] {$scene name}]
-    set corner [expr {[corner_name slow] in $scenes ? [corner_name slow] : [lindex $scenes 0]}]
+    if {$corner eq ""} {
+        set corner [expr {[corner_name slow] in $scenes ? [corner_name slow] : [lindex $scenes 0]}]
+    }
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
         return $late
     }
     return ""
