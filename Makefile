@@ -189,17 +189,14 @@ gds: $(FINAL_GDS)
 FINAL_DB     := $(call stage_db,finish)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC     := $(FLOW_DIR)/views/$(DESIGN_NAME)_func_view.sdc
-MODE_SDCS    := $(addprefix $(FLOW_DIR)/final/,$(notdir $(wildcard constraints/$(DESIGN_NAME)_func.sdc constraints/$(DESIGN_NAME)_shift.sdc)))
+VIEW_MODES   := func shift
+MODE_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
 
 # A timing view counts the ports' driving cell into its arcs, so the views
 # are written from a copy of the functional constraints without it.
 $(VIEW_SDC): constraints/$(DESIGN_NAME)_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' $< > $@
-
-$(FLOW_DIR)/final/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # Each corner's view and parasitics in a session of its own.
 # $(1) corner
@@ -230,11 +227,107 @@ $(FLOW_DIR)/final/$(DESIGN_NAME).lef: $(FLOW_DIR)/abstract.sum
 
 $(FLOW_DIR)/final/$(DESIGN_NAME).v: $(FLOW_DIR)/final/$(DESIGN_NAME).lef
 
+# Each mode's constraints are handed off once for each corner, with the port
+# delays as numbers from the clock arrivals of the routed block on that
+# corner's parasitics. One session serves the three corners of a mode.
+# $(1) mode
+define mode_constraints
+$$(eval $$(call checksum,handoff_$(1),$$(FINAL_DB) constraints/$$(DESIGN_NAME)_$(1).sdc flow/handoff_sdc.tcl $$(ROUTE_COMMON) $$(foreach corner,$$(VIEW_CORNERS),$$(FLOW_DIR)/final/$$(DESIGN_NAME)_$$(corner).spef),KIT_% PLACE_% TRUNK_% DESIGN_NAME))
+
+$(FLOW_DIR)/final/$(DESIGN_NAME)_$(1)_$(firstword $(VIEW_CORNERS)).sdc: $(FLOW_DIR)/handoff_$(1).sum
+	STAGE=handoff_$(1) IN_FILE=$$(FINAL_DB) HANDOFF_MODE=$(1) HANDOFF_SOURCE=constraints/$(DESIGN_NAME)_$(1).sdc \
+	  $$(PNR_RUN) -log $(FLOW_DIR)/logs/handoff_$(1).log flow/handoff_sdc.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/handoff_$(1).log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  mv $(FLOW_DIR)/final/$(DESIGN_NAME)_$(1)_$$$$corner.sdc.tmp $(FLOW_DIR)/final/$(DESIGN_NAME)_$(1)_$$$$corner.sdc; \
+	done
+
+$(foreach corner,$(wordlist 2,$(words $(VIEW_CORNERS)),$(VIEW_CORNERS)),$(FLOW_DIR)/final/$(DESIGN_NAME)_$(1)_$(corner).sdc): \
+  $(FLOW_DIR)/final/$(DESIGN_NAME)_$(1)_$(firstword $(VIEW_CORNERS)).sdc
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
+
 VIEWS := $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN_NAME).lef $(FLOW_DIR)/final/$(DESIGN_NAME).v $(MODE_SDCS) \
          $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/final/$(DESIGN_NAME)_$(corner).lib $(FLOW_DIR)/final/$(DESIGN_NAME)_$(corner).spef)
 
 views: $(VIEWS)
 	@cat $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/reports/clock_$(corner).txt)
+
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+
+# Every view in VIEWS_CHECK_FROM is read back in a fresh session of its own:
+# OpenROAD for the abstract, timing views, netlist and constraints, KLayout
+# for the GDS. The target builds nothing, so that it judges the views as
+# they were handed off, and a missing one fails. VIEWS_CHECK_PARTS picks
+# among lef, liberty, netlist, sdc and gds. It needs a routed block, so it
+# stays out of CI.
+.PHONY: views_check views_check_cases
+
+VIEWS_CHECK_FROM  ?= $(FLOW_DIR)/final
+VIEWS_CHECK_LOGS  ?= $(FLOW_DIR)/logs/views_check
+VIEWS_CHECK_PARTS ?= lef liberty netlist sdc gds
+VIEWS_CHECK_RUN    = VIEWS_CHECK_FROM=$(VIEWS_CHECK_FROM) $(OPENROAD_RUN) scripts/views_check.tcl
+
+GDS_CHECK = import sys, klayout.db as db; \
+  gds, name = sys.argv[1:3]; layout = db.Layout(); layout.read(gds); \
+  tops = [cell.name for cell in layout.top_cells()]; top = layout.cell(name); \
+  good = name in tops and not top.bbox().empty(); \
+  print(f"PASS  gds: top cell {name} of {layout.cells()} cells, {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um" \
+        if good else f"FAIL  gds: top cells {tops}, none a drawn {name}"); \
+  print("views_check gds: " + ("passed" if good else "1 checks failed")); sys.exit(0 if good else 1)
+
+views_check:
+	@mkdir -p $(VIEWS_CHECK_LOGS); failed=""; \
+	check() { \
+	  name=$$1; shift; log=$(VIEWS_CHECK_LOGS)/$$name.log; \
+	  if "$$@" > $$log 2>&1 && grep -q '^views_check .*: passed$$' $$log; then grep '^PASS' $$log; \
+	  else grep -E '^FAIL|checks failed$$' $$log || { tail -5 $$log; echo "$$name: the check stopped short"; }; failed="$$failed $$name"; fi; \
+	}; \
+	for part in $(VIEWS_CHECK_PARTS); do \
+	  case $$part in \
+	  lef|netlist) check $$part env VIEWS_CHECK_PART=$$part $(VIEWS_CHECK_RUN);; \
+	  liberty) for corner in $(VIEW_CORNERS); do \
+	      check liberty_$$corner env VIEWS_CHECK_PART=liberty VIEW_CORNER=$$corner $(VIEWS_CHECK_RUN); done;; \
+	  sdc) for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	      check sdc_$${mode}_$$corner env VIEWS_CHECK_PART=sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_CHECK_RUN); done; done;; \
+	  gds) if [ -z "$$PYTHON_EXE" ]; then echo "gds: PYTHON_EXE is not set"; failed="$$failed gds"; \
+	      else check gds $$PYTHON_EXE -c '$(GDS_CHECK)' $(VIEWS_CHECK_FROM)/$(DESIGN_NAME).gds $(DESIGN_NAME); fi;; \
+	  *) echo "views_check: no part named $$part"; failed="$$failed $$part";; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views_check: failed:$$failed"; exit 1; fi; \
+	echo "views_check: every view passed"
+
+# Each case in tests/cases/views_check is a sed script NAME.PART.sed for
+# the views that PART reads. The edited copies stand beside links to the
+# others, and that part's check must then fail.
+VIEWS_CHECK_CASES := $(wildcard tests/cases/views_check/*.sed)
+
+views_check_cases:
+	@test -n "$(VIEWS_CHECK_CASES)" || { echo "tests/cases/views_check holds no case"; exit 1; }
+	@for case in $(VIEWS_CHECK_CASES); do \
+	  name=$$(basename $$case .sed); part=$${name##*.}; \
+	  case $$part in sdc) ext=sdc;; liberty) ext=lib;; lef) ext=lef;; netlist) ext=v;; \
+	    *) echo "$$case: no part named $$part"; exit 1;; esac; \
+	  folder=$(FLOW_DIR)/views_check_cases/$${name%.*}; \
+	  rm -rf $$folder; mkdir -p $$folder/final; \
+	  for view in $(VIEWS_CHECK_FROM)/*; do ln -s $$(realpath $$view) $$folder/final/; done; \
+	  edited=0; \
+	  for view in $$folder/final/*.$$ext; do \
+	    sed -f $$case $$view > $$view.new || exit 1; \
+	    if cmp -s $$view $$view.new; then rm $$view.new; else rm $$view; mv $$view.new $$view; edited=1; fi; \
+	  done; \
+	  test $$edited = 1 || { echo "$$case: the edit changes nothing"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -s views_check VIEWS_CHECK_PARTS=$$part \
+	       VIEWS_CHECK_FROM=$$folder/final VIEWS_CHECK_LOGS=$$folder/logs > $$folder/check.log 2>&1; then \
+	    echo "$$case: the check passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q 'checks failed$$' $$folder/check.log || { tail -5 $$folder/check.log; echo "$$case: the check stopped short"; exit 1; }; \
+	  grep '^FAIL' $$folder/check.log; echo "$$case: the check fails, as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Pictures and checks
