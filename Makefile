@@ -13,7 +13,7 @@ export FLOW_DIR
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place clock route gds views pictures check check_cases signoff clean FORCE
+.PHONY: all synth floorplan place clock clock_budget route gds views pictures check check_cases signoff clean FORCE
 
 all: place
 
@@ -332,6 +332,11 @@ views_check_cases:
 # ----------------------------------------------------------------------------
 # Pictures and checks
 # ----------------------------------------------------------------------------
+
+# The core clock budget of the specification, section by section, from the
+# slow corner's Liberty.
+clock_budget:
+	python3 scripts/clock_budget.py $(KIT_LIB_SLOW)
 
 PICTURES := $(FLOW_DIR)/pictures/power_grid.png $(FLOW_DIR)/pictures/detail_place.png \
             $(FLOW_DIR)/pictures/finish.png $(FLOW_DIR)/pictures/trunk.png

@@ -252,10 +252,17 @@ period on the scan ports.
 5.2 Core clock trunk and regional gates
 ---------------------------------------
 
-The core clock enters at the centre of the north edge, passes the test mux and
-runs as a planned trunk on met5 along the long axis of the band. The trunk is
-tapped at one regional clock gate (sky130_fd_sc_hd__sdlclkp behind a wrapper,
-test enable on scan_en) per region. The regions are listed below.
+The core clock enters at the clk_core pin in the centre of the north edge. The
+test mux (u_mux_core, a sky130_fd_sc_hd__mux2_4 in the netlist, sized to mux2_8
+in the layout) is placed under the pin and drives a met4 drop of about 255 um to
+the trunk row, 270 um above the macro row. From the foot of the drop three arms
+run along one met5 track between two power straps: far west to the iw gate and
+the input tap, west to the sg and fft gates and the sequencer tap, and east to
+the output tap and the pi gate. Each arm is driven by a clkinv_4 and clkinv_16
+pair at the foot of the drop, so that no arm passes a repeater in series and
+every tap is the same number of stages from the pin. The trunk is tapped at one
+regional clock gate (sky130_fd_sc_hd__sdlclkp_4 behind a wrapper, test enable on
+scan_en) per region. The regions are listed below.
 
 ====== =========== ======================================================== ====================================
 Region Gate        Contents                                                 Enabled during
@@ -270,6 +277,22 @@ pi     u_gate_pi   power accumulator, readout, output FIFO write side,      colu
                    image banks                                              write, readout, FIFO clear
 ====== =========== ======================================================== ====================================
 
+Each gate is placed on the track above the centroid of its region's sinks and
+drives one clkbuf_16 beside it, on which the region's tree is built by the tree
+builder, with inverters and buffers, to a leaf slew of 0.16 ns at the slow
+corner. The SRAM write clock pins (clk0) lie at the foot of the macros, about
+400 um under the logic strip. Each is fed from its gate's output by a chain of
+five buffers of its own (a clkbuf_2, then clkbuf_16 beside the gate, above the
+macro row at the channel beside the macro, and by the pin), which is as deep as
+the flops' path from the gate. The ungated taps (input, output and sequencer)
+are clkbuf_4 cells on the track.
+
+The taps and SRAM chains that arrive earlier than the slowest are brought up to
+it by clkbuf_4 stages ahead of them, chosen on the estimated tree at the slow
+corner. They are buffers like those of the trees, so their delay follows the
+corner as the trees' does, and they are chosen again by the same script in
+every build.
+
 A region's gate stays open until the last write of a phase into its memories
 has been captured, and for one cycle after its unit's busy signal falls, so a
 gated unit sees the edge that ends every pulse it sends or receives. The
@@ -278,34 +301,56 @@ The sequencer sits by the trunk root, and the crossing synchronizers sit by
 their FIFOs on an ungated tap.
 
 Each regional enable leaves a sequencer flop one cycle before the region's first
-active edge and is timed as an ordinary setup path to the gate's latch. The iw
-and pi gates are about 1.8 mm from the sequencer and take their clock at the
-trunk, about 1.5 ns before the sequencer's flops see it. Their enable path
-therefore has 13.33 - 1.5 - 0.4 (uncertainty) - 0.5 (clock to output) -
-0.3 (latch setup) = about 10.6 ns for about 1.8 mm of buffered wire, which
-takes about 1 ns at the slow corner.
+active edge and is timed as an ordinary setup path to the gate's latch. The
+gates take their clock at the trunk, 0.95 to 1.15 ns after the pin at the slow
+corner, and the sequencer's flops about 2.9 ns after it. The iw and pi gates
+are about 1.4 mm from the sequencer, so their enable paths have 13.33 - 2.0
+(clock lead) - 0.4 (uncertainty) - 0.5 (clock to output) - 0.3 (latch setup) =
+about 10.1 ns for about 1.4 mm of buffered wire, which takes about 1 ns at the
+slow corner.
 
 5.3 Insertion delay and skew budget
 -----------------------------------
 
-The budget for the core tree at the slow corner is given below, against the
-specification's 3.5 ns insertion limit to every core flop and SRAM clock pin.
+The budget for the core clock at the slow corner (ss_100C_1v60) is derived below
+from the kit's Liberty at that corner, with the 5% late derate, for the span and
+sink count of each region. Each section's delay is looked up for the cell that
+drives it, the slew that reaches it and the load that it drives. The loads are
+the input pins of the next stage and the wire. Wire on met3 and met4 is taken at
+0.182 fF/um plus a quarter for detours. The trunk's met5 is taken at 0.26 fF/um,
+because between two straps and over the met4 straps the extracted arms came to
+0.25 to 0.29 fF/um. The region's tree is taken as inverting levels that each
+drive six inputs of the next level, down to leaves of 20 flop clock pins. The
+root section runs from the clk_core pin to the foot of the drop, the trunk
+section from there through the arm's inverter pair and met5 to the gate, and the
+top section from the gate's output through the region's driver and upper levels
+to the leaf cells.
 
-============================================ ===========
-Section                                      Delay (ns)
-============================================ ===========
-clock pin and test mux to the trunk          0.4
-trunk, up to the far taps                    0.8
-regional gate                                0.4
-regional tree                                1.2
-total                                        2.8
-============================================ ===========
+======= ====== ====== ====== ====== ====== ====== ====== ========
+Region  Sinks  Root   Trunk  Gate   Top    Leaves Total  Margin
+======= ====== ====== ====== ====== ====== ====== ====== ========
+iw      676    0.442  0.659  0.479  1.352  0.230  3.162  0.338
+sg      884    0.442  0.447  0.410  1.563  0.238  3.099  0.401
+fft     3,703  0.442  0.447  0.371  1.433  0.234  2.926  0.574
+pi      2,236  0.442  0.551  0.439  1.603  0.244  3.279  0.221
+======= ====== ====== ====== ====== ====== ====== ====== ========
 
-Near taps are padded so that every tap sees the far taps' trunk delay, and
-every regional tree is built to one target latency, so that the skew across
-all core sinks stays within the specification's 0.6 ns. The project's own trunk
-report measures insertion delay and skew per region from extracted parasitics,
-and the share of core flops behind regional gates (at least 90%).
+All figures are in ns, and the margin is to the specification's 3.5 ns. The
+table is printed by ``make clock_budget`` (scripts/clock_budget.py), which reads
+the Liberty and holds the loads above. The pi region has the least margin,
+because its east arm is the second longest and its tree spans 1.1 by 0.7 mm.
+The far-west arm is the slowest, but the iw tree is the smallest. The model's
+leaves reach a slew of 0.17 ns at the slow corner. The tree builder aims at
+0.16 ns, which is about 0.11 ns at the typical corner before routing, and the
+routed leaf wires add about 0.02 ns, against sign-off's 0.150 ns at the typical
+corner.
+
+Skew across all core sinks is held by the balance stages of section 5.2, to
+within one stage (about 0.25 ns) at the slow corner on estimated wires, and by
+the equal depth of every path from the pin. The clock-tree stage reports the
+latency, skew and clock pin slew over all core sinks at every corner before
+routing, and the trunk record measures them on the routed layout from extracted
+parasitics, with the share of core flops behind regional gates (at least 90%).
 
 5.4 Resets
 ----------

@@ -182,13 +182,14 @@ export TRUNK_PORT_REACH   := 100
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Leaves aim at a clock slew of CTS_MAX_SLEW ns at the slow corner, above
-# the library's 0.163, so that each drives a larger cluster and the trees
-# need fewer levels. About 0.13 ns then reaches the typical corner, within
-# sign-off's 0.15. Inverters among the tree's cells take a level about 0.15
-# ns faster than buffers of the same size.
+# Leaves aim at a clock slew of CTS_MAX_SLEW ns at the slow corner, which
+# gives about 0.11 ns at the typical corner before routing. The routed leaf
+# wires add about 0.02 ns there: at an aim of 0.20 a trial build reached
+# 0.150 ns on the output FIFO's words, the sign-off limit. Inverters among
+# the tree's cells take a level about 0.15 ns faster than buffers of the
+# same size.
 export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-export CTS_MAX_SLEW    := 0.20
+export CTS_MAX_SLEW    := 0.16
 export CTS_MAX_SKEW    := 0.25
 export CTS_BALANCE_TOLERANCE := 0.04
 export CTS_CLOCK_LAYERS := met3-met4
