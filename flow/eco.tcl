@@ -44,6 +44,15 @@ if {[llength $lifted]} {
 extract_parasitics -ext_model_file $::env(KIT_RCX_SLOW) -for_timing
 check_top_layer
 check_placement -verbose
-write_report eco.txt [timing_table]
+set lines [list [timing_table] "" [format "%-12s %-36s %10s" gate "enable from" "setup ns"]]
+
+# Regional enables to the far gates
+foreach wrapper $::env(TRUNK_GATES) {
+    set path [lindex [find_timing_paths -to [get_pins $wrapper.u_cell/GATE] -path_delay max -path_group clk_core \
+        -corner [corner_name slow] -sort_by_slack] 0]
+    set start [get_full_name [get_property $path startpoint]]
+    lappend lines [format "%-12s %-36s %10.3f" $wrapper [lindex [split $start /] 0] [get_property $path slack]]
+}
+write_report eco.txt [join $lines \n]
 
 save_stage
