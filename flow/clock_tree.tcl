@@ -66,7 +66,7 @@ proc balance {taps sinks clock prefix {target ""}} {
         set placed 0
         dict for {tap middle} $middles {
             set need [expr {$aim - $middle}]
-            if {$need < $::env(CTS_BALANCE_TOLERANCE)} continue
+            if {![dict exists $taps $tap] || $need < $::env(CTS_BALANCE_TOLERANCE)} continue
             set chosen ""
             dict for {cell guess} $::pad_guess {
                 if {$guess <= $need} {

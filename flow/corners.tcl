@@ -141,16 +141,21 @@ proc save_stage {} {
 # Core clock taps
 # ----------------------------------------------------------------------------
 
-# The trunk's taps by name, each with the cell on the trunk, the pin that
-# takes the clock off it and the net that the tap's tree hangs on.
+# The trunk's taps by name, each with the cell and pin where balance stages
+# go and the net that the tap's tree hangs on. A gated region's stages go
+# ahead of its driver, after the gate, so that they move the region's tree
+# and not the SRAM chains on the gate's output.
 proc core_taps {} {
     set block [ord::get_db_block]
     set taps [dict create]
     foreach wrapper $::env(TRUNK_GATES) {
         set gate  [$block findInst $wrapper.u_cell]
         set drive [$block findInst $wrapper.drive]
-        set tree  [expr {$drive eq "NULL" ? [$gate findITerm GCLK] : [$drive findITerm X]}]
-        dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [$tree getNet]]
+        if {$drive eq "NULL"} {
+            dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [[$gate findITerm GCLK] getNet]]
+        } else {
+            dict set taps [string map {u_gate_ ""} $wrapper] [list $drive A [[$drive findITerm X] getNet]]
+        }
     }
     foreach entry $::env(TRUNK_UNGATED) {
         set name [lindex [split $entry :] 0]
@@ -184,6 +189,7 @@ proc tap_of {taps iterm} {
     dict for {name tap} $taps {
         dict set nets [[lindex $tap 2] getName] $name
         dict set cells [[lindex $tap 0] getName] $name
+        dict set cells [regsub {\.drive$} [[lindex $tap 0] getName] .u_cell] $name
     }
     for {set depth 0} {$depth < 40} {incr depth} {
         set net [$iterm getNet]

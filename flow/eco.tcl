@@ -10,6 +10,78 @@ read_tree_constraints
 guard_port_hold
 
 # ----------------------------------------------------------------------------
+# Balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree's balance stages were chosen on estimated wires, and routing adds
+# 0.1 to 0.45 ns at the slow corner, the most to the widest trees. On the
+# slow corner's extracted wires each tap or SRAM chain gets as many more
+# balance stages as bring the middle of its latency nearest to that of the
+# slowest. Only the new cells move, and the nets at their pins are routed
+# again.
+extract_parasitics -ext_model_file $::env(KIT_RCX_SLOW) -for_timing
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set taps  [dict merge [core_taps] [feed_taps]]
+set sinks [tap_sinks $taps]
+lassign [split [lindex $::env(TRUNK_PADS) 0] :] pad_cell pad_delay
+set middles [dict map {tap range} [tap_latencies $taps $sinks] {
+    expr {([lindex $range 0] + [lindex $range 1]) / 2}
+}]
+set aim [tcl::mathfunc::max {*}[dict values $middles]]
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set rerouted {}
+dict for {tap middle} $middles {
+    set count [expr {max(0, int(($aim - $middle) / $pad_delay + 0.5))}]
+    lassign [dict get $taps $tap] inst pin
+    set box [$inst getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend rerouted [[$inst findITerm $pin] getNet]
+        $inst setDoNotTouch 0
+        insert_buffer -buffer_cell $pad_cell -load_pins [list [$inst getName]/$pin] \
+            -buffer_name u_mux_core.late_pad_$tap -net_name clk_late_pad_$tap \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        $inst setDoNotTouch 1
+        lappend rerouted [[$inst findITerm $pin] getNet]
+    }
+    puts [format "balance on extracted wires: %-12s middle %.3f ns, %d stages" $tap $middle $count]
+}
+set late_pads {}
+foreach inst [$block getInsts] {
+    if {[string match u_mux_core.late_pad_* [$inst getName]]} {
+        lappend late_pads $inst
+        [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+}
+if {[llength $late_pads]} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    hold_clock_layers
+    global_route -start_incremental
+    foreach net [lsort -unique $rerouted] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $late_pads {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -53,6 +125,7 @@ foreach wrapper $::env(TRUNK_GATES) {
     set start [get_full_name [get_property $path startpoint]]
     lappend lines [format "%-12s %-36s %10.3f" $wrapper [lindex [split $start /] 0] [get_property $path slack]]
 }
+lappend lines "" [format "%-24s %8d" "late balance stages" [llength $late_pads]]
 write_report eco.txt [join $lines \n]
 
 save_stage
