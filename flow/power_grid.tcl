@@ -50,8 +50,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $::env(PDN_RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer met4 -width $::env(PDN_M4_WIDTH) -pitch $::env(PDN_M4_PITCH) \
     -offset [expr {$::env(PDN_M4_PITCH) / 2.0}]
+# The met5 straps are the block's supply pins, and run to the block's edge,
+# where the chip's straps meet them.
 add_pdn_stripe -grid core -layer met5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
-    -offset $m5_offset
+    -offset $m5_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
