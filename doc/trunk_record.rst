@@ -320,18 +320,118 @@ left out of the share.
 8 Measurement
 =============
 
-``make trunk_record`` runs one OpenROAD session per corner, one after the
-other, with 4 threads. Each session reads the technology, cell and SRAM LEFs,
-the routed DEF, the cell Liberty of the corner, the typical Liberty views of
-the SRAMs and the SPEF of the corner, then the func constraints with the tree
-marked as built and every clock propagated. In this run each corner session
-took 45 to 48 s. A last session joins the figures of the corners into the
-record, which ends in one verdict line per target. The misses are printed, and
-the run fails on a miss only with ``RECORD_STRICT=1``, which the sign-off run
-sets, so its trunk record step failed on the two misses. The layout,
-parasitics, output folder and record file can be changed with RECORD_DEF,
-RECORD_SPEF_DIR, RECORD_DIR and RECORD_FILE. The target never rebuilds the
-layout.
+8.1 Routed layout
+-----------------
+
+``make trunk_record`` runs two OpenROAD sessions per corner, one in func mode
+and one in shift mode, one after the other, with 4 threads each. Each session
+reads the technology, cell and SRAM LEFs, the DEF, the cell Liberty of the
+corner, the typical Liberty views of the SRAMs and the SPEF of the corner, then
+the constraints of its mode with the tree marked as built and every clock
+propagated. A last session joins the figures of all sessions into the record,
+which ends in one verdict line per target. The misses are printed, and the run
+fails on a miss only with ``RECORD_STRICT=1``, which the sign-off run sets. The
+target never rebuilds the layout. On the routed layout measured for this
+section the six sessions and the join took 5.6 minutes.
+
+The func session measures clk_core as sections 3 to 7 describe. It also
+measures the clk_in and clk_out trees, which are the clock pins that each of
+these clocks reaches from its own pin, with their insertion delay from that pin
+and their skew. The shift session reads the shift constraints, under which
+scan_clk passes the three root muxes (u_mux_core, u_mux_in and u_mux_out) and
+every regional gate is open. It measures the insertion delay from the scan_clk
+pin and the skew over all scan flops and over the scan flops of each root mux.
+Scan flops are the flops with a scan data input, and the SRAM clock pins that
+scan_clk also reaches are counted apart. Every group in the record also gives
+the largest slew at its clock pins. The figures of clk_in, clk_out and scan_clk
+are reported only. The targets of section 2 apply to clk_core in func mode
+alone, and the record prints the worst of the other clocks on note lines.
+
+The inputs and outputs are set with the variables below.
+
+=================== =================================== ===========================================
+Variable            Default                             Use
+=================== =================================== ===========================================
+RECORD_DEF          FLOW_DIR/final/sardinella_epic.def  layout to measure
+RECORD_SPEF_DIR     FLOW_DIR/final                      SPEF of each corner, or empty for
+                                                        estimated parasitics (section 8.2)
+RECORD_SDC          func constraints                    constraints of the func sessions
+RECORD_SHIFT_SDC    shift constraints                   constraints of the shift sessions
+RECORD_CORNERS      ss_100C_1v60 tt_025C_1v80           corners, one session pair each
+                    ff_n40C_1v95
+RECORD_DIR          build/trunk                         figures, logs and reports
+RECORD_FILE         RECORD_DIR/trunk_record.txt         record text
+RECORD_STRICT       0                                   1 fails the run on a missed target
+RECORD_MATCH_DEF    empty                               layout for the match check, by default the
+                                                        one that the record names
+RECORD_SIGNOFF_DIR  FLOW_DIR/signoff                    output folder of a sign-off run, or empty
+RECORD_MATCH_REPORT RECORD_DIR/trunk_match.txt          report of the match check
+RECORD_STAGE_DEF    FLOW_DIR/clock_tree.def             layout that the stage cases edit
+=================== =================================== ===========================================
+
+8.2 Stage database
+------------------
+
+With RECORD_SPEF_DIR empty, the record can be taken on a placed stage of the
+flow before routing, such as the clock-tree stage.
+
+.. code-block:: sh
+
+   make trunk_record RECORD_DEF=build/flow/clock_tree.def RECORD_SPEF_DIR= \
+       RECORD_DIR=build/trunk_stage
+
+Each session then reads no SPEF. It reads the constraints first, so that the
+clock nets are known, and then estimates the parasitics of every net from
+placement with the kit's layer RC, the same file that the layout stages read.
+Clock nets take the clock layer's RC and other nets the signal layer's, the
+same at every corner. The record says in its header and again before its
+verdicts that its figures are estimates from placement, and the run prints a
+line that says so. The verdicts are given as for a routed layout, and
+``RECORD_STRICT=1`` fails the run on a miss in this mode too.
+
+The route's met5 check reads the wires of the route nets where the stage has
+any. Where no route net has a wire, as in the clock-tree stage, it is replaced
+by a track check. Every cell on the route below the stem and every tap must
+then have its centre within two rows (5.44 um) of the trunk track, and the
+record lists the offset of each. The track is found as the trunk stage finds
+it, PDN_TRUNK_HEIGHT above the top of the macro row on the met5 pitch. The
+stem is the chain of single cells from the clk_core pin down to the first net
+that feeds more than one cell or a tap, which is the test mux and any root
+buffer below it. The annotation check of section 8.4 does not apply, because
+every net is estimated.
+
+On a copy of the clock-tree stage of the current flow, the six sessions and the
+join took 2.4 minutes. The track check passed with offsets of -3.74 to 1.70 um.
+
+8.3 Tracing
+-----------
+
+The record keeps no list of cells. The route is traced forward from the
+clk_core pin through every buffer and the test mux's functional input, and
+ends at the taps, which are the regional gates that TRUNK_GATES names and the
+ungated tap buffers that TRUNK_UNGATED names. An arm starts at each trunk
+driver or predriver (a u_mux_core.trunk_NAME or u_mux_core.pre_NAME cell) and
+takes its name. The root section of each latency ends at the inputs of the
+cells that the stem's last net feeds. Where the trunk inverts, the rising edge
+of clk_core reaches a route cell as a fall, and the record gives that arrival.
+At a register clock pin the insertion delay counts from the port edge that
+rises there.
+
+Each clock pin is traced back to its pin through the cells' clock inputs,
+through a mux on its functional input (A0) in func mode and on its scan input
+(A1) in shift mode, through a gate on CLK and through any other cell on A. A
+clk_core pin counts under the closest tap above it, so the buffers that a gate
+drives (a drive buffer and its branches, for example) belong to that gate's
+region. A scan flop counts under the root mux above it. The tracing was tried
+on two edited copies of the clock-tree stage. The first has a clkbuf_16
+between the test mux and the arm drivers, an arm renamed, no delay pads, and a
+drive buffer with one or two branch buffers behind each gate. The second has,
+in addition, a clkinv_4 predriver and a clkinv_16 driver on each arm. In both
+the record found every tap with the sinks of the unedited stage, and the
+match check passed.
+
+8.4 Checks
+----------
 
 A session stops with a non-zero exit, before anything is written, on any of
 the conditions below.
@@ -342,41 +442,133 @@ Check                                        Failure
 every input file readable                    a file cannot be read
 SPEF header and DEF name sardinella_epic     another design
 every regional gate and ungated tap reached  a tap is cut off the route
-from clk_core, and some route wire on met5
-every clock pin behind a tap has a clk_core  pins without an arrival, or with
-arrival, every clk_core pin traces to a tap  one but no tap
-every tap has sinks                          an empty region
-every net from clk_core to the sinks         a clock net without parasitics
-annotated from the SPEF
-every corner saved, all on one layout with   a corner missing, or the layout
-one route, the layout unchanged since        rewritten during the run
+from clk_core
+some route wire on met5, or with no wire on  no met5 wire, or a cell off the
+the route, the trunk cells on the track      track
+in func mode, every register clock pin has   pins without an arrival, or with
+the arrival of some clock, every clk_core    one but no tap or another pin
+pin traces to a tap, every other pin to its
+own clock's pin
+every tap has sinks, and clk_in and clk_out  an empty region or clock
+reach some pin
+every scan flop has a scan_clk arrival and   scan flops cut off in shift mode,
+traces to a root mux and the scan_clk pin,   or a root with none
+every root mux has scan flops
+every net from a measured clock pin to the   a clock net without parasitics
+sinks annotated from the SPEF
+every corner and mode saved, all on one      a session missing, or the layout
+layout with one route and one kind of        rewritten during the run
+parasitics, the layout unchanged since
 ============================================ =====================================
 
-Each case in tests/cases/trunk_record is a sed script for the routed DEF or
-for the slow corner's SPEF, and ``make trunk_record_cases`` runs a slow-corner
-session on each edited file and requires it to fail. The sign-off run does not
-run the cases, so the failures listed below are those seen when they were last
-run, on an earlier layout.
+8.5 Match check
+---------------
 
-========================== =========================================== ==========================================
-Case                       Edit                                        Failure seen
-========================== =========================================== ==========================================
-gate_unclocked.def.sed     u_gate_fft.u_cell/CLK leaves its net        the tap fft is not reached from the
-                                                                       clk_core port
-arm_unannotated.spef.sed   the east arm's name in the SPEF name map    clock nets without parasitics: 1, first
-                           is changed                                  clk_core_trunk_east
-other_design.spef.sed      the SPEF header names another design        edited.spef holds the parasitics of
-                                                                       sardinella_epic_top, not of
-                                                                       sardinella_epic
-========================== =========================================== ==========================================
+``make trunk_record_match`` reads the record text and the layout that it names,
+traces the clk_core route in that layout as the record does, and compares the
+two. It fails if a net, route cell or tap of the record is missing from the
+route, has another driver, master or feeding net, or has a centre more than
+0.01 um from the record's, and if a net, cell or tap of the route is missing
+from the record. A record with a missing section or an unparsed line fails as
+well. Where the layout has changed since the record, the report says so.
+
+The check then sets the record's figures beside the clock figures of the
+sign-off run in RECORD_SIGNOFF_DIR, as its report.json gives them. It fails if
+that file cannot be read or lacks clock_latency_ns, clock_skew_ns or
+clock_slew_ps, and with RECORD_SIGNOFF_DIR empty it reports that nothing was
+compared. The report states whether the sign-off run read a file with the same
+content as the record's layout. Differences between the figures do not fail
+the check. The pairs are listed below with what each side measures.
+
+================================== ================================= ================================= =======
+Sign-off figure                    Sign-off measures                 Record figure                     Same
+================================== ================================= ================================= =======
+clock_arrival_CLOCK_MODE_CORNER_ns mean clock arrival at the         mean late arrival at the sinks    no
+                                   registers of one clock, mode and  of that clock, mode and corner,
+                                   corner, macro pins left out       SRAM pins included for clk_core
+clock_latency_ns                   the largest clock_arrival figure  largest mean over clocks, modes   no
+                                   (so in the report of the run      and corners
+                                   below)
+clock_skew_ns                      spread of arrivals at the         largest skew over clocks, modes   no
+                                   registers, macro pins left out    and corners
+                                   (the help defines no more)
+clock_slew_ps                      largest clock-pin slew at the     largest slew at a sink at the     in part
+                                   typical corner, registers only    typical corner, SRAM pins
+                                                                     included
+port_skew_ns                       largest distance of a register    none                              no
+                                   on a port path from the mean
+                                   arrival
+================================== ================================= ================================= =======
+
+Sign-off extracts its own parasitics, so the figures differ by the extraction
+even where the definitions agree. The clocks check of the sign-off command
+alone was run on the routed layout measured for this section, with the
+verdict PARTIAL, and the match check found that it had read the same layout.
+The sign-off clocks check passed 11 of its 13 items and was open on the
+clock-pin slew at the typical corner in both modes. Some of the pairs are given below.
+
+============================================= ======== ======== ==========
+Figure                                        Sign-off Record   Difference
+============================================= ======== ======== ==========
+clock_arrival_clk_core_func_ss_100C_1v60_ns   3.697    3.857    +0.160
+clock_latency_ns                              3.704    3.870    +0.166
+clock_skew_ns                                 0.937    0.912    -0.025
+clock_slew_ps                                 160.8    165.0    +4.2
+============================================= ======== ======== ==========
+
+8.6 Cases
+---------
+
+Each case in tests/cases/trunk_record is a sed script, and
+``make trunk_record_cases`` requires every check to fail on the edited file.
+A case named NAME.def.sed edits the routed DEF and NAME.spef.sed the slow
+corner's SPEF, and each is measured in a slow-corner session, in shift mode
+where the name holds .shift. A case named NAME.stage.sed edits the DEF of
+the clock-tree stage, which is measured without a SPEF. A case named
+NAME.record.sed edits the record text for the match check, and the unedited
+record must pass that check first. The sign-off run does not run the cases.
+The failures below were seen on a routed build of the current flow and its
+clock-tree stage.
+
+=========================== ============================================ ==========================================
+Case                        Edit                                         Failure seen
+=========================== ============================================ ==========================================
+gate_unclocked.def.sed      u_gate_fft.u_cell/CLK leaves its net         the tap fft is not reached from the
+                                                                         clk_core port
+out_root_cut.def.sed        u_mux_out.u_cell/A0 leaves its net           clock pins without a clock arrival that
+                                                                         trace back to no port: 92, and no clock
+                                                                         pin takes clk_out from its port
+in_scan_cut.shift.def.sed   u_mux_in.u_cell/A1 leaves its net            scan flops without a scan_clk arrival:
+                                                                         1094, and no scan flop hangs on the root
+                                                                         mux u_mux_in
+arm_unannotated.spef.sed    the east arm's name in the SPEF name map     clock nets without parasitics: 1, first
+                            is changed                                   clk_core_trunk_east
+other_design.spef.sed       the SPEF header names another design         edited.spef holds the parasitics of
+                                                                         sardinella_epic_top, not of
+                                                                         sardinella_epic
+gate_off_track.stage.sed    u_gate_sg.u_cell is moved to y = 100 um      u_gate_sg.u_cell stands -665.34 um off
+                                                                         the trunk track at y = 766.70 um
+cell_moved.record.sed       the test mux's x in the record changes in    route cell u_mux_core.u_cell has moved
+                            its first decimal                            (2129.800 um in the layout, 2129.00 um
+                                                                         in the record)
+cell_dropped.record.sed     the test mux's row leaves the record's       route cell u_mux_core.u_cell of the
+                            route cells                                  layout is missing from the record
+=========================== ============================================ ==========================================
+
+8.7 Limits
+----------
 
 The following points are outside the record or were not checked.
 
-- In each session 932 drivers outside the clock nets have no parasitics as
-  read. None is on a clock net, since the session checks that, so the figures
-  do not depend on them.
+- In each func session on the routed layout 932 drivers outside the clock nets
+  have no parasitics as read. None is on a clock net, since the session checks
+  that, so the figures do not depend on them.
 - The clock reports that the layout flow writes with its corner views are not
   part of the record. Their constraints leave out the clk_core driving cell,
   so they give earlier arrivals than this record.
-- The shift mode (scan_clk through the roots) and the clk_in and clk_out trees
-  are not recorded.
+- A stage record takes every net as a wire of one layer's RC, so the trunk's
+  arms are not estimated as met5. The track check looks at the cells' centres
+  and not at any wire.
+- The match check compares the route, its cells and taps, and not the other
+  loads on the route or the figures of sections 3 to 7. Its comparison with the
+  sign-off figures is a report and judges neither side.

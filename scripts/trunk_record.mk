@@ -1,75 +1,132 @@
 # ============================================================================
-# trunk_record.mk  Core clock trunk record from the routed layout
+# trunk_record.mk  Core clock trunk record, match check and cases
 # ============================================================================
 
 # The names stay clear of the prefixes that the layout stages count into
 # their checksums (TRUNK_ among them), so that setting one never reruns
 # a stage.
-RECORD_DIR      ?= build/trunk
-RECORD_DEF      ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
-RECORD_SPEF_DIR ?= $(FLOW_DIR)/final
-RECORD_SDC      ?= constraints/$(DESIGN_NAME)_func.sdc
-RECORD_CORNERS  ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RECORD_FILE     ?= $(RECORD_DIR)/trunk_record.txt
+RECORD_DIR       ?= build/trunk
+RECORD_DEF       ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
+RECORD_SPEF_DIR  ?= $(FLOW_DIR)/final
+RECORD_SDC       ?= constraints/$(DESIGN_NAME)_func.sdc
+RECORD_SHIFT_SDC ?= constraints/$(DESIGN_NAME)_shift.sdc
+RECORD_CORNERS   ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RECORD_FILE      ?= $(RECORD_DIR)/trunk_record.txt
 
 # A missed target fails the run only with RECORD_STRICT=1, so that the
 # record can be written while the layout still misses.
-RECORD_STRICT   ?= 0
+RECORD_STRICT    ?= 0
 
-RECORD_RUN       = $(OPENROAD) -exit -no_splash -threads 4
+# The match check reads the layout that the record names unless
+# RECORD_MATCH_DEF gives another, and compares the clock figures with those
+# of the sign-off run in RECORD_SIGNOFF_DIR. An empty RECORD_SIGNOFF_DIR
+# leaves the comparison out, and the report says so.
+RECORD_MATCH_DEF    ?=
+RECORD_SIGNOFF_DIR  ?= $(SIGNOFF_OUT)
+RECORD_MATCH_REPORT ?= $(RECORD_DIR)/trunk_match.txt
 
-export RECORD_DIR RECORD_SDC RECORD_CORNERS RECORD_FILE RECORD_STRICT
+RECORD_RUN        = $(OPENROAD) -exit -no_splash -threads 4
 
-.PHONY: trunk_record trunk_record_cases
+# Parasitics of each corner, or none: with RECORD_SPEF_DIR empty every
+# session estimates them from placement, as for a stage before routing.
+record_spef = $(if $(RECORD_SPEF_DIR),$(RECORD_SPEF_DIR)/$(DESIGN_NAME)_$(1).spef)
+
+export RECORD_DIR RECORD_SDC RECORD_SHIFT_SDC RECORD_CORNERS RECORD_FILE RECORD_STRICT
+
+.PHONY: trunk_record trunk_record_match trunk_record_cases
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
-# The routed layout is read where it lies and never rebuilt from here. Each
-# corner runs in a session of its own, one after another.
+# The layout is read where it lies and never rebuilt from here. Each corner
+# and mode runs in a session of its own, one after another.
 trunk_record:
 	@mkdir -p $(RECORD_DIR)
 	@rm -f $(RECORD_DIR)/*.dict $(RECORD_FILE)
+	@test -n "$(RECORD_SPEF_DIR)" || echo "trunk record: no SPEF, every corner is estimated from placement"
 	@for corner in $(RECORD_CORNERS); do \
-	  echo "trunk record: $$corner"; \
-	  RECORD_CORNER=$$corner RECORD_DEF=$(RECORD_DEF) RECORD_SPEF=$(RECORD_SPEF_DIR)/$(DESIGN_NAME)_$$corner.spef \
-	    $(RECORD_RUN) scripts/trunk_record.tcl > $(RECORD_DIR)/$$corner.log 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(RECORD_DIR)/$$corner.log || tail -20 $(RECORD_DIR)/$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    log=$(RECORD_DIR)/$$corner.$$mode.log; \
+	    echo "trunk record: $$corner, $$mode mode"; \
+	    RECORD_CORNER=$$corner RECORD_MODE=$$mode RECORD_DEF=$(RECORD_DEF) RECORD_SPEF=$(call record_spef,$$corner) \
+	      $(RECORD_RUN) scripts/trunk_record.tcl > $$log 2>&1 \
+	      || { grep -E '^(FAIL|Error)' $$log || tail -20 $$log; exit 1; }; \
+	  done; \
 	done
 	@RECORD_COMMIT="$$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" || echo ', with uncommitted changes')" \
 	  $(RECORD_RUN) scripts/trunk_record.tcl > $(RECORD_DIR)/record.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|Error|record)' $(RECORD_DIR)/record.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|Error|note|record)' $(RECORD_DIR)/record.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Match
+# ----------------------------------------------------------------------------
+
+# The record's route cells, nets and taps against the layout, and its clock
+# figures beside those of the sign-off run.
+trunk_record_match:
+	@mkdir -p $(dir $(RECORD_MATCH_REPORT))
+	@rm -f $(RECORD_MATCH_REPORT)
+	@RECORD_MATCH_FILE=$(RECORD_FILE) RECORD_MATCH_DEF=$(RECORD_MATCH_DEF) RECORD_SIGNOFF_DIR=$(RECORD_SIGNOFF_DIR) \
+	  RECORD_MATCH_REPORT=$(RECORD_MATCH_REPORT) $(RECORD_RUN) scripts/trunk_match.tcl > $(RECORD_DIR)/match.log 2>&1; \
+	  status=$$?; \
+	  if [ -f $(RECORD_MATCH_REPORT) ]; then cat $(RECORD_MATCH_REPORT); else grep -E '^(FAIL|Error)' $(RECORD_DIR)/match.log || tail -20 $(RECORD_DIR)/match.log; fi; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
-# Each case is a sed script for the layout (NAME.def.sed) or for the slow
-# corner's parasitics (NAME.spef.sed). The edited file stands in for the
-# routed one in a slow-corner session, which must then fail its checks.
-RECORD_CASES := $(wildcard tests/cases/trunk_record/*.sed)
+# Each case is a sed script for the routed layout (NAME.def.sed), the slow
+# corner's parasitics (NAME.spef.sed), the layout of the clock-tree stage
+# (NAME.stage.sed) or the record text (NAME.record.sed). An edited layout or
+# SPEF stands in for the measured one in a slow-corner session, in shift
+# mode where the name holds .shift., and the stage layout is measured
+# without a SPEF. An edited record is held against the layout by the match
+# check. Each must then fail. The unedited record must pass the match check
+# first, so that an edited one fails on its edit.
+RECORD_STAGE_DEF ?= $(FLOW_DIR)/clock_tree.def
+RECORD_CASES     := $(wildcard tests/cases/trunk_record/*.sed)
 
 trunk_record_cases:
 	@test -n "$(RECORD_CASES)" || { echo "tests/cases/trunk_record holds no case"; exit 1; }
-	@for edit in $(RECORD_CASES); do \
+	@matched=0; \
+	for edit in $(RECORD_CASES); do \
 	  name=$$(basename $$edit .sed); \
 	  folder=$(RECORD_DIR)/cases/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  def=$(RECORD_DEF); spef=$(RECORD_SPEF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.spef; \
+	  def=$(RECORD_DEF); spef=$(call record_spef,ss_100C_1v60); record=$(RECORD_FILE); \
+	  mode=func; case $$name in *.shift.*) mode=shift ;; esac; \
 	  case $$name in \
-	    *.def)  sed -f $$edit $$def > $$folder/edited.def || exit 1; original=$$def; def=$$folder/edited.def ;; \
-	    *.spef) sed -f $$edit $$spef > $$folder/edited.spef || exit 1; original=$$spef; spef=$$folder/edited.spef ;; \
+	    *.def)    sed -f $$edit $$def > $$folder/edited.def || exit 1; original=$$def; def=$$folder/edited.def ;; \
+	    *.spef)   test -n "$$spef" || { echo "$$edit: RECORD_SPEF_DIR is empty, so there is no SPEF to edit"; exit 1; }; \
+	              sed -f $$edit $$spef > $$folder/edited.spef || exit 1; original=$$spef; spef=$$folder/edited.spef ;; \
+	    *.stage)  sed -f $$edit $(RECORD_STAGE_DEF) > $$folder/edited.def || exit 1; original=$(RECORD_STAGE_DEF); \
+	              def=$$folder/edited.def; spef= ;; \
+	    *.record) sed -f $$edit $$record > $$folder/edited.txt || exit 1; original=$$record; record=$$folder/edited.txt ;; \
 	    *) echo "$$edit: the name does not say which file it edits"; exit 1 ;; \
 	  esac; \
 	  if cmp -s $$original $$folder/edited.*; then echo "$$edit: the edit changes nothing"; exit 1; fi; \
-	  if RECORD_DIR=$$folder RECORD_CORNER=ss_100C_1v60 RECORD_DEF=$$def RECORD_SPEF=$$spef \
-	       $(RECORD_RUN) scripts/trunk_record.tcl > $$folder/check.log 2>&1; then \
-	    echo "$$edit: the record was written, but must fail"; exit 1; \
+	  case $$name in \
+	    *.record) \
+	      if [ $$matched = 0 ]; then \
+	        RECORD_MATCH_FILE=$$original RECORD_MATCH_DEF=$(RECORD_MATCH_DEF) RECORD_SIGNOFF_DIR= \
+	          RECORD_MATCH_REPORT=$(RECORD_DIR)/cases/unedited.txt \
+	          $(RECORD_RUN) scripts/trunk_match.tcl > $(RECORD_DIR)/cases/unedited.log 2>&1 \
+	          || { grep -E '^(FAIL|Error)' $(RECORD_DIR)/cases/unedited.log; echo "$$original: the unedited record fails the match check"; exit 1; }; \
+	        matched=1; \
+	      fi; \
+	      settings="RECORD_MATCH_FILE=$$record RECORD_MATCH_DEF=$(RECORD_MATCH_DEF) RECORD_SIGNOFF_DIR= RECORD_MATCH_REPORT=$$folder/match.txt"; \
+	      script=scripts/trunk_match.tcl ;; \
+	    *) settings="RECORD_DIR=$$folder RECORD_CORNER=ss_100C_1v60 RECORD_MODE=$$mode RECORD_DEF=$$def RECORD_SPEF=$$spef"; \
+	       script=scripts/trunk_record.tcl ;; \
+	  esac; \
+	  if env $$settings $(RECORD_RUN) $$script > $$folder/check.log 2>&1; then \
+	    echo "$$edit: the check passed, but must fail"; exit 1; \
 	  fi; \
-	  rm -f $$folder/edited.*; \
+	  rm -f $$folder/edited.def $$folder/edited.spef; \
 	  grep -q 'checks failed' $$folder/check.log \
-	    || { tail -5 $$folder/check.log; echo "$$edit: the record stopped short"; exit 1; }; \
+	    || { tail -5 $$folder/check.log; echo "$$edit: the check stopped short"; exit 1; }; \
 	  grep '^FAIL' $$folder/check.log; \
-	  echo "$$edit: the record fails, as it must"; \
+	  echo "$$edit: the check fails, as it must"; \
 	done
