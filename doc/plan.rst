@@ -256,9 +256,10 @@ The core clock enters at the clk_core pin in the centre of the north edge. The
 test mux (u_mux_core, a sky130_fd_sc_hd__mux2_4 in the netlist, sized to mux2_8
 in the layout) is placed under the pin and drives a met4 drop of about 255 um to
 the trunk row, 270 um above the macro row. From the foot of the drop three arms
-run along one met5 track between two power straps: far west to the iw gate and
-the input tap, west to the sg and fft gates and the sequencer tap, and east to
-the output tap and the pi gate. Each arm is driven by a clkinv_4 and clkinv_16
+run on met5 between the power straps: far west to the iw gate and the input
+tap, west to the sg and fft gates and the sequencer tap, and east to the output
+tap and the pi gate. The far-west and west arms run side by side from the drop
+to the sg gate, each on a track of its own. Each arm is driven by a clkinv_4 and clkinv_16
 pair at the foot of the drop, so that no arm passes a repeater in series and
 every tap is the same number of stages from the pin. The trunk is tapped at one
 regional clock gate (sky130_fd_sc_hd__sdlclkp_4 behind a wrapper, test enable on
@@ -288,10 +289,10 @@ the flops' path from the gate. The ungated taps (input, output and sequencer)
 are clkbuf_4 cells on the track.
 
 The taps and SRAM chains that arrive earlier than the slowest are brought up to
-it by clkbuf_4 stages ahead of them, chosen on the estimated tree at the slow
-corner. They are buffers like those of the trees, so their delay follows the
-corner as the trees' does, and they are chosen again by the same script in
-every build.
+it by clkbuf_4 stages ahead of them, chosen at the slow corner on the estimated
+tree and again on the routed wires (section 5.3). They are buffers like those of
+the trees, so their delay follows the corner as the trees' does, and they are
+chosen again by the same scripts in every build.
 
 A region's gate stays open until the last write of a phase into its memories
 has been captured, and for one cycle after its unit's busy signal falls, so a
@@ -314,43 +315,56 @@ slow corner.
 
 The budget for the core clock at the slow corner (ss_100C_1v60) is derived below
 from the kit's Liberty at that corner, with the 5% late derate, for the span and
-sink count of each region. Each section's delay is looked up for the cell that
-drives it, the slew that reaches it and the load that it drives. The loads are
-the input pins of the next stage and the wire. Wire on met3 and met4 is taken at
-0.182 fF/um plus a quarter for detours. The trunk's met5 is taken at 0.26 fF/um,
-because between two straps and over the met4 straps the extracted arms came to
-0.25 to 0.29 fF/um. The region's tree is taken as inverting levels that each
-drive six inputs of the next level, down to leaves of 20 flop clock pins. The
-root section runs from the clk_core pin to the foot of the drop, the trunk
-section from there through the arm's inverter pair and met5 to the gate, and the
-top section from the gate's output through the region's driver and upper levels
-to the leaf cells.
+sink count of each region. Each stage's delay is looked up for the cell that
+drives it, the slew that reaches it, the edge that it passes (an inverter's
+output falls where the clock rises) and the load that it drives. The loads are
+the input pins of the next stage and the wire. Clock wire on met3 and met4 is
+taken at the platform's 0.215 fF/um and 8% more, the difference measured between
+estimated and extracted tree nets in a trial build. The trunk's met5 is taken at
+0.27 fF/um, because between two straps and over the met4 straps the extracted
+arms came to 0.25 to 0.29 fF/um. Below each region's driver the tree is taken
+as three levels of clkinv_16 with the fanouts that the tree builder gave them
+in the trial builds (iw 3, 3, 4; sg 2, 4, 6; fft 3, 5, 12; pi 3, 5, 10), each
+net spanning half the perimeter of its share of the region, down to clkinv_8
+leaves that share the region's flop clock pins. The root section runs from the
+clk_core pin to the foot of the drop, the trunk section from there through the
+arm's inverter pair and met5 to the gate, and the top section from the gate's
+output through the region's driver and upper levels to the leaf cells.
 
 ======= ====== ====== ====== ====== ====== ====== ====== ========
 Region  Sinks  Root   Trunk  Gate   Top    Leaves Total  Margin
 ======= ====== ====== ====== ====== ====== ====== ====== ========
-iw      676    0.442  0.659  0.479  1.352  0.230  3.162  0.338
-sg      884    0.442  0.447  0.410  1.563  0.238  3.099  0.401
-fft     3,703  0.442  0.447  0.371  1.433  0.234  2.926  0.574
-pi      2,236  0.442  0.551  0.439  1.603  0.244  3.279  0.221
+iw      676    0.467  0.705  0.485  1.220  0.209  3.085  0.415
+sg      884    0.467  0.485  0.412  1.686  0.249  3.299  0.201
+fft     3,703  0.467  0.485  0.374  1.670  0.299  3.294  0.206
+pi      2,236  0.467  0.593  0.443  1.646  0.249  3.397  0.103
 ======= ====== ====== ====== ====== ====== ====== ====== ========
 
 All figures are in ns, and the margin is to the specification's 3.5 ns. The
 table is printed by ``make clock_budget`` (scripts/clock_budget.py), which reads
 the Liberty and holds the loads above. The pi region has the least margin,
 because its east arm is the second longest and its tree spans 1.1 by 0.7 mm.
-The far-west arm is the slowest, but the iw tree is the smallest. The model's
-leaves reach a slew of 0.17 ns at the slow corner. The tree builder aims at
-0.16 ns, which is about 0.11 ns at the typical corner before routing, and the
-routed leaf wires add about 0.02 ns, against sign-off's 0.150 ns at the typical
-corner.
+The far-west arm is the slowest, but the iw tree is the smallest. Three routed
+trials of this clock gave 3.24 to 3.43 ns for the latest pi sink, so the budget
+is close to what the layout reaches and leaves about 0.1 ns for the variation
+from one build to the next. The model's leaves reach a slew of 0.15 to 0.20 ns
+at the slow corner. The tree builder aims at 0.16 ns, which is about 0.11 ns at
+the typical corner before routing, and the routed leaf wires add about 0.02 ns,
+against sign-off's 0.150 ns at the typical corner.
 
-Skew across all core sinks is held by the balance stages of section 5.2, to
-within one stage (about 0.25 ns) at the slow corner on estimated wires, and by
-the equal depth of every path from the pin. The clock-tree stage reports the
-latency, skew and clock pin slew over all core sinks at every corner before
-routing, and the trunk record measures them on the routed layout from extracted
-parasitics, with the share of core flops behind regional gates (at least 90%).
+Skew across all core sinks is held by balance stages in two steps. At the
+clock-tree stage, on estimated wires, each tap and SRAM chain gets clkbuf_4
+stages until it is within one stage of the slowest. Routing then adds 0.1 to
+0.45 ns at the slow corner, the most to the widest trees, so the ECO stage
+measures the taps again on the slow corner's extracted wires and adds the
+stages that bring each nearest to the slowest. The skew left is then half a
+stage (about 0.13 ns) between taps, the tree builder's own skew within each
+tree (at most 0.25 ns) and the spread of the SRAM chains. The paths from the
+pin to the sinks are 8 to 11 cells deep, so the skew also moves with the corner.
+The clock-tree stage reports the latency, skew and clock pin slew over all core
+sinks at every corner before routing, and the trunk record measures them on the
+routed layout from extracted parasitics, with the share of core flops behind
+regional gates (at least 90%).
 
 5.4 Resets
 ----------
