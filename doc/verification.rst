@@ -56,42 +56,98 @@ a deliberately wrong copy of the model, the bench or a stand-in design.
 2 Coverage and mutants
 ======================
 
-The sign-off command's coverage and mutant checks gave the figures below in
-the whole sign-off run 05 (commit 64bcb5c).
+The sign-off command's coverage and mutant checks gave the figures below when
+run on their own with the memory and gate checks of section 2.1 in the
+testbench. The RTL is unchanged since its freeze.
 
 ==================================== ==================== ===============
 Figure                               Result               Bar
 ==================================== ==================== ===============
-lines covered                        681 of 681 (100%)    90%
-branches covered                     316 of 316 (100%)    90%
-mutants caught, all modules          28 of 30             26 of 30
-mutants caught, control logic        18 of 20             14 of 20
+lines covered                        707 of 707 (100%)    90%
+branches covered                     328 of 328 (100%)    90%
+mutants caught, all modules          29 of 30             26 of 30
+mutants caught, control logic        19 of 20             14 of 20
 ==================================== ==================== ===============
 
-Four mutants survive, and a fifth survived an earlier draw until the command
-set it aside by its rule for RAM pins. No port-level test can show them, for
-the reasons given below, and each reason was also checked in a probe
-simulation.
+2.1 Memory and gate checks
+--------------------------
+
+Some mutants change only when a regional clock gate opens or which SRAM reads
+are issued, which no output shows. The testbench therefore watches the pins
+of the seven SRAM macros. Their simulation models pass every clock pulse,
+select, address and write word to the testbench through a package, and each
+macro's clock is its region's gated clock, so a pulse shows that the gate was
+open at that core edge. The checks name nothing inside the design, so the
+same testbench builds on the RTL, on the netlists and on the flattened RTL of
+the mutant runs. The fft region has no macro, so its gate is not checked.
+
+An open gate with no access on its region's macros is allowed within a lead
+before the region's next access and a tail after its last, and in the phases
+that can hold a gate open with no access. The allowances are given in the
+table below, in core edges. The specification bounds neither the output
+buffer's clear nor the power lane's read-to-write latency, so the pi clear
+window ends when the gate closes after the release, and the image bank check
+takes a write within four edges of a read as its write-back.
+
+====== ============== ===== ===== ===========================================================
+Region Macros         Lead  Tail  Phases that may hold the gate open with no access
+====== ============== ===== ===== ===========================================================
+iw     position table 10    10    a frame open, a beat taken in the last 2,400 core cycles,
+                                  an image due at the output, a core or input reset until
+                                  16 clk_in cycles after its release
+sg     grid banks     10    2     an image due at the output (a held column pass)
+pi     image banks    50    2     an image due at the output, the output buffer clear after a
+                                  core or output reset
+====== ============== ===== ===== ===========================================================
+
+The checks are listed below with the mutants each was seen to fail on. The
+two drawn mutants were seen to fail all twelve runs on the command's own
+flattened RTL. The others were applied by hand to copies of the RTL and run
+with the RTL's assertions off, as in the mutant runs, and each failed all
+twelve runs.
+
+================= ================================================= ================================================
+Check             Rule                                              Mutants seen to fail it
+================= ================================================= ================================================
+idle gate         an open iw, sg or pi gate lies within the lead or u_readout.active held high after an image
+                  tail of an access, or in a phase of the table     (drawn), enable_iw held high, enable_sg held
+                  above                                             high
+closed gate       no macro's select pin is low at a core edge on    u_position.busy stuck at 0 in all seven of its
+                  which the macro gets no clock pulse               terms
+image bank reads  each read is written back within four edges or    u_readout.bank stuck at 0 in the bank 0 read
+                  is the readout's next pixel in image word order,  enable (drawn)
+                  and no readout starts beyond the images formed
+position table    reads follow the antennas of each voltage beat in position table read address bit 0 inverted
+                  stream order, and writes the position beats
+grid clear        after a core reset every grid word is written     grid clear ended at address 200
+                  with zero, with the sg gate open throughout,
+                  before the first grid read
+================= ================================================= ================================================
+
+2.2 Survivors
+-------------
+
+Two mutants survive, and a third was set aside by the command's rule for RAM
+pins. No check that the testbench can make shows them, for the reasons given
+below, and each reason was also checked in a run of the bench on the mutant.
 
 ====================================================== ==================================================
-Survivor                                               Why no port shows it
+Mutant                                                 Why no check shows it
 ====================================================== ==================================================
-u_image_bank0.read_issued_q stuck at 1                 The macro's read port holds its data until the
-                                                       next read, so reloading the capture register in
-                                                       every cycle writes the same word.
 u_sequencer.readout_start without reset                The core reset is released through its
                                                        synchronizer, so the first edge after release
                                                        clears the pulse. Only a reset shorter than a
                                                        scan_clk period in test mode with scan_en high
                                                        shows it, which the specification leaves open.
-u_readout.bank stuck at 0 in the bank 0 read enable    The extra read repeats the previous address on
-                                                       bank 0 and its data is never selected.
-u_position.busy stuck at 0                             The parser's busy and the later pipeline stages
-                                                       cover every antenna, because antennas arrive in
-                                                       groups of eight.
-u_readout.active held high after an image              The readout count stays at 1,024, so the FFT
-                                                       hold is never true; only the pi gate stays open,
-                                                       which changes power and not the outputs.
+u_position.busy stuck at 0 in its first four terms     The parser's busy and the three later stages
+                                                       that remain in busy cover every antenna, so no
+                                                       gate closes on a request and no output changes.
+u_image_bank0.read_issued_q stuck at 1 (set aside)     It changes only the load enable of the capture
+                                                       register in the wrapper. The macro's read port
+                                                       holds its data until the next read, so the
+                                                       register reloads the same word, and neither a
+                                                       port nor a macro pin shows it. The testbench may
+                                                       not reach inside the design.
 ====================================================== ==================================================
 
 3 The project's own checks

@@ -5,6 +5,7 @@
 module sardinella_epic_tb;
 
     import sardinella_model_pkg::*;
+    import sardinella_macro_monitor_pkg::*;
 
     // ========================================================================
     // Clocks
@@ -157,6 +158,7 @@ module sardinella_epic_tb;
     bit  in_ready_fell  = 1'b0;
 
     function automatic void record_beat(logic [1:0] kind, logic [63:0] data);
+        expect_table_requests(kind, data);
         model.accept_beat(kind, data);
         beats_sent++;
         last_progress = $realtime;
@@ -490,6 +492,606 @@ module sardinella_epic_tb;
     end
 
     // ========================================================================
+    // Memory traffic and regional clock gates
+    // ========================================================================
+
+    // These checks watch only the pins of the seven SRAM models, which the
+    // RTL, the netlists and the flattened RTL of the mutant runs all keep,
+    // so they name nothing inside the design and run unchanged on each.
+
+    localparam int REGIONS = 3;
+    localparam int IW      = 0;
+    localparam int SG      = 1;
+    localparam int PI      = 2;
+
+    localparam string REGION_NAMES  [REGIONS] = '{"iw", "sg", "pi"};
+    localparam string REGION_MACROS [REGIONS] = '{"position table", "grid bank", "image bank"};
+
+    // Core edges a gate may open ahead of its region's first macro access and
+    // stay open after its last. The position and RMW pipelines take 10
+    // cycles from a table read to the grid, and the column pass up to 50 from
+    // its start to its first power write. The sg and pi gates close one cycle
+    // after their units' busy signals fall, one more counting the edge that
+    // takes the last write.
+    localparam int GATE_LEAD [REGIONS] = '{10, 10, 50};
+    localparam int GATE_TAIL [REGIONS] = '{10, 2, 2};
+
+    // A beat is parsed within two frame intervals, and the input buffer is
+    // cleared within 16 clk_in cycles of a reset's release.
+    localparam int PARSE_CYCLES    = 2400;
+    localparam int CLEAR_IN_CYCLES = 16;
+
+    // Edges for a core reset's release to pass its synchronizer and the gates
+    localparam int SETTLE_EDGES = 4;
+
+    localparam int WRITE_BACK_EDGES = 4;
+    localparam int GRID_WORDS       = 256;
+
+    localparam real FOREVER = 1.0e18;
+
+    bit          watching       = 1'b0;
+    longint      core_edge      = 0;
+    real         edge_time      = 0.0;
+    real         next_edge_time = 0.0;
+    int          settle_edges   = SETTLE_EDGES;
+    int unsigned seen_read_pulses  [MACROS];
+    int unsigned seen_write_pulses [MACROS];
+    bit          request_next      [MACROS];
+    bit          request_last      [MACROS];
+
+    // ------------------------------------------------------------------------
+    // Reset windows
+    // ------------------------------------------------------------------------
+
+    real last_beat_time      = -FOREVER;
+    real input_clear_until   = 0.0;
+    bit  output_clearing     = 1'b0;
+    bit  output_clear_opened = 1'b0;
+
+    function automatic real core_cycle_ns();
+        return test_mode ? SCAN_PERIOD : core_period;
+    endfunction
+
+    function automatic real in_cycle_ns();
+        return test_mode ? SCAN_PERIOD : IN_PERIOD;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Position table requests, in stream order
+    // ------------------------------------------------------------------------
+
+    // A class, so that the call in every beat the bench sends stays small.
+    class table_requests;
+        int          read_address   [$];
+        bit          read_optional  [$];
+        int          write_address  [$];
+        logic [31:0] write_word     [$];
+        bit          write_optional [$];
+        int          reads = 0;
+
+        // Each voltage beat of an open frame reads its eight antennas' positions.
+        function void expect_beat(logic [1:0] kind, logic [63:0] data, bit frame_open, int set, int beat);
+            if (kind == BEAT_VOLTAGE && frame_open) begin
+                for (int a = 0; a < 8; a++) begin
+                    read_address.push_back(64 * set + 8 * beat + a);
+                    read_optional.push_back(1'b0);
+                end
+            end
+            if (kind == BEAT_CONFIG && data[63:60] == OP_POSITION) begin
+                write_address.push_back(int'(data[55:48]));
+                write_word.push_back(data[31:0]);
+                write_optional.push_back(1'b0);
+            end
+        endfunction
+
+        // Beats still in the input buffer at a reset may be lost.
+        function void reset_seen();
+            foreach (read_optional[i]) begin
+                read_optional[i] = 1'b1;
+            end
+            foreach (write_optional[i]) begin
+                write_optional[i] = 1'b1;
+            end
+        endfunction
+
+        function string read(int address);
+            reads++;
+            while (read_address.size() > 0 && read_optional[0] && read_address[0] != address) begin
+                void'(read_address.pop_front());
+                void'(read_optional.pop_front());
+            end
+            if (read_address.size() == 0) begin
+                return $sformatf("position table read at address %0d with no antenna due", address);
+            end
+            if (read_address[0] != address) begin
+                return $sformatf("position table read at address %0d, the next antenna is at %0d", address, read_address[0]);
+            end
+            void'(read_address.pop_front());
+            void'(read_optional.pop_front());
+            return "";
+        endfunction
+
+        function string write(int address, logic [31:0] data);
+            while (write_address.size() > 0 && write_optional[0] &&
+                   (write_address[0] != address || write_word[0] !== data)) begin
+                void'(write_address.pop_front());
+                void'(write_word.pop_front());
+                void'(write_optional.pop_front());
+            end
+            if (write_address.size() == 0 || write_address[0] != address || write_word[0] !== data) begin
+                return $sformatf("position table written at address %0d with %h, not the next position beat", address, data);
+            end
+            void'(write_address.pop_front());
+            void'(write_word.pop_front());
+            void'(write_optional.pop_front());
+            return "";
+        endfunction
+
+        function string missing();
+            foreach (read_optional[i]) begin
+                if (!read_optional[i]) begin
+                    return $sformatf("%0d position table reads never issued, the first at address %0d",
+                                     read_address.size() - i, read_address[i]);
+                end
+            end
+            foreach (write_optional[i]) begin
+                if (!write_optional[i]) begin
+                    return $sformatf("position table write to address %0d never issued", write_address[i]);
+                end
+            end
+            return "";
+        endfunction
+    endclass
+
+    table_requests table_expected = new();
+
+    // Called for each accepted beat before the model takes it.
+    function automatic void expect_table_requests(logic [1:0] kind, logic [63:0] data);
+        last_beat_time = $realtime;
+        table_expected.expect_beat(kind, data, model.frame_open, model.frame_set, model.voltage_count);
+    endfunction
+
+    function automatic void check_message(string message);
+        if (message != "") begin
+            fail(message);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Image bank reads
+    // ------------------------------------------------------------------------
+
+    // A read is the power lane's when the same word is written back within
+    // four edges (two for the read data, one for the sum), and otherwise the
+    // readout's, which must read every pixel once in the order of the image
+    // words. The first frame of an integration writes a pixel some ten cycles
+    // after the readout has read it, so its writes never pass for write-backs.
+    longint image_read_edge    [$];
+    int     image_read_bank    [$];
+    int     image_read_address [$];
+    real    image_read_time    [$];
+
+    int readout_word        = 0;
+    bit readout_open        = 1'b0;
+    bit readout_reset_since = 1'b1;
+    int readouts_started    = 0;
+    int readout_reads       = 0;
+    int write_back_reads    = 0;
+
+    function automatic int pixel_bank(int w);
+        return word_column(w) % 2;
+    endfunction
+
+    function automatic int pixel_address(int w);
+        return 16 * word_row(w) + word_column(w) / 2;
+    endfunction
+
+    function automatic void check_readout_read(int bank, int address, real at);
+        int expected;
+        expected = readout_open ? readout_word : 0;
+        if (bank == pixel_bank(expected) && address == pixel_address(expected)) begin
+            if (expected == 0) begin
+                readouts_started++;
+                readout_open        = 1'b1;
+                readout_reset_since = 1'b0;
+                if (readouts_started > model.images_formed) begin
+                    fail($sformatf("image bank read at %0.1f ns starts readout %0d, beyond the %0d images formed",
+                                   at, readouts_started, model.images_formed));
+                end
+            end
+            readout_reads++;
+            readout_word = expected + 1;
+            if (readout_word == PIXELS) begin
+                readout_open = 1'b0;
+                readout_word = 0;
+            end
+        end else if (readout_reset_since && bank == pixel_bank(0) && address == pixel_address(0)) begin
+            // a reset abandoned the last readout
+            readouts_started++;
+            readout_reads++;
+            readout_open        = 1'b1;
+            readout_reset_since = 1'b0;
+            readout_word        = 1;
+        end else begin
+            fail($sformatf("image bank %0d read at address %0d at %0.1f ns, neither written back nor the readout's next pixel (word %0d, bank %0d address %0d)",
+                           bank, address, at, expected, pixel_bank(expected), pixel_address(expected)));
+        end
+    endfunction
+
+    function automatic void settle_image_reads(longint up_to_edge);
+        while (image_read_edge.size() > 0 && image_read_edge[0] <= up_to_edge) begin
+            check_readout_read(image_read_bank[0], image_read_address[0], image_read_time[0]);
+            void'(image_read_edge.pop_front());
+            void'(image_read_bank.pop_front());
+            void'(image_read_address.pop_front());
+            void'(image_read_time.pop_front());
+        end
+    endfunction
+
+    function automatic void observe_image_bank(int bank, bit read, int read_address, bit write, int write_address);
+        if (write) begin
+            foreach (image_read_edge[i]) begin
+                if (core_edge - image_read_edge[i] <= WRITE_BACK_EDGES &&
+                    image_read_bank[i] == bank && image_read_address[i] == write_address) begin
+                    write_back_reads++;
+                    image_read_edge.delete(i);
+                    image_read_bank.delete(i);
+                    image_read_address.delete(i);
+                    image_read_time.delete(i);
+                    break;
+                end
+            end
+        end
+        if (read) begin
+            image_read_edge.push_back(core_edge);
+            image_read_bank.push_back(bank);
+            image_read_address.push_back(read_address);
+            image_read_time.push_back(edge_time);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Grid clear after a core reset
+    // ------------------------------------------------------------------------
+
+    // Before the first grid read after a core reset every word of every grid
+    // bank must be zeroed, with the sg gate open on every edge of the clear.
+    bit                  grid_clear_due     = 1'b0;
+    bit                  grid_clear_started = 1'b0;
+    bit [GRID_WORDS-1:0] grid_cleared [4];
+    int                  grid_clears        = 0;
+
+    function automatic void start_grid_clear();
+        grid_clear_due     = 1'b1;
+        grid_clear_started = 1'b0;
+        for (int bank = 0; bank < 4; bank++) begin
+            grid_cleared[bank] = '0;
+        end
+    endfunction
+
+    function automatic bit grid_clear_complete();
+        for (int bank = 0; bank < 4; bank++) begin
+            if (!(&grid_cleared[bank])) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void observe_grid_clear(bit gate_open, bit any_read);
+        if (!grid_clear_due) begin
+            return;
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+            int slot;
+            slot = GRID_SLOT + bank;
+            if (gate_open && write_valid[slot]) begin
+                grid_clear_started = 1'b1;
+                if (write_data[slot] !== '0) begin
+                    fail($sformatf("grid bank %0d address %0d written with %h during the clear after a core reset",
+                                   bank, write_address[slot], write_data[slot]));
+                end
+                grid_cleared[bank][write_address[slot]] = 1'b1;
+            end
+        end
+        if (grid_clear_complete()) begin
+            grid_clear_due = 1'b0;
+            grid_clears++;
+        end else if (grid_clear_started && !gate_open) begin
+            fail($sformatf("sg gate closed at %0.1f ns before the grid clear after a core reset was done", edge_time));
+            grid_clear_due = 1'b0;
+        end else if (any_read) begin
+            fail($sformatf("grid read at %0.1f ns before the grid clear after a core reset was done", edge_time));
+            grid_clear_due = 1'b0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Regional gates
+    // ------------------------------------------------------------------------
+
+    // A gate is open at an edge when its macros see a clock pulse. An open
+    // edge with no access on the region's macros must lie within the lead or
+    // tail of an access, or in a phase that can last with no access: a
+    // frame open or beats waiting (iw), a readout that holds the column pass
+    // or waits for the output (all three), and a buffer clear after a reset
+    // (iw and pi). Edges that nothing covers wait for an access within the
+    // lead, and fail when none comes or the gate closes first.
+    class gate_watch;
+        string  name;
+        string  macros;
+        int     lead;
+        int     tail;
+        int     quiet        = 0;
+        bit     after_access = 1'b0;
+        bit     reported     = 1'b0;
+        longint suspect_edge [$];
+        real    suspect_time [$];
+        int     open_edges   = 0;
+        int     idle_edges   = 0;
+        int     errors       = 0;
+
+        function new(string name, string macros, int lead, int tail);
+            this.name   = name;
+            this.macros = macros;
+            this.lead   = lead;
+            this.tail   = tail;
+        endfunction
+
+        // Only the first edge of each uncovered stretch is reported.
+        function string violation(string message);
+            errors++;
+            if (!reported && message == "") begin
+                reported = 1'b1;
+                message  = $sformatf("%s gate open at %0.1f ns with no %s access in the %0d edges before or the %0d after, and no phase that holds it open",
+                                     name, suspect_time[0], macros, tail, lead);
+            end
+            void'(suspect_edge.pop_front());
+            void'(suspect_time.pop_front());
+            return message;
+        endfunction
+
+        function string flush();
+            string message;
+            message = "";
+            while (suspect_edge.size() > 0) begin
+                message = violation(message);
+            end
+            return message;
+        endfunction
+
+        function string judge(longint edge_number, real at, bit open, bit access, bit excused);
+            string message;
+            message = "";
+            if (!open) begin
+                message      = flush();
+                after_access = 1'b0;
+                quiet        = 0;
+                reported     = 1'b0;
+            end else if (access) begin
+                suspect_edge.delete();
+                suspect_time.delete();
+                after_access = 1'b1;
+                quiet        = 0;
+                reported     = 1'b0;
+            end else begin
+                quiet++;
+                idle_edges++;
+                if (!(after_access && quiet <= tail) && !excused) begin
+                    suspect_edge.push_back(edge_number);
+                    suspect_time.push_back(at);
+                end
+            end
+            open_edges += int'(open);
+            while (suspect_edge.size() > 0 && edge_number - suspect_edge[0] > lead) begin
+                message = violation(message);
+            end
+            return message;
+        endfunction
+    endclass
+
+    gate_watch gates [REGIONS];
+    int        closed_requests [REGIONS];
+
+    // A request on a macro's select pins at an edge with no clock pulse is
+    // lost, so the region needed its gate open.
+    function automatic void judge_request(int slot, int region, bit pulsed);
+        if (request_last[slot] && !pulsed) begin
+            closed_requests[region]++;
+            if (closed_requests[region] <= 3) begin
+                fail($sformatf("%s gate closed at %0.1f ns while %s requested an access",
+                               REGION_NAMES[region], edge_time, SLOT_NAMES[slot]));
+            end
+        end
+    endfunction
+
+    function automatic bit image_due();
+        return model.images.size() > 0 || word_index != 0 || image_optional;
+    endfunction
+
+    function automatic bit gate_excused(int region);
+        if (settle_edges > 0 || image_due()) begin
+            return 1'b1;
+        end
+        case (region)
+            IW:      return model.frame_open || ($realtime - last_beat_time < PARSE_CYCLES * core_cycle_ns())
+                            || $realtime < input_clear_until;
+            PI:      return output_clearing;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Each core edge
+    // ------------------------------------------------------------------------
+
+    function automatic int slot_region(int slot);
+        return (slot == TABLE_SLOT) ? IW : (slot < IMAGE_SLOT) ? SG : PI;
+    endfunction
+
+    function automatic void observe_macros();
+        bit open   [REGIONS];
+        bit access [REGIONS];
+        bit read   [MACROS];
+        bit write  [MACROS];
+        bit pulsed [MACROS];
+        bit grid_read;
+
+        core_edge++;
+        edge_time      = next_edge_time;
+        next_edge_time = $realtime;
+        open      = '{default: 1'b0};
+        access    = '{default: 1'b0};
+        grid_read = 1'b0;
+        for (int slot = 0; slot < MACROS; slot++) begin
+            int region;
+            region = slot_region(slot);
+            pulsed[slot] = (read_pulses[slot] != seen_read_pulses[slot]);
+            read[slot]   = pulsed[slot] && read_valid[slot];
+            write[slot]  = (write_pulses[slot] != seen_write_pulses[slot]) && write_valid[slot];
+            open[region]   |= pulsed[slot];
+            access[region] |= read[slot] || write[slot];
+            if (slot >= GRID_SLOT && slot < IMAGE_SLOT) begin
+                grid_read |= read[slot];
+            end
+            seen_read_pulses[slot]  = read_pulses[slot];
+            seen_write_pulses[slot] = write_pulses[slot];
+        end
+
+        // Nothing is judged while the core is in reset.
+        if (!rst_core_n) begin
+            settle_edges = SETTLE_EDGES;
+            return;
+        end
+        if (settle_edges > 0) begin
+            settle_edges--;
+        end
+
+        // The output buffer's clear holds the pi gate open, so the window
+        // ends when the gate closes after it has opened for the clear.
+        if (output_clearing && rst_out_n) begin
+            if (open[PI]) begin
+                output_clear_opened = 1'b1;
+            end else if (output_clear_opened) begin
+                output_clearing = 1'b0;
+            end
+        end
+
+        observe_grid_clear(open[SG], grid_read);
+        if (!checking) begin
+            return;
+        end
+
+        if (read[TABLE_SLOT]) begin
+            check_message(table_expected.read(read_address[TABLE_SLOT]));
+        end
+        if (write[TABLE_SLOT]) begin
+            check_message(table_expected.write(write_address[TABLE_SLOT], write_data[TABLE_SLOT]));
+        end
+
+        for (int bank = 0; bank < 2; bank++) begin
+            observe_image_bank(bank, read[IMAGE_SLOT + bank], read_address[IMAGE_SLOT + bank],
+                               write[IMAGE_SLOT + bank], write_address[IMAGE_SLOT + bank]);
+        end
+        settle_image_reads(core_edge - WRITE_BACK_EDGES - 1);
+
+        for (int region = 0; region < REGIONS; region++) begin
+            check_message(gates[region].judge(core_edge, edge_time, open[region], access[region], gate_excused(region)));
+        end
+        if (settle_edges == 0) begin
+            for (int slot = 0; slot < MACROS; slot++) begin
+                judge_request(slot, slot_region(slot), pulsed[slot]);
+            end
+        end
+    endfunction
+
+    always @(posedge core_clock) begin
+        if (watching && !run_done) begin
+            observe_macros();
+        end
+    end
+
+    // The select pins for an edge are taken in the low phase before it.
+    always @(negedge core_clock) begin
+        if (watching) begin
+            for (int slot = 0; slot < MACROS; slot++) begin
+                request_last[slot] = request_next[slot];
+                request_next[slot] = read_request[slot] || write_request[slot];
+            end
+        end
+    end
+
+    // Resets open their windows at once, whatever the clocks do.
+    always @(rst_in_n or rst_core_n or rst_out_n) begin
+        if (watching) begin
+            if (!rst_in_n || !rst_core_n) begin
+                input_clear_until = FOREVER;
+                table_expected.reset_seen();
+            end else if (input_clear_until == FOREVER) begin
+                input_clear_until = $realtime + CLEAR_IN_CYCLES * in_cycle_ns() + SETTLE_EDGES * core_cycle_ns();
+            end
+            if (!rst_out_n || !rst_core_n) begin
+                output_clearing     = 1'b1;
+                output_clear_opened = 1'b0;
+                readout_reset_since = 1'b1;
+            end
+            if (!rst_core_n) begin
+                start_grid_clear();
+                image_read_edge.delete();
+                image_read_bank.delete();
+                image_read_address.delete();
+                image_read_time.delete();
+            end
+        end
+    end
+
+    function automatic void start_watching();
+        foreach (seen_read_pulses[slot]) begin
+            seen_read_pulses[slot]  = read_pulses[slot];
+            seen_write_pulses[slot] = write_pulses[slot];
+        end
+        for (int region = 0; region < REGIONS; region++) begin
+            gates[region]           = new(REGION_NAMES[region], REGION_MACROS[region], GATE_LEAD[region], GATE_TAIL[region]);
+            closed_requests[region] = 0;
+        end
+        for (int slot = 0; slot < MACROS; slot++) begin
+            request_next[slot] = 1'b0;
+            request_last[slot] = 1'b0;
+        end
+        watching = 1'b1;
+        for (int slot = 0; slot < MACROS; slot++) begin
+            if (attached[slot] != 1) begin
+                fail($sformatf("SRAM monitor: %0d models attached as %s", attached[slot], SLOT_NAMES[slot]));
+            end
+        end
+        if (unknown_macros != 0) begin
+            fail($sformatf("SRAM monitor: %0d models with no known instance name", unknown_macros));
+        end
+    endfunction
+
+    function automatic void finish_macro_checks();
+        settle_image_reads(core_edge);
+        for (int region = 0; region < REGIONS; region++) begin
+            check_message(gates[region].flush());
+            if (gates[region].open_edges == 0) begin
+                fail($sformatf("no clock pulse seen on the %s macros, so the %s gate went unchecked",
+                               REGION_MACROS[region], REGION_NAMES[region]));
+            end
+        end
+        if (readout_open && !readout_reset_since) begin
+            fail($sformatf("readout stopped after word %0d of an image", readout_word));
+        end
+        check_message(table_expected.missing());
+        if (grid_clears == 0 || grid_clear_due) begin
+            fail("no complete grid clear after the last core reset");
+        end
+        $display("memory checks: %0d edges, gates open %0d/%0d/%0d with %0d/%0d/%0d idle (iw/sg/pi), %0d table reads, %0d readout and %0d write-back image reads, %0d readouts, %0d grid clears",
+                 core_edge, gates[IW].open_edges, gates[SG].open_edges, gates[PI].open_edges,
+                 gates[IW].idle_edges, gates[SG].idle_edges, gates[PI].idle_edges,
+                 table_expected.reads, readout_reads, write_back_reads, readouts_started, grid_clears);
+    endfunction
+
+    // ========================================================================
     // Monitor waits
     // ========================================================================
 
@@ -530,6 +1132,7 @@ module sardinella_epic_tb;
         rst_core_n = 1'b0;
         rst_in_n   = 1'b0;
         rst_out_n  = 1'b0;
+        start_watching();
         repeat (20) @(posedge core_clock);
         @(negedge in_clock);
         #2;
@@ -1569,6 +2172,7 @@ module sardinella_epic_tb;
         if (test_name == "workload") begin
             report_frame_cycles();
         end
+        finish_macro_checks();
         if (model.images_formed != expected_images) begin
             fail($sformatf("model formed %0d images, the run expects %0d", model.images_formed, expected_images));
         end

@@ -4,7 +4,10 @@
 
 // Behaviour as the kit's model: both ports register their inputs on the
 // rising edge, and the write and the read take place on the falling edge.
-// Read data stays until the next read. No access is printed.
+// Read data stays until the next read. No access is printed, and every
+// clock pulse is passed to the testbench's monitor instead.
+`include "tb/macros/sardinella_macro_monitor.svh"
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
     input  logic        clk0,
     input  logic        csb0,
@@ -28,6 +31,16 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     logic [31:0] din0_q;
     logic        csb1_q;
     logic [7:0]  addr1_q;
+
+    int slot = -1;
+
+    initial begin
+        slot = sardinella_macro_monitor_pkg::attach($sformatf("%m"));
+    end
+
+    always @(csb0 or web0 or csb1 or slot) begin
+        sardinella_macro_monitor_pkg::select_pins(slot, csb1, csb0, web0);
+    end
 
     always_ff @(posedge clk0) begin
         csb0_q   <= csb0;
@@ -53,12 +66,14 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         if (!csb0_q && web0_q) begin
             dout0 <= memory[addr0_q];
         end
+        sardinella_macro_monitor_pkg::write_port(slot, csb0_q, web0_q, 9'(addr0_q), din0_q);
     end
 
     always @(negedge clk1) begin
         if (!csb1_q) begin
             dout1 <= memory[addr1_q];
         end
+        sardinella_macro_monitor_pkg::read_port(slot, csb1_q, 9'(addr1_q));
     end
 
 endmodule
