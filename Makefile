@@ -399,8 +399,10 @@ signoff:
 	step scan_shift $(SIGNOFF_MAKE) scan_shift VERIFY_DEF=$(FINAL_DEF); \
 	step reset_known $(SIGNOFF_MAKE) reset_known VERIFY_DEF=$(FINAL_DEF); \
 	if [ -f scripts/trunk_record.mk ]; then \
-	  step trunk_record $(SIGNOFF_MAKE) trunk_record RECORD_DIR=$(FLOW_DIR)/trunk RECORD_STRICT=1; \
-	  step trunk_match $(SIGNOFF_MAKE) trunk_record_match RECORD_DIR=$(FLOW_DIR)/trunk; \
+	  step trunk_record $(SIGNOFF_MAKE) trunk_record RECORD_DIR=$(FLOW_DIR)/trunk \
+	    RECORD_FILE=$(FLOW_DIR)/trunk/trunk_record.txt RECORD_STRICT=1; \
+	  step trunk_match $(SIGNOFF_MAKE) trunk_record_match RECORD_DIR=$(FLOW_DIR)/trunk \
+	    RECORD_FILE=$(FLOW_DIR)/trunk/trunk_record.txt; \
 	else \
 	  echo "== trunk_record: scripts/trunk_record.mk is missing"; failed="$$failed trunk_record"; \
 	fi; \

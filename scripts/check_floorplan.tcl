@@ -193,9 +193,9 @@ expect {[lindex [split $::env(PLACE_SIGNAL_LAYERS) -] end] eq "met4"} \
     "signal routing reaches $::env(PLACE_SIGNAL_LAYERS), not met1 to met4"
 set trunk_nets {}
 foreach inst [$block getInsts] {
-    if {[string match u_mux_core.* [$inst getName]]} {
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    if {![string match u_mux_core.* [$inst getName]]} continue
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend trunk_nets [[$output getNet] getName]
         }
     }
