@@ -9,7 +9,11 @@ Runs
 
 Each run that decided something has a record in this folder. The table gives
 the stage reached and the main figures at ss_100C_1v60 (setup) and
-ff_n40C_1v95 (hold), with the commit the run was built from.
+ff_n40C_1v95 (hold), with the commit the run was built from. A commit marked
++ was built with changes of the working tree on top, and one marked - from a
+working tree whose changes were committed next. The trial runs were judged
+by the ECO stage's report on the slow corner's extracted wires, and not by
+the sign-off command; a dash marks a figure that was not kept.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -19,4 +23,11 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 03  9957786     GDS, sign-off     +0.358    0         +0.010    none      1     49.4%, 40,683    03-second-signoff.rst
 04  a7ab1fa     GDS, sign-off     +0.907    0         +0.014    none      2     49.6%, 39,436    04-clean-rebuild-signoff.rst
 05  64bcb5c     GDS, sign-off     +0.899    0         +0.020    none      0     49.5%, 39,338    05-final-signoff.rst
+06  1b25933+    routed trial      +0.933    0         +0.123    none      -     49.5%, 39,338    06-clock-trials.rst
+07  1b25933+    routed trial      +0.928    0         +0.086    none      -     -                06-clock-trials.rst
+08  888655a-    routed trial      +0.857    0         +0.074    none      -     -                06-clock-trials.rst
+09  888655a+    routed trial      +1.067    0         +0.128    none      -     49.6%, 39,338    06-clock-trials.rst
+10  04a1a81     routed trial      -         -         -         none      -     49.7%, 39,338    06-clock-trials.rst
+11  04a1a81+    GDS, sign-off     +1.241    0         +0.109    none      0     49.7%, 39,338    11-trial-signoff.rst
+12c d36a692     routed trial      +1.113    0         +0.059    none      -     49.7%, 39,338    06-clock-trials.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
