@@ -1,0 +1,391 @@
+..
+   ===========================================================================
+   integration.rst  Pins, clocks, power and views for chip integration
+   ===========================================================================
+
+=====================================
+sardinella-epic: Integration Notes
+=====================================
+
+1 Design
+========
+
+sardinella_epic is a flat hard block of 4,205.78 x 1,033.60 um with a core of
+4,185.54 x 1,011.84 um. It holds seven SRAM macros in a row along its south
+side and about 39,300 standard cells of sky130_fd_sc_hd in the logic strip
+above them, and runs on one supply pair (vccd1, vssd1). Its signal pins are on
+met2, on the north edge (input stream, core clock, test and scan) and on the
+south edge (output stream). The supply pins are the met5 straps. The block is
+placed in the band between the channelizer to the north and the transport
+block to the south.
+
+Measured figures come from run 13 of runs/, ``make signoff`` from a clean
+checkout of commit dbeb7aa, whose routed layout and views are the hand-off
+release. The figures that were not measured on that run are marked with their
+source. Positions are in um from the lower left corner of the block.
+
+2 Pins
+======
+
+The signal pins are listed below by interface. Every signal pin is a met2
+rectangle 0.14 um wide and 0.485 um deep (0.49 um for the scan pins) that
+touches the block edge, at y = 1,033.60 um on the north edge and y = 0 on the
+south edge. The x position is the centre of the pin. The bits of a bus are not
+in index order along the edge, and the abstract gives the position of each.
+
+============== ================ ===== ====== ===== ======================
+Interface      Port             Dir   Edge   Layer x (um)
+============== ================ ===== ====== ===== ======================
+input stream   in_data[63:0]    in    north  met2  46.23 to 501.63
+               in_type[1:0]     in    north  met2  500.71 to 503.47
+               in_valid         in    north  met2  542.11
+               rst_in_n         in    north  met2  543.03
+               in_ready         out   north  met2  543.95
+               clk_in           in    north  met2  544.87
+core and test  scan_en          in    north  met2  2,083.11
+               scan_clk         in    north  met2  2,084.03
+               test_mode        in    north  met2  2,084.95
+               rst_core_n       in    north  met2  2,107.03
+               clk_core         in    north  met2  2,122.67
+scan           scan_in[11:0]    in    north  met2  718.29 to 4,023.39
+               scan_out[11:0]   out   north  met2  721.97 to 4,027.53
+output stream  clk_out          in    south  met2  3,322.35
+               out_ready        in    south  met2  3,323.27
+               rst_out_n        in    south  met2  3,324.19
+               out_valid        out   south  met2  3,371.11
+               out_data[31:0]   out   south  met2  3,409.75 to 3,487.03
+============== ================ ===== ====== ===== ======================
+
+The scan pins are paired by chain in section 8, and the supply pins are given
+in section 6. The function of each port is given in the Interface
+specification, section 2.
+
+3 Clocks
+========
+
+3.1 Clock entries
+-----------------
+
+The four clock entries are listed below. Every input of the block, the clock
+pins included, was timed with sky130_fd_sc_hd__buf_4 as its driver, and a
+weaker driver adds to the insertion delays of section 3.2. The three
+functional clocks are asynchronous to each other, and scan_clk replaces all
+three in test mode.
+
+========= ========== ============ ===== ====================================================
+Clock     Pin        Period (ns)  Mode  Path inside the block
+========= ========== ============ ===== ====================================================
+clk_core  north      13.333       func  test mux u_mux_core, met5 trunk in three arms, four
+                                        regional gates and three ungated taps
+clk_in    north      19.531       func  test mux u_mux_in in the input region
+clk_out   south      16.000       func  buffer by the pin, test mux u_mux_out at the mouth
+                                        of the gap between the image banks
+scan_clk  north      50.000       shift straight to u_mux_core, and through one
+                                        sky130_fd_sc_hd__clkbuf_8 each to u_mux_in and
+                                        u_mux_out
+========= ========== ============ ===== ====================================================
+
+3.2 Insertion delay
+-------------------
+
+The block's insertion delay for each clock and corner is given below, in ns,
+for the chip's clock balancing. Every latency figure of this document stands
+in this table, so a later build replaces it as a whole. The figures are the
+late arrival of the clock edge at the clock pins, counted from the edge at
+the block's clock pin, from the trunk record of run 13 (Core Clock Trunk
+Record, sections 5 and 7.1): routed layout and SPEF of each corner, the func
+constraints (the shift constraints for scan_clk) with clocks propagated,
+sky130_fd_sc_hd__buf_4 on the clock pin and a 5% late derate (10% on the
+SRAMs). The clk_core rows hold the 7,580 core flops and 14 SRAM clock pins,
+and the scan_clk rows the 8,766 scan flops. The budget reference is the mean
+of the early and late arrival over the clock's registers, from which the port
+budgets of section 5 count, as the hand-off constraints of run 13 give it.
+
+========= ============== ====== ======== ======== ====== =========
+Clock     Corner         Sinks  Min      Max      Skew   Budget
+                                                         reference
+========= ============== ====== ======== ======== ====== =========
+clk_core  ss_100C_1v60   7,594  3.205    3.440    0.235
+clk_core  tt_025C_1v80   7,594  1.731    1.891    0.160
+clk_core  ff_n40C_1v95   7,594  1.138    1.260    0.122
+clk_in    ss_100C_1v60   1,094  1.575    1.609    0.034  1.514
+clk_in    tt_025C_1v80   1,094  0.869    0.888    0.019  0.837
+clk_in    ff_n40C_1v95   1,094  0.592    0.604    0.012  0.569
+clk_out   ss_100C_1v60   92     1.529    1.537    0.008  1.460
+clk_out   tt_025C_1v80   92     0.824    0.829    0.005  0.787
+clk_out   ff_n40C_1v95   92     0.550    0.554    0.004  0.526
+scan_clk  ss_100C_1v60   8,766  2.780    3.521    0.741  3.154
+scan_clk  tt_025C_1v80   8,766  1.514    1.935    0.421  1.724
+scan_clk  ff_n40C_1v95   8,766  1.006    1.289    0.282  1.145
+========= ============== ====== ======== ======== ====== =========
+
+The core tree meets the Design Specification's insertion delay (at most
+3.5 ns) and skew (at most 0.6 ns) at every corner. clk_core has no port
+budget, so it has no budget reference. In shift the flops of the input and
+output domains are clocked about 0.5 ns before the core's at the slow corner.
+
+4 Resets and test mode
+======================
+
+In functional operation test_mode and scan_en are held low. Each of the three
+resets is active low, asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the domain's clock must run for a release
+to take effect. Each reset can be asserted alone. Their effects at the ports
+are summarized below, and given in full in the Interface specification,
+section 7.
+
+=========== ========== ============================================================
+Reset       Domain     Effect
+=========== ========== ============================================================
+rst_core_n  clk_core   Frames in process, the image being formed and the
+                       configuration registers are lost, and the image sequence
+                       restarts at 0. in_ready falls within 4 clk_in cycles of the
+                       assertion and rises within 16 clk_in cycles of the release.
+                       An image cut short is completed with zero words.
+rst_in_n    clk_in     An open frame is abandoned and the input buffer is cleared.
+                       in_ready stays low until the clear is done, at most 16
+                       clk_in cycles after the release. Configuration is kept.
+rst_out_n   clk_out    out_valid falls at once and the rest of the image is
+                       discarded. The first word after the release is a header.
+=========== ========== ============================================================
+
+No reset clears the position table, so it must be written through the input
+stream after power-up and before the first frame. After a core reset every
+position scale is 0 and the integration length is 2.
+
+test_mode is static. It is set before any clock runs and held for the whole
+test, and no constraint times it. With test_mode high, scan_clk drives all
+three clock roots and each reset comes straight from its pin, bypassing the
+synchronizers, so the tester must hold the three resets inactive while the
+chains shift. scan_en is the shift enable. While it is high every regional
+clock gate is open, no SRAM is selected and each scan_out carries its chain.
+While it is low every scan_out is low. The levels of these signals in each
+mode are given below.
+
+========== ============ ============== ================
+Signal     Functional   Scan shift     Clock
+========== ============ ============== ================
+test_mode  0            1              static
+scan_en    0            1              scan_clk
+resets     as needed    1 (inactive)   asynchronous
+========== ============ ============== ================
+
+5 Port budgets
+==============
+
+Each stream port has an outside delay budget against its own interface clock,
+and the scan ports against scan_clk, as listed below. A budget counts from the
+mean arrival of that clock at the block's registers on it (the budget
+reference of section 3.2), not from the clock pin. The outside logic may
+therefore take the input budget from the launching edge, as it arrives at the
+budget reference, to the block pin, and the output budget from the block pin
+to the capturing edge counted the same way. The least outside delay is 0 ns on
+every budgeted port.
+
+=================================== ========= ======== ============ =============
+Ports                               Clock     Period   Input (ns)   Output (ns)
+=================================== ========= ======== ============ =============
+in_valid, in_type, in_data          clk_in    19.531   8.8
+in_ready                            clk_in    19.531                6.4
+out_ready                           clk_out   16.000   8.8
+out_valid, out_data                 clk_out   16.000                6.4
+scan_in                             scan_clk  50.000   20.0
+scan_out                            scan_clk  50.000                20.0
+=================================== ========= ======== ============ =============
+
+The layout constraints also give scan_en the 20 ns input budget against
+scan_clk, while the hand-off constraints hold it at a constant in both modes.
+The resets have no budget: each path from a reset pin is bounded at 13.0 ns
+and has no hold check. Every input is driven by sky130_fd_sc_hd__buf_4, every
+output drives 20 fF (0.020 pF), and every net is held to 1.5 ns of transition.
+
+6 Power
+=======
+
+The block has one voltage domain with the supply nets vccd1 and vssd1. Its
+grid is listed below, as found in the routed DEF of run 13. The two nets
+alternate at half the pitch on met4 and on met5.
+
+====== ========== =========== ========== ============= ============================
+Layer  Direction  Width (um)  Pitch per  Straps per    Extent
+                              net (um)   net
+====== ========== =========== ========== ============= ============================
+met1   east-west  0.48        rows                     rails along every cell row
+met4   north-     1.60        27.14      154           cut at the macro halos,
+       south                                           y = 10.64 to 1,022.96 at most
+met5   east-west  1.60        27.20      37            x = 0 to 4,205.78, the whole
+                                                       width of the block
+====== ========== =========== ========== ============= ============================
+
+The met5 straps are the supply pins, 37 of each net. Those of vccd1 lie at
+y = 39.10 to 1,018.30 and those of vssd1 at y = 25.50 to 1,004.70, on their
+centre lines. The met5 straps cross every SRAM and connect to the vertical
+met4 bars of its supply ring. They run to the west and east edges of the
+block, where the chip must bring vccd1 and vssd1 on met5 to the end of every
+strap, because the block's own IR drop was analysed with its sources on
+every strap 1 um inside each end (x = 1.00 and 4,204.78).
+
+The static IR drop budget is 3% of the supply on each rail, from the chip's
+supply to every cell of the block, and the chip and the block share it. The
+block's own drop, from the strap ends to its cells, was 0.70% in run 13 at
+98.0 mW, with 3 mW for each 256 x 32 SRAM and 4 mW for each 512 x 32
+SRAM. The chip may therefore lose up to the remaining 2.30% between its
+supply and the strap ends.
+
+7 Routing over the block
+========================
+
+The chip may route nothing over the block on any layer. The abstract obstructs
+nwell, pwell, li1 and met1 to met5 over the whole outline, and the block uses
+every routing layer. Signals use met1 to met4, and met4 also carries straps.
+met5 carries the power straps and the core clock trunk. The trunk's three
+arms run east and west from x = 2,110 um along the trunk row, about y = 767
+um, between the straps, each on a track of its own where they run side by
+side. Their met5 wire spans x = 395.3 to 3,250.1 um in all. No other net has
+wire on met5.
+
+8 Scan chains
+=============
+
+The block has 12 chains, each within one clock domain, numbered from west to
+east and taking the scan pins in the same order. Each scan_in pin feeds its
+chain through a sky130_fd_sc_hd__buf_4. The last flop of each chain reaches its
+scan_out pin through an AND gate with scan_en and a sky130_fd_sc_hd__buf_4, so
+every scan_out stays low outside shift, as the RTL holds it. Within a chain
+the falling-edge flops shift first. No chain ends on the first stage of a
+synchronizer, whose output may be metastable at capture. The chains of run
+13 are listed below, with the flop counts of its stitch report and the pin
+positions of its DEF.
+
+===== ========= ====== ============== ===============
+Chain Domain    Flops  scan_in x (um) scan_out x (um)
+===== ========= ====== ============== ===============
+0     clk_in    547    718.29         721.97
+1     clk_in    547    1,018.67       1,022.81
+2     clk_core  843    1,319.05       1,323.19
+3     clk_core  843    1,619.43       1,623.57
+4     clk_core  843    1,920.27       1,923.95
+5     clk_core  843    2,220.65       2,224.33
+6     clk_core  843    2,521.03       2,525.17
+7     clk_core  843    2,821.41       2,825.55
+8     clk_core  843    3,121.79       3,125.93
+9     clk_core  843    3,422.63       3,426.31
+10    clk_out   92     3,723.01       3,727.15
+11    clk_core  836    4,023.39       4,027.53
+total           8,766
+===== ========= ====== ============== ===============
+
+The longest chain takes 843 shift cycles. The scan shift simulation of all 12
+chains passed on the routed netlist of run 13.
+
+9 Keep-outs
+===========
+
+The keep-outs inside the block are listed below, with their boxes from the
+routed DEF. The chip sees them only through the abstract, which obstructs the
+whole outline, but they explain where the block's pins and straps can be
+reached from.
+
+===================== ============================== =========== =====================================
+Area                  Box (um)                       Blockage    Purpose
+===================== ============================== =========== =====================================
+core margin           10.12 at the west and east     none        pins, and the approach to the ends
+                                                                 of the met5 straps
+                      edges, 10.88 at the north and
+                      south edges
+south channel         x 10.12 to 4,195.66,           soft        routes to the SRAMs' south pins and
+                      y 10.88 to 79.06                           to the output stream pins, with
+                                                                 buffers and ties only
+west end channel      x 10.12 to 40.12,              placement   outer side pins of the position
+                      y 79.06 to 485.80                          table SRAM
+east end channel      x 4,165.22 to 4,195.66,        placement   outer side pins of image bank 1
+                      y 79.06 to 499.60
+gaps between SRAMs    six, 60 wide, y 81.06 to       soft        side pins of the neighbouring SRAMs,
+                      497.60                                     with buffers only
+SRAM halo             2.0 around each SRAM           no rows     keeps cells and the core grid clear
+                                                                 of the macro edge
+===================== ============================== =========== =====================================
+
+10 Views
+========
+
+10.1 Views and corners
+----------------------
+
+``make views FLOW_DIR=build/NAME`` builds every missing stage from synthesis
+on and then the views listed below into build/NAME/final, and prints the clock
+report of each corner. ``make gds`` builds the GDS alone. Each corner's timing
+view and parasitics are written in an OpenROAD session of their own, because a
+session with several corners loaded gives the slow corner's delays in every
+view.
+
+============= =============================== =================== =========================================
+View          File                            Corners             Content
+============= =============================== =================== =========================================
+layout        sardinella_epic.gds                                 routed block with the kit's cell and SRAM
+                                                                  layouts, top pins on the pin and the
+                                                                  drawing datatype
+abstract      sardinella_epic.lef                                 outline, pins, supply pins on met5 and an
+                                                                  obstruction of every layer
+timing        sardinella_epic_CORNER.lib      ss_100C_1v60,       timing model of the func mode on that
+                                              tt_025C_1v80,       corner's parasitics
+                                              ff_n40C_1v95
+parasitics    sardinella_epic_CORNER.spef     the same three      extracted with the kit's max, nom and min
+                                                                  rules in that order
+netlist       sardinella_epic.v                                   routed netlist without tap and fill cells
+constraints   sardinella_epic_MODE_CORNER.sdc func and shift at   section 10.2
+                                              each corner
+============= =============================== =================== =========================================
+
+``make views_check`` reads every view back in a fresh session of its own: the
+LEF with the kit's technology, cell and SRAM LEFs, each Liberty view with the
+block's pins checked against the LEF, the netlist linked to the kit's cell and
+SRAM views, each constraint file on that netlist with no unmatched name and no
+unconstrained endpoint, and the GDS with its top cell. On the views of run 13
+every part passed.
+
+The netlist and parasitics need the kit's sky130_fd_sc_hd views and the
+SRAMs' typical views. The copies that the flow reads stand in the views folder
+of the build. The Liberty copies drop the SRAMs' 0.04 ns slew limit on address
+and mask pins, which no cell meets, and the LEF copies give every SRAM input
+an antenna gate area.
+
+10.2 Constraints
+----------------
+
+The hand-off constraints cover two modes and are written once for each corner,
+as sardinella_epic_MODE_CORNER.sdc, each for use with that corner's timing
+view and parasitics. func holds test_mode, scan_en and the scan inputs at 0
+and times clk_core, clk_in and clk_out, with the clock domain crossings and the
+reset paths bounded at 13.0 ns and no hold check on them. shift holds test_mode
+and scan_en at 1 and times scan_clk alone, with the stream ports and the reset
+paths bounded at 13.0 ns. Both carry the driving cell, load and transition
+limit of section 5 and the derates of section 3.2, and name no file, program or
+path outside themselves. No file covers the capture cycle (test_mode high,
+scan_en low).
+
+Each port budget of section 5 counts from the mean arrival of its interface
+clock at the block's registers, measured on the routed block with the
+parasitics of that corner. The mean is taken midway between early and late
+arrival over every register that the clock reaches on its rising edge, with
+macros and clock gates left out. An input delay is the outside budget plus the
+mean, and an output delay is the outside budget less the mean, with 0 ns as
+the least outside delay. The clocks are propagated. Each file gives this
+derivation, with the register count and the mean, above the delays of each
+clock. The means are the budget references of section 3.2.
+
+10.3 Limits
+-----------
+
+SRAM timing rests on the kit's typical-corner view, which every corner reads
+with a 10% derate each way. Every figure through the SRAMs at the slow and
+fast corners is therefore an estimate.
+
+The timing views are written without the ports' driving cell, which would
+otherwise count into every arc of the model, so the chip's own driver sets
+the input transitions. They hold the func mode only, and timing in shift at
+chip level needs the netlist, the parasitics and the shift constraints.
+
+The abstract obstructs met5 over the whole outline but for the supply straps,
+which reach the west and east edges as pins. No chip-level connection to the
+straps has been tried.
