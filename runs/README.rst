@@ -30,4 +30,5 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 10  04a1a81     routed trial      -         -         -         none      -     49.7%, 39,338    06-clock-trials.rst
 11  04a1a81+    GDS, sign-off     +1.241    0         +0.109    none      0     49.7%, 39,338    11-trial-signoff.rst
 12c d36a692     routed trial      +1.113    0         +0.059    none      -     49.7%, 39,338    06-clock-trials.rst
+13  dbeb7aa     GDS, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338    13-release-signoff.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
