@@ -11,171 +11,134 @@ sardinella-epic: Core Clock Trunk Record
 ========
 
 The core clock of sardinella_epic enters at the clk_core pin in the centre of
-the north edge and passes the test mux u_mux_core.u_cell
-(sky130_fd_sc_hd__mux2_4), from which about 255 um of met4 take it down to the
-trunk row, where the trunk cells are placed at y = 762.96 to 768.40 um. The
-trunk runs east and west on met5 along the row in three arms, each driven by a
-sky130_fd_sc_hd__clkbuf_16. The east and west arms start below the root mux,
-and the far-west arm starts from a repeater at the west end of the west arm,
-next to the sg gate. The four regional gates (u_gate_iw, u_gate_sg, u_gate_fft
-and u_gate_pi, each a sky130_fd_sc_hd__sdlclkp_4) and three ungated tap buffers
-hang on the arms. The ungated taps clock the core side of the input FIFO
-crossing, the core side of the output FIFO crossing, and the sequencer with the
-core reset synchronizer. The iw and sg gates take their clock straight off
-their arms. The fft and pi gates and the three ungated taps reach their arms
-through delay pads, which bring them towards the latency of the slowest tree.
+the north edge and passes the test mux u_mux_core.u_cell, a mux2_4 in the
+netlist sized to sky130_fd_sc_hd__mux2_8 in the layout, which is placed under
+the pin and drives 253 um of met4 down to the trunk row. At the foot of the
+drop three arms leave on met5, each driven by a clkinv_4 and clkinv_16 pair:
+far west to the iw gate and the input tap, west to the sg and fft gates and
+the sequencer tap, and east to the output tap and the pi gate. No arm has a
+repeater in series. Each regional gate (sky130_fd_sc_hd__sdlclkp_4) drives a
+clkbuf_16 beside it, on which the region's tree is built, and a five-stage
+chain of its own to each SRAM write clock pin. The ungated taps are clkbuf_4
+cells, and reach their arms through clkbuf_4 balance stages, which the clock
+tree stage chose on estimated wires and the ECO stage added to on extracted
+wires. A gated region's balance stages stand after the gate, ahead of its
+driver.
 
-The figures in this record come from the trunk record step of one whole
-sign-off run, measured on the routed layout of that run with parasitics
-extracted at the three corners. The run is listed below.
+The figures in this record come from the trunk record step of run 13, one
+whole ``make signoff`` from a clean checkout of commit dbeb7aa, measured on
+the routed layout of that run with parasitics extracted at the three corners.
 
 ============== ==============================================================
 Item           Value
 ============== ==============================================================
-command        ``make signoff``, whose trunk record step started at
-               11:11:04 with RECORD_DIR=build/flow/trunk and
-               RECORD_STRICT=1, record joined 2026-12-20 11:13:23
-record         build/trunk/trunk_record.txt, with the figures and logs of
-               the corner sessions in build/flow/trunk
-commit         64bcb5c, with uncommitted changes in the working tree
-layout         build/flow/final/sardinella_epic.def from the same run
-               (111,175,219 bytes, written 2026-12-20 10:39:09)
+command        ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout,
+               whose trunk record step wrote build/flow/trunk/trunk_record.txt
+               with RECORD_STRICT=1
+commit         dbeb7aa; the record calls the checkout changed, because the
+               run's sign-off step renews runs/signoff.csv before it
+layout         build/flow/final/sardinella_epic.def of the same run
+               (110,784,218 bytes, written 2026-12-20 14:31:00)
 parasitics     build/flow/final/sardinella_epic_CORNER.spef, written
-               2026-12-20 10:39:24 to 10:39:37 from the same layout
-constraints    func constraints, tree built, every clock propagated
+               14:31:30 to 14:31:55 from the same layout
+constraints    func and shift constraints, tree built, every clock propagated
 ============== ==============================================================
 
 2 Targets
 =========
 
 The specification's targets and the measured worst case over the three corners
-are given below. The insertion delay is missed at the slow corner, by
-0.999 ns, and so is the skew across all core sinks, by 0.282 ns. The gated
-share is met at every corner.
+are given below. All three are met at every corner.
 
 ========================= ============ ========================= =========
 Target                    Limit        Measured                  Verdict
 ========================= ============ ========================= =========
-insertion delay           <= 3.5 ns    4.499 ns (ss_100C_1v60)   missed
-skew, all core sinks      <= 0.6 ns    0.882 ns (ss_100C_1v60)   missed
+insertion delay           <= 3.5 ns    3.440 ns (ss_100C_1v60)   met
+skew, all core sinks      <= 0.6 ns    0.235 ns (ss_100C_1v60)   met
 core flops behind gates   >= 90 %      98.7 % (every corner)     met
 ========================= ============ ========================= =========
 
-At the typical corner the latest sink sees the clock at 2.359 ns, with a skew of
-0.447 ns, and at the fast corner at 1.513 ns, with a skew of 0.264 ns, so both
-targets are met there.
+At the typical corner the latest sink sees the clock at 1.891 ns, with a skew of
+0.160 ns, and at the fast corner at 1.260 ns, with a skew of 0.122 ns.
 
 .. figure:: pictures/trunk.png
    :width: 100%
 
-   Clock nets of the routed layout of this record, drawn by make pictures from
-   the same build, with the trunk's arms and cells and the regional gates
+   Clock nets of the routed layout of run 13, drawn by make pictures from the
+   same build, with the trunk's arms and cells and the regional gates
    highlighted. The macro row lies along the south edge.
 
 3 Trunk route
 =============
 
-The nets from the clk_core pin to the taps are listed below by arm, with their
-wire length by layer in um. No route net has wire on li1.
+The nets from the clk_core pin to the arms are listed below, with their wire
+length by layer in um. No route net has wire on li1. The balance stages of the
+ungated taps add 14 short nets (1.2 to 9.3 um each, met2 to met4) between the
+arms and the taps.
 
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
 Net                      Driver                    Arm       met1   met2   met3   met4   met5   Total
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
-clk_core                 clk_core pin              root      0.0    0.5    6.0    14.1   0.0    20.7
-_3878_                   u_mux_core.u_cell         root      0.0    0.2    9.8    255.2  0.0    265.2
-clk_core_trunk_east      u_mux_core.trunk_east     east      0.0    2.8    0.9    4.1    1119.6 1127.4
-clk_core_trunk_west      u_mux_core.trunk_west     west      3.7    3.1    0.8    2.2    631.7  641.5
-clk_core_trunk_far_west  u_mux_core.trunk_far_west far_west  0.0    3.5    1.2    1.4    1154.7 1160.8
-clk_pad_pi2              u_mux_core.pad_pi2        east      0.0    0.8    0.4    1.6    8.9    11.8
-clk_pad_output4          u_mux_core.pad_output4    east      0.0    0.2    0.5    2.5    0.0    3.2
-clk_pad_output7          u_mux_core.pad_output7    east      0.0    0.3    6.1    0.0    0.0    6.4
-clk_pad_fft1             u_mux_core.pad_fft1       west      0.0    0.7    0.2    1.7    6.2    8.8
-clk_pad_sequencer5       u_mux_core.pad_sequencer5 west      0.0    0.2    3.7    2.5    0.0    6.4
-clk_pad_sequencer8       u_mux_core.pad_sequencer8 west      0.0    0.5    2.5    0.0    0.0    3.0
-clk_pad_input3           u_mux_core.pad_input3     far_west  0.0    0.4    1.1    0.0    0.0    1.4
-clk_pad_input6           u_mux_core.pad_input6     far_west  0.0    0.2    4.6    2.5    0.0    7.3
-all                                                          3.7    13.6   37.7   287.7  2921.1 3263.8
+clk_core                 clk_core pin              root      0.0    0.7    0.9    16.0   0.0    17.6
+_3878_                   u_mux_core.u_cell         root      0.1    0.7    3.7    252.8  0.0    257.2
+clk_core_pre_east        u_mux_core.pre_east       east      0.0    0.4    1.4    0.0    0.0    1.8
+clk_core_pre_west        u_mux_core.pre_west       west      0.0    0.4    0.5    9.8    0.0    10.7
+clk_core_pre_far_west    u_mux_core.pre_far_west   far_west  0.0    0.2    3.2    1.8    0.0    5.3
+clk_core_trunk_east      u_mux_core.trunk_east     east      0.1    0.4    0.2    1.3    1141.8 1143.7
+clk_core_trunk_west      u_mux_core.trunk_west     west      0.0    3.8    1.0    12.5   593.8  611.1
+clk_core_trunk_far_west  u_mux_core.trunk_far_west far_west  0.0    0.8    0.4    6.3    1721.4 1728.9
+all, with the 14 nets                                        0.2    12.5   68.2   312.2  3457.0 3850.2
 ======================== ========================= ========= ====== ====== ====== ====== ====== =======
 
-The met5 wire of the east arm spans x = 2130.2 to 3246.4 um, that of the west
-arm 1525.0 to 2132.7 um and that of the far-west arm 387.9 to 1532.4 um, so the
-trunk covers 2858.5 um. The pads pad_pi2 and pad_fft1 also reach their gates
-on met5, over 8.9 um and 6.2 um. Besides the pads and taps, the east arm drives
-the input of antload220 (sky130_fd_sc_hd__inv_2), the far-west arm that of
-antload221 (sky130_fd_sc_hd__buf_1), and the west arm two antenna diodes
-(ANTENNA_433, ANTENNA_434).
+The met5 wire of the east arm spans x = 2118.5 to 3250.1 um, that of the west
+arm 1532.4 to 2122.8 um and that of the far-west arm 395.3 to 2109.9 um. The
+far-west and west arms run side by side from the drop to the sg gate. Besides
+the taps, the east and west arms each drive an antenna diode (ANTENNA_18,
+ANTENNA_948) and the far-west arm the input of antload223
+(sky130_fd_sc_hd__inv_2).
 
-The cells on the route are listed below, each at its centre.
+The root and arm cells are listed below, each at its centre, with the clock
+arrival at its input and output in ns.
 
-========================== ================================ ======== ======== ========================
-Cell                       Master                           x (um)   y (um)   Drives
-========================== ================================ ======== ======== ========================
-u_mux_core.u_cell          sky130_fd_sc_hd__mux2_4          2129.80  1018.64  _3878_
-u_mux_core.trunk_east      sky130_fd_sc_hd__clkbuf_16       2127.04  768.40   clk_core_trunk_east
-u_mux_core.trunk_west      sky130_fd_sc_hd__clkbuf_16       2129.80  762.96   clk_core_trunk_west
-u_mux_core.trunk_far_west  sky130_fd_sc_hd__clkbuf_16       1529.50  768.40   clk_core_trunk_far_west
-u_mux_core.pad_pi2         sky130_fd_sc_hd__clkbuf_1        3245.53  765.68   clk_pad_pi2
-u_mux_core.pad_output4     sky130_fd_sc_hd__clkdlybuf4s50_1 2941.24  762.96   clk_pad_output4
-u_mux_core.pad_output7     sky130_fd_sc_hd__clkdlybuf4s50_1 2944.00  765.68   clk_pad_output7
-u_mux_core.pad_fft1        sky130_fd_sc_hd__clkbuf_1        1881.17  768.40   clk_pad_fft1
-u_mux_core.pad_sequencer5  sky130_fd_sc_hd__clkdlybuf4s50_1 1794.46  762.96   clk_pad_sequencer5
-u_mux_core.pad_sequencer8  sky130_fd_sc_hd__clkbuf_1        1791.93  765.68   clk_pad_sequencer8
-u_mux_core.pad_input3      sky130_fd_sc_hd__clkdlybuf4s50_1 508.76   762.96   clk_pad_input3
-u_mux_core.pad_input6      sky130_fd_sc_hd__clkdlybuf4s50_1 512.44   762.96   clk_pad_input6
-========================== ================================ ======== ======== ========================
+========================= ========================== ======== ======== ====== ====== ====== ====== ====== ======
+Cell                      Master                     x (um)   y (um)   ss in  ss out tt in  tt out ff in  ff out
+========================= ========================== ======== ======== ====== ====== ====== ====== ====== ======
+u_mux_core.u_cell         sky130_fd_sc_hd__mux2_8    2122.67  1015.92  0.038  0.475  0.021  0.264  0.015  0.176
+u_mux_core.pre_east       sky130_fd_sc_hd__clkinv_4  2121.75  771.12   0.480  0.713  0.268  0.387  0.179  0.253
+u_mux_core.pre_west       sky130_fd_sc_hd__clkinv_4  2123.59  762.96   0.480  0.719  0.268  0.390  0.179  0.255
+u_mux_core.pre_far_west   sky130_fd_sc_hd__clkinv_4  2123.59  768.40   0.480  0.716  0.268  0.389  0.179  0.254
+u_mux_core.trunk_east     sky130_fd_sc_hd__clkinv_16 2114.62  771.12   0.714  1.043  0.388  0.569  0.254  0.376
+u_mux_core.trunk_west     sky130_fd_sc_hd__clkinv_16 2127.50  773.84   0.720  0.947  0.391  0.519  0.256  0.343
+u_mux_core.trunk_far_west sky130_fd_sc_hd__clkinv_16 2114.62  765.68   0.717  1.114  0.390  0.612  0.255  0.407
+========================= ========================== ======== ======== ====== ====== ====== ====== ====== ======
 
-The clock arrival at the input pin (A or A0) and the output pin (X) of each
-cell on the route is given below in ns.
-
-========================== ======== ======== ======== ======== ======== ========
-Cell                       ss in    ss out   tt in    tt out   ff in    ff out
-========================== ======== ======== ======== ======== ======== ========
-u_mux_core.u_cell          0.027    0.510    0.015    0.259    0.010    0.170
-u_mux_core.trunk_east      0.514    1.169    0.262    0.603    0.173    0.396
-u_mux_core.trunk_west      0.514    1.036    0.262    0.537    0.173    0.353
-u_mux_core.trunk_far_west  1.041    1.660    0.541    0.871    0.357    0.575
-u_mux_core.pad_pi2         1.179    1.575    0.611    0.792    0.402    0.502
-u_mux_core.pad_output4     1.179    2.194    0.610    1.176    0.402    0.765
-u_mux_core.pad_output7     2.194    3.049    1.176    1.679    0.765    1.099
-u_mux_core.pad_fft1        1.040    1.371    0.540    0.703    0.356    0.453
-u_mux_core.pad_sequencer5  1.041    1.989    0.540    1.081    0.357    0.712
-u_mux_core.pad_sequencer8  1.989    2.163    1.081    1.173    0.713    0.770
-u_mux_core.pad_input3      1.669    2.648    0.878    1.430    0.581    0.938
-u_mux_core.pad_input6      2.648    3.500    1.430    1.930    0.938    1.272
-========================== ======== ======== ======== ======== ======== ========
+The balance stages on the route are clkbuf_4 cells on the track by their taps:
+six ahead of the input tap (u_mux_core.pad_input2 to pad_input11 and
+late_pad_input4018), five ahead of the output tap and three ahead of the
+sequencer tap, each taking 0.21 to 0.39 ns at the slow corner, the first
+after an arm the longest. The trunk
+record text lists each with its position and arrivals.
 
 4 Taps
 ======
 
-The taps are listed below from west to east, each at its centre, with the net
-that feeds it and the number of sinks that hang on it.
+The taps are listed below from west to east, each at its centre, with the
+clock arrival at its input and output pin in ns.
 
-========= ======== ======================== ========================== ======== ======== ======================= ========= =====
-Tap       Kind     Cell                     Master                     x (um)   y (um)   Fed by                  Arm       Sinks
-========= ======== ======================== ========================== ======== ======== ======================= ========= =====
-iw        gated    u_gate_iw.u_cell         sky130_fd_sc_hd__sdlclkp_4 394.22   768.40   clk_core_trunk_far_west far_west  676
-input     ungated  u_mux_core.tap_input     sky130_fd_sc_hd__clkbuf_4  510.14   765.68   clk_pad_input6          far_west  25
-sg        gated    u_gate_sg.u_cell         sky130_fd_sc_hd__sdlclkp_4 1528.58  762.96   clk_core_trunk_west     west      884
-sequencer ungated  u_mux_core.tap_sequencer sky130_fd_sc_hd__clkbuf_4  1794.00  765.68   clk_pad_sequencer8      west      41
-fft       gated    u_gate_fft.u_cell        sky130_fd_sc_hd__sdlclkp_4 1886.00  768.40   clk_pad_fft1            west      3703
-output    ungated  u_mux_core.tap_output    sky130_fd_sc_hd__clkbuf_4  2940.78  765.68   clk_pad_output7         east      29
-pi        gated    u_gate_pi.u_cell         sky130_fd_sc_hd__sdlclkp_4 3250.36  765.68   clk_pad_pi2             east      2236
-========= ======== ======================== ========================== ======== ======== ======================= ========= =====
+========= ======== ======================== ======== ======== ===== ====== ====== ====== ====== ====== ======
+Tap       Kind     Cell                     x (um)   y (um)   Sinks ss in  ss out tt in  tt out ff in  ff out
+========= ======== ======================== ======== ======== ===== ====== ====== ====== ====== ====== ======
+iw        gated    u_gate_iw.u_cell         393.76   768.40   676   1.131  1.589  0.625  0.834  0.417  0.537
+input     ungated  u_mux_core.tap_input     510.14   765.68   25    2.608  2.907  1.398  1.562  0.911  1.021
+sg        gated    u_gate_sg.u_cell         1531.80  768.40   884   0.952  1.355  0.523  0.716  0.347  0.465
+sequencer ungated  u_mux_core.tap_sequencer 1788.94  762.96   41    1.670  1.950  0.901  1.054  0.591  0.691
+fft       gated    u_gate_fft.u_cell        1886.00  768.40   3703  0.951  1.296  0.523  0.683  0.346  0.443
+output    ungated  u_mux_core.tap_output    2940.78  765.68   29    2.263  2.708  1.210  1.455  0.791  0.955
+pi        gated    u_gate_pi.u_cell         3248.98  765.68   2236  1.054  1.517  0.577  0.794  0.382  0.514
+========= ======== ======================== ======== ======== ===== ====== ====== ====== ====== ====== ======
 
-The clock arrival at the input pin (CLK or A) and the output pin (GCLK or X) of
-each tap is given below in ns.
-
-========= ======== ======== ======== ======== ======== ========
-Tap       ss in    ss out   tt in    tt out   ff in    ff out
-========= ======== ======== ======== ======== ======== ========
-iw        1.669    2.259    0.878    1.160    0.581    0.750
-input     3.500    3.799    1.931    2.092    1.272    1.378
-sg        1.041    1.755    0.541    0.895    0.357    0.578
-sequencer 2.163    2.491    1.173    1.349    0.771    0.887
-fft       1.371    1.756    0.703    0.886    0.454    0.566
-output    3.049    3.398    1.679    1.867    1.099    1.223
-pi        1.575    2.143    0.792    1.072    0.502    0.676
-========= ======== ======== ======== ======== ======== ========
+Every gate is a sky130_fd_sc_hd__sdlclkp_4 and every ungated tap a
+sky130_fd_sc_hd__clkbuf_4.
 
 5 Insertion delay and skew
 ==========================
@@ -185,118 +148,60 @@ at its clock pin, counted from the clk_core pin. The sinks are the clock pins
 of the core flops and of the SRAMs (clk0 and clk1), grouped by the tap that
 they hang on, and the skew of a group is its maximum less its minimum. The
 figures include the driving cell that the func constraints put on clk_core
-(sky130_fd_sc_hd__buf_4) and their 5% late derate. The sink counts are listed
-below and are the same at every corner.
+(sky130_fd_sc_hd__buf_4) and their 5% late derate. The slew is the largest
+at a clock pin of the group. The figures at the three corners are given below.
 
-========= ======================= ====== ====== =========
-Region    Taps                    Sinks  Flops  SRAM pins
-========= ======================= ====== ====== =========
-iw        iw                      676    674    2
-sg        sg                      884    876    8
-fft       fft                     3703   3703   0
-pi        pi                      2236   2232   4
-input     input                   25     25     0
-output    output                  29     29     0
-sequencer sequencer               41     41     0
-ungated   input, output,          95     95     0
-          sequencer
-all       all seven               7594   7580   14
-========= ======================= ====== ====== =========
+========= ===== ====== ====== ====== ===== ====== ====== ====== ===== ====== ====== ====== =====
+Region    Sinks ss min ss max ss     ss    tt min tt max tt     tt    ff min ff max ff     ff
+                              skew   slew                skew   slew                skew   slew
+                                     (ps)                       (ps)                       (ps)
+========= ===== ====== ====== ====== ===== ====== ====== ====== ===== ====== ====== ====== =====
+iw        676   3.261  3.325  0.064  141   1.758  1.805  0.048  89    1.150  1.198  0.049  67
+sg        884   3.208  3.416  0.208  154   1.735  1.843  0.107  98    1.142  1.210  0.068  74
+fft       3703  3.263  3.342  0.079  162   1.790  1.831  0.040  100   1.192  1.219  0.027  74
+pi        2236  3.263  3.440  0.177  169   1.755  1.883  0.128  108   1.151  1.247  0.096  79
+input     25    3.205  3.208  0.004  100   1.731  1.734  0.003  64    1.138  1.141  0.002  49
+output    29    3.296  3.307  0.010  118   1.768  1.775  0.007  72    1.160  1.165  0.005  53
+sequencer 41    3.371  3.429  0.058  69    1.854  1.891  0.037  44    1.232  1.260  0.028  33
+all       7594  3.205  3.440  0.235  169   1.731  1.891  0.160  108   1.138  1.260  0.122  79
+========= ===== ====== ====== ====== ===== ====== ====== ====== ===== ====== ====== ====== =====
 
-The figures at the slow corner (ss_100C_1v60) are given below in ns.
-
-========= ======== ======== ======== ========
-Region    Min      Max      Mean     Skew
-========= ======== ======== ======== ========
-iw        3.618    3.680    3.648    0.063
-sg        3.731    3.834    3.803    0.103
-fft       3.674    3.760    3.716    0.087
-pi        4.103    4.499    4.166    0.396
-input     4.137    4.141    4.139    0.004
-output    4.120    4.130    4.126    0.010
-sequencer 3.909    4.013    3.973    0.104
-ungated   3.909    4.141    4.064    0.233
-all       3.618    4.499    3.857    0.882
-========= ======== ======== ======== ========
-
-The figures at the typical corner (tt_025C_1v80) are given below in ns.
-
-========= ======== ======== ======== ========
-Region    Min      Max      Mean     Skew
-========= ======== ======== ======== ========
-iw        1.912    1.941    1.931    0.029
-sg        1.974    2.034    2.017    0.060
-fft       1.950    2.000    1.974    0.051
-pi        2.150    2.359    2.190    0.210
-input     2.285    2.288    2.287    0.004
-output    2.264    2.270    2.267    0.006
-sequencer 2.124    2.193    2.167    0.069
-ungated   2.124    2.288    2.229    0.164
-all       1.912    2.359    2.042    0.447
-========= ======== ======== ======== ========
-
-The figures at the fast corner (ff_n40C_1v95) are given below in ns.
-
-========= ======== ======== ======== ========
-Region    Min      Max      Mean     Skew
-========= ======== ======== ======== ========
-iw        1.249    1.276    1.265    0.027
-sg        1.272    1.315    1.304    0.043
-fft       1.270    1.305    1.286    0.035
-pi        1.375    1.505    1.406    0.129
-input     1.510    1.513    1.512    0.003
-output    1.482    1.486    1.484    0.004
-sequencer 1.397    1.448    1.428    0.050
-ungated   1.397    1.513    1.467    0.116
-all       1.249    1.513    1.324    0.264
-========= ======== ======== ======== ========
-
-Behind every tap except pi the skew stays at or under 0.104 ns at the slow
-corner. The pi region spans 0.396 ns there (0.210 ns at the typical corner and
-0.129 ns at the fast corner), and its mean of 4.166 ns lies 0.063 ns above its
-minimum and 0.333 ns below its maximum. Across all core sinks, those of the iw
-tap are the earliest at every corner. The latest is a pi sink at the slow and
-typical corners, so pi and iw set the skew there, and an input sink at the
-fast corner. At the slow corner the iw, sg and fft sinks together span 3.618 to
-3.834 ns and the ungated sinks 3.909 to 4.141 ns, while every pi sink arrives
-after 4.103 ns.
-
-Note that the derates widen the spread that the timer sees between two sinks
-that share little of the tree. The earliest early arrival leads the latest late
-arrival by 1.228 ns at the slow corner, 0.630 ns at the typical corner and
-0.383 ns at the fast corner.
+The latest sink is a pi flop at every corner but the fast one, where it is a
+sequencer flop. The largest clock pin slew is 108 ps at the typical corner,
+against sign-off's 150 ps. Note that the derates widen the spread that the
+timer sees between two sinks that share little of the tree. The earliest
+early arrival leads the latest late arrival by 0.543 ns at the slow corner,
+0.325 ns at the typical corner and 0.230 ns at the fast corner.
 
 6 Latency against the budget
 ============================
 
-The Design Specification, section 5.3, budgets 2.8 ns for the core tree at the
-slow corner. The path to the latest sink of each gated region is split below
-into the sections of that budget, in ns at the slow corner. The trunk section
-runs from the inputs of the trunk drivers to the CLK pin of the gate and
-includes the pads.
+The path to the latest sink behind each tap is split below into the sections
+of the budget of the Design Specification, section 5.3, in ns at the slow
+corner. The root section runs from the pin to the foot of the drop, the trunk
+section through the arm and any balance stages ahead of the tap, and the tree
+section from the tap's output to the sink, balance stages after a gate
+included.
 
-===================================== ====== ====== ====== ====== ======
-Section                               Budget iw     sg     fft    pi
-===================================== ====== ====== ====== ====== ======
-clock pin and test mux to the trunk   0.4    0.514  0.514  0.514  0.514
-trunk and pads, up to the gate        0.8    1.155  0.527  0.858  1.061
-regional gate                         0.4    0.590  0.714  0.385  0.568
-regional tree                         1.2    1.422  2.079  2.004  2.356
-total                                 2.8    3.680  3.834  3.760  4.499
-===================================== ====== ====== ====== ====== ======
+========= ====== ====== ====== ====== ====== ==========
+Tap       Root   Trunk  Tap    Tree   Total  Budget
+========= ====== ====== ====== ====== ====== ==========
+iw        0.480  0.650  0.458  1.736  3.325  3.162
+sg        0.480  0.471  0.403  2.061  3.416  3.299
+fft       0.480  0.471  0.345  2.046  3.342  3.294
+pi        0.480  0.573  0.463  1.923  3.440  3.397
+input     0.480  2.128  0.299  0.301  3.208
+sequencer 0.480  1.190  0.280  1.478  3.429
+output    0.480  1.783  0.445  0.598  3.307
+========= ====== ====== ====== ====== ====== ==========
 
-The regional trees take 1.4 to 2.4 ns against their 1.2 ns, and they account
-for most of the miss. The pi tree, at 2.356 ns, is the slowest, followed by sg
-at 2.079 ns. Only the fft gate is within its 0.4 ns, and the sg gate takes the
-longest at 0.714 ns. The pad pad_pi2 (a clkbuf_1) puts 0.396 ns between the
-east arm and the pi gate, which is more than the margin by which the skew is
-missed, and pad_fft1 puts 0.331 ns before the fft gate.
-
-The trunk without pads is within its budget to the far east tap (0.665 ns from
-the trunk driver inputs to pad_pi2) but not to the far west, where the clock
-passes two clkbuf_16 and reaches the iw gate after 1.155 ns. The root section
-takes 0.514 ns against 0.4 ns, almost all of it in the mux2_4 (0.483 ns from
-its input to its output), which drives the 265 um net down to the trunk row.
+The pi region, which has no balance stage, sets the insertion delay at 3.440
+ns, 0.043 ns over its budget of 3.397 ns and 0.060 ns under the
+specification's 3.5 ns. The budget's root section (0.467 ns) and pi's trunk
+and gate sections (0.593 and 0.443 ns) are within 0.02 ns of the measured
+ones. The iw, sg and fft regions are later than their budgets by their
+balance stages (one or two clkbuf_4 cells after the gate), which bring them
+to pi's latency.
 
 7 Gated share
 =============
@@ -316,6 +221,30 @@ share behind regional gates    98.7 %
 
 All 14 SRAM clock pins hang on regional gates, but they are not flops and are
 left out of the share.
+
+7.1 Input, output and shift clocks
+----------------------------------
+
+The clk_in and clk_out trees and the shift mode are reported without a
+target. Their insertion delay, counted from each clock's own pin, and their
+skew are given below in ns. In the shift mode scan_clk passes the three root
+muxes with every regional gate open, and the sinks are the 8,766 scan flops.
+
+============== ======= ====== ====== ====== ====== ====== ======
+Clock          Sinks   ss max ss     tt max tt     ff max ff
+                              skew          skew          skew
+============== ======= ====== ====== ====== ====== ====== ======
+clk_in         1,094   1.609  0.034  0.888  0.019  0.604  0.012
+clk_out        92      1.537  0.008  0.829  0.005  0.554  0.004
+scan_clk, all  8,766   3.521  0.741  1.935  0.421  1.289  0.282
+scan_clk, core 7,580   3.521  0.235  1.935  0.160  1.289  0.122
+============== ======= ====== ====== ====== ====== ====== ======
+
+In shift the in and out roots' scan flops arrive about 0.5 ns before the
+core's at the slow corner (2.780 to 2.892 ns against 3.285 to 3.521 ns). Their
+scan_clk inputs are balanced against the core's latency at the clock-tree
+stage only, on estimated wires, and the ECO stage balances the core's taps
+alone.
 
 8 Measurement
 =============
