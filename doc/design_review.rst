@@ -132,24 +132,24 @@ met5 carrying only the arms.
      - The budget loaded each tree level with clkinv_8 inputs where the next level is a clkinv_16, and read only rising arcs. With the stated loads and the right edges pi came to 3.57 to 3.70 ns, and run 10 measured 3.427 ns, 0.073 ns under 3.5.
      - serious
      - The budget script follows the edge through each inverter, loads each level with its next level's pins, and takes the tree builder's fanouts of the trials; it gives 3.397 ns for pi and 3.08 to 3.30 ns for the rest, against 3.24 to 3.43 ns measured in runs 08 to 10.
-     - make clock_budget; trunk record of the closing run
+     - make clock_budget; trunk record of run 13 (pi 3.440 ns at ss against its budget of 3.397 ns, 3.5 ns met)
    * - CR-2
      - The iw and pi gate clock pins see 0.240 and 0.181 ns of slew at the typical corner, from one clkinv_16 driving 1.7 and 1.1 mm of met5.
      - minor
      - Not changed. The sign-off clock slew limit applies to register and SRAM clock pins, which the far gates' slew reaches only through the gate and the region's driver (0.113 ns at most at the typical corner in run 10). A repeater on the long arms would cost pi about 0.2 ns that its budget does not have. The gates' own slew is within the Liberty's limit, and its delay is in the budget.
-     - sign-off check clocks and the trunk record of the closing run
+     - run 13: the sign-off command's clock check passed, and the trunk record's largest register or SRAM clock pin slew is 108 ps at tt
    * - CR-3
      - Core skew 0.609 ns at the slow corner in run 10: the balance stages were chosen on estimated wires with a whole stage as the step, iw was 0.22 ns early and got none, and routing then added 0.45 ns to pi against 0.10 ns to iw.
      - serious
      - The ECO stage measures the taps again on extracted wires and adds the stages that bring each nearest to the slowest, counting the stages of a gate for the SRAM chains behind it; the tree stage balances the chains after their gates.
-     - trunk record of the closing run (skew at every corner)
+     - trunk record of run 13: skew 0.235, 0.160 and 0.122 ns at ss, tt and ff
    * - CR-4
      - The specification said that the three arms run on one met5 track, but the far-west and west arms run side by side from the drop to the sg gate.
      - minor
      - The specification states a track for each arm where they run side by side.
-     - trunk record route table
+     - trunk record of run 13, route table (far-west and west arms side by side from x = 2,110 to 1,532 um)
    * - CR-5
      - The specification claimed an equal depth for every path from the pin, but the paths to the sinks are 8 to 11 cells deep.
      - minor
      - The claim is removed; the skew's movement with the corner is measured by the trunk record at all three corners.
-     - trunk record of the closing run
+     - trunk record of run 13 at all three corners

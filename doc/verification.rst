@@ -56,8 +56,8 @@ a deliberately wrong copy of the model, the bench or a stand-in design.
 2 Coverage and mutants
 ======================
 
-The sign-off command's coverage and mutant checks gave the figures below when
-run on their own with the memory and gate checks of section 2.1 in the
+The sign-off command's coverage and mutant checks gave the figures below in
+run 13 (commit dbeb7aa), with the memory and gate checks of section 2.1 in the
 testbench. The RTL is unchanged since its freeze.
 
 ==================================== ==================== ===============
@@ -154,25 +154,35 @@ u_image_bank0.read_issued_q stuck at 1 (set aside)     It changes only the load 
 ==========================
 
 The checks that the sign-off command does not make are the project's own.
-Each was seen to fail on the bad input named below. In run 05 the scan shift,
-four-state and floorplan checks passed on the routed netlist and DEF, and the
-trunk record missed its insertion delay and skew targets.
+Each was seen to fail on the bad input named below, when its cases were last
+run (make trunk_record_cases and make views_check_cases on a routed trial
+build). In run 13 the scan shift, four-state, floorplan, trunk record and
+match checks passed on the routed layout, and make views_check on its views.
+make equiv passed in CI on the placed netlist of commit eeaa8a5.
 
-=================== ================================================ =============================================
-Check               What it does                                     Bad input that fails it
-=================== ================================================ =============================================
-make equiv          proves the placed netlist equal to the RTL,      a flop fed back to itself (ended undecided,
-                    scan_en held low                                 which counts as a failure; not kept as a
-                                                                     standing case because it takes 13 minutes)
-make scan_shift     traces the 12 chains from the netlist and        tests/cases/scan_shift: crossed chain links,
-                    flushes zeros, ones and random bits through      and the reset bypass turned off
-                    each at scan_clk, watching every reset net
-make reset_known    runs the RTL and the placed netlist in four      tests/cases/reset_known: out_valid without
-                    states and fails on an unknown in_ready,         its reset
-                    out_valid or scan_out after reset
-make check          holds the placed design and the flow settings    tests/cases/bad_floorplan.tcl
-                    to the floorplan and scan targets
-make trunk_record   reports the trunk, its taps, per-region          tests/cases/trunk_record
-                    insertion delay and skew at every corner, and
-                    the gated-flop share
-=================== ================================================ =============================================
+======================== ================================================ =============================================
+Check                    What it does                                     Bad input that fails it
+======================== ================================================ =============================================
+make equiv               proves the placed netlist equal to the RTL,      a flop fed back to itself (ended undecided,
+                         scan_en held low                                 which counts as a failure; not kept as a
+                                                                          standing case because it takes 13 minutes)
+make scan_shift          traces the 12 chains from the netlist and        tests/cases/scan_shift: crossed chain links,
+                         flushes zeros, ones and random bits through      and the reset bypass turned off
+                         each at scan_clk, watching every reset net
+make reset_known         runs the RTL and the placed netlist in four      tests/cases/reset_known: out_valid without
+                         states and fails on an unknown in_ready,         its reset
+                         out_valid or scan_out after reset
+make check               holds the placed design and the flow settings    tests/cases/bad_floorplan.tcl
+                         to the floorplan and scan targets
+make trunk_record        reports the trunk, its taps, per-region          tests/cases/trunk_record (layout, parasitics,
+                         insertion delay and skew at every corner, the    stage and shift cases)
+                         clk_in, clk_out and shift-mode trees, and the
+                         gated-flop share, from a routed layout or a
+                         placed stage
+make trunk_record_match  checks that every cell and net of the record     tests/cases/trunk_record (a record with a cell
+                         stands on the layout's clock route, and prints   moved, and one with a cell dropped)
+                         the sign-off run's clock figures beside it
+make views_check         reads every hand-off view back in a fresh        tests/cases/views_check: constraints that name
+                         session (LEF, Liberty, netlist, constraints,     a port that does not exist
+                         GDS)
+======================== ================================================ =============================================
