@@ -71,7 +71,7 @@ in_type Name          Use
 0       header        starts a frame
 1       voltage       eight antenna voltages of the open frame
 2       configuration writes one register or position-table word
-3       reserved      discarded
+3       reserved      discarded, fills idle cycles on the link
 ======= ============= =====================================================
 
 A frame is one header beat followed by eight voltage beats. Configuration beats
@@ -144,19 +144,22 @@ applies from the next integration on.
 ---------------------
 
 The rules for beats out of place are given in the table below. A frame that is
-abandoned adds nothing to any image and is not counted. Each event in the table
-sets the error flag of the next image header (section 5.2).
+abandoned adds nothing to any image and is not counted. Every event in the
+table but a reserved beat sets the error flag of the next image header (section
+5.2). A reserved beat is discarded without an error, so that the channelizer
+can fill idle cycles with them. Release 1.0 set the error flag for a reserved
+beat too.
 
-================================================ =====================================
-Case                                             Outcome
-================================================ =====================================
-reserved beat (type 3)                           discarded, an open frame continues
-configuration beat with an unused opcode         discarded, an open frame continues
-voltage beat with no frame open                  discarded
-header before the open frame's eighth voltage    open frame abandoned, the header
+================================================ ===================================== ==========
+Case                                             Outcome                               Error flag
+================================================ ===================================== ==========
+reserved beat (type 3)                           discarded, an open frame continues    not set
+configuration beat with an unused opcode         discarded, an open frame continues    set
+voltage beat with no frame open                  discarded                             set
+header before the open frame's eighth voltage    open frame abandoned, the header      set
 beat                                             opens a new frame
-input reset (rst_in_n) with a frame open         open frame abandoned
-================================================ =====================================
+input reset (rst_in_n) with a frame open         open frame abandoned                  set
+================================================ ===================================== ==========
 
 A frame that is open when the stream ends simply waits for its beats.
 
@@ -284,8 +287,9 @@ Bits        Field         Meaning
 =========== ============= ==========================================================
 31          padded        the image sent before this one was cut short by a core
                           reset and completed with zero words
-30          error         since the previous header was formed a beat was discarded
-                          or a frame was abandoned (section 3.6)
+30          error         since the previous header was formed a beat other than a
+                          reserved one was discarded or a frame was abandoned
+                          (section 3.6)
 29:16       sequence      image count since the last core reset, from 0, modulo 2^14
 15:0        length        integration length of this image (2 where 0 or 1 was
                           written)
