@@ -59,6 +59,15 @@ define equiv_check
 	  grep -h 'Verdict' run.log | cut -c1-400; exit $$status; }
 endef
 
+# $(1) working folder of a failed check. A test case counts only when the
+# checker found a difference and left its witness in the report. An
+# undecided end (exit 2) or a refused input has none.
+EQUIV_WITNESS = import json, sys; report = json.load(open(sys.argv[1])); \
+                found = report['exit_code'] == 1 and len(report['comparison']['differences']) > 0; \
+                print(report['why']); sys.exit(0 if found else 1)
+
+equiv_refuted = grep -o 'Verdict: NOT-EQUIVALENT.*' $(1)/run.log && python3 -c "$(EQUIV_WITNESS)" $(1)/report.json
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
