@@ -7,7 +7,7 @@ VERIFY_DEF ?= $(call stage_def,detail_place)
 
 SIM_MACROS := $(foreach macro,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),tb/macros/$(macro).sv)
 
-.PHONY: equiv scan_shift scan_shift_cases reset_known reset_known_cases tool_check ci
+.PHONY: equiv equiv_cases scan_shift scan_shift_cases reset_known reset_known_cases tool_check ci
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -41,6 +41,32 @@ $(EQUIV_DIR)/in/reference.v: $(RTL_FILES) $(SRAM_VIEWS) tools/verify.mk
 # The placed netlist, scan chains stitched, against the RTL in functional mode.
 equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB)
 	$(call equiv_check,$(EQUIV_DIR))
+
+# Each case edits the placed design before its netlist is written, and the
+# check must then find a difference and show it.
+EQUIV_CASES := $(wildcard tests/cases/equiv/*.tcl)
+
+equiv_cases: $(VERIFY_DEF) $(EQUIV_DIR)/in/reference.v $(SYNTH_NETLIST) $(EQUIV_JOB)
+	@test -n "$(EQUIV_CASES)" || { echo "tests/cases/equiv holds no case"; exit 1; }
+	@for case in $(EQUIV_CASES); do \
+	  folder=$(VERIFY_DIR)/equiv_cases/$$(basename $$case .tcl); \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder/in; \
+	  NETLIST_DEF=$< NETLIST=$$folder/in/netlist.v NETLIST_CASE=$$case \
+	    $(NETLIST_RUN) tests/write_netlist.tcl > $$folder/write.log 2>&1 \
+	    || { tail -5 $$folder/write.log; echo "$$case: the edit stopped short"; exit 1; }; \
+	  cp $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/reference.v.boxes $$folder/in/; \
+	  if $(MAKE) --no-print-directory -s equiv_case CASE_DIR=$$folder > $$folder/check.log 2>&1; then \
+	    echo "$$case: the check passed, but must fail"; exit 1; \
+	  fi; \
+	  $(call equiv_refuted,$$folder) \
+	    || { tail -5 $$folder/check.log; echo "$$case: the check stopped short"; exit 1; }; \
+	  echo "$$case: the check fails, as it must"; \
+	done
+
+.PHONY: equiv_case
+equiv_case:
+	$(call equiv_check,$(CASE_DIR))
 
 # ----------------------------------------------------------------------------
 # Scan shift
