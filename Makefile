@@ -426,5 +426,6 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 include tools/verify.mk tests/verify.mk
+include tests/formal/formal.mk
 include scripts/trunk_record.mk
 include eco/eco.mk
