@@ -129,7 +129,8 @@ grid clear        after a core reset every grid word is written     grid clear e
 
 Two mutants survive, and a third was set aside by the command's rule for RAM
 pins. No check that the testbench can make shows them, for the reasons given
-below, and each reason was also checked in a run of the bench on the mutant.
+below. Each reason was also checked in a run of the bench on the mutant, and
+that of the position busy mutant in the trace of make busy_proof_cases.
 
 ====================================================== ==================================================
 Mutant                                                 Why no check shows it
@@ -139,9 +140,25 @@ u_sequencer.readout_start without reset                The core reset is release
                                                        clears the pulse. Only a reset shorter than a
                                                        scan_clk period in test mode with scan_en high
                                                        shows it, which the specification leaves open.
-u_position.busy stuck at 0 in its first four terms     The parser's busy and the three later stages
-                                                       that remain in busy cover every antenna, so no
-                                                       gate closes on a request and no output changes.
+u_position.busy stuck at 0 in its first four terms     The four terms are not redundant. An input reset
+                                                       that abandons a frame in the first two cycles of a
+                                                       voltage beat, with the pipeline and lanes empty,
+                                                       lets the grid clear start while the beat's
+                                                       antennas are still in the first four stages. Their
+                                                       updates reach the lanes during the clear, and the
+                                                       port multiplexer drops them, so no output or macro
+                                                       pin changes. u_grid_ports asserts against a lane
+                                                       request in the clear, but the mutant runs turn the
+                                                       RTL's assertions off. make busy_proof proves that
+                                                       the unit presents an update only in GRID_SCATTER,
+                                                       GRID_DRAIN or GRID_ABANDON with the sg gate open,
+                                                       and that the parser's busy or a later stage is
+                                                       high whenever one of the four terms is, so they
+                                                       add nothing to enable_iw. It covers u_parser,
+                                                       u_position and u_sequencer from a core reset, with
+                                                       scan_en and test_mode low and all other inputs
+                                                       free. The proof fails on this mutant in make
+                                                       busy_proof_cases, with a trace from reset.
 u_image_bank0.read_issued_q stuck at 1 (set aside)     It changes only the load enable of the capture
                                                        register in the wrapper. The macro's read port
                                                        holds its data until the next read, so the
@@ -155,17 +172,24 @@ u_image_bank0.read_issued_q stuck at 1 (set aside)     It changes only the load 
 
 The checks that the sign-off command does not make are the project's own.
 Each was seen to fail on the bad input named below, when its cases were last
-run (make trunk_record_cases and make views_check_cases on a routed trial
-build). In run 13 the scan shift, four-state, floorplan, trunk record and
-match checks passed on the routed layout, and make views_check on its views.
-make equiv passed in CI on the placed netlist of commit eeaa8a5.
+run (make equiv_cases on the placed design of release 1.0, make
+busy_proof_cases on the RTL, make trunk_record_cases and make
+views_check_cases on a routed trial build). In
+run 13 the scan shift, four-state, floorplan, trunk record and match checks
+passed on the routed layout, and make views_check on its views. make equiv
+passed in CI on the placed netlist of commit eeaa8a5, and in 42 seconds on
+that of release 1.0.
 
 ======================== ================================================ =============================================
 Check                    What it does                                     Bad input that fails it
 ======================== ================================================ =============================================
-make equiv               proves the placed netlist equal to the RTL,      a flop fed back to itself (ended undecided,
-                         scan_en held low                                 which counts as a failure; not kept as a
-                                                                          standing case because it takes 13 minutes)
+make equiv               proves the placed netlist equal to the RTL,      tests/cases/equiv: out_valid inverted at its
+                         scan_en held low                                 port, and the out_valid register's data input
+                                                                          tied high, each shown by a counterexample
+                                                                          (exit 1) within two minutes. out_data[0]
+                                                                          inverted and out_valid tied low ended
+                                                                          undecided (exit 2) after 13 minutes, which
+                                                                          fails the check but shows no counterexample
 make scan_shift          traces the 12 chains from the netlist and        tests/cases/scan_shift: crossed chain links,
                          flushes zeros, ones and random bits through      and the reset bypass turned off
                          each at scan_clk, watching every reset net
@@ -185,4 +209,9 @@ make trunk_record_match  checks that every cell and net of the record     tests/
 make views_check         reads every hand-off view back in a fresh        tests/cases/views_check: constraints that name
                          session (LEF, Liberty, netlist, constraints,     a port that does not exist
                          GDS)
+make busy_proof          proves by induction, from a core reset, that     tests/cases/busy_proof: u_position.busy
+                         u_position's first four busy terms add nothing   without its first four terms (fails with a
+                         to the iw gate's enable, and that updates reach  trace from reset at step 264)
+                         the grid only in its scatter, drain and abandon
+                         states with the sg gate open (section 2.2)
 ======================== ================================================ =============================================
