@@ -30,8 +30,13 @@ source. Positions are in um from the lower left corner of the block.
 The signal pins are listed below by interface. Every signal pin is a met2
 rectangle 0.14 um wide and 0.485 um deep (0.49 um for the scan pins) that
 touches the block edge, at y = 1,033.60 um on the north edge and y = 0 on the
-south edge. The x position is the centre of the pin. The bits of a bus are not
-in index order along the edge, and the abstract gives the position of each.
+south edge. The x position is the centre of the pin. The abstract gives the
+position of each bit.
+
+The bits of in_data, out_data, scan_in and scan_out are not in index order
+along the edge, so a neighbour with its pins in order needs a crossing at chip
+level. An ECO keeps every pin where it is, so release 1.1 has the pins of
+release 1.0, and the order is to be put right in the next base release.
 
 ============== ================ ===== ====== ===== ======================
 Interface      Port             Dir   Edge   Layer x (um)
