@@ -393,7 +393,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@if [ -n "$$CI" ]; then echo "signoff: not in CI, a whole run takes an hour and 25 GB"; exit 1; fi
-	@test -n "$(FLOW_DIR)" && rm -rf $(FLOW_DIR)
+	@test -n "$(FLOW_DIR)" && rm -rf $(FLOW_DIR) $(ECO_DIR)
 	$(SIGNOFF_MAKE) gds views
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name at $$(date +%T)"; "$$@" || failed="$$failed $$name"; }; \
