@@ -394,3 +394,35 @@ chip level needs the netlist, the parasitics and the shift constraints.
 The abstract obstructs met5 over the whole outline but for the supply straps,
 which reach the west and east edges as pins. No chip-level connection to the
 straps has been tried.
+
+11 Release 1.1
+==============
+
+Release 1.1 changes one rule of the input stream: a reserved beat (type 3) is
+discarded without setting the error flag of the next image header (Interface
+specification, section 3.6). It was made as an ECO on the routed database of
+release 1.0. One sky130_fd_sc_hd__and2_1 was added in the parser's logic at
+x = 548.78, y = 848.64 um, three nets were routed again, and no other cell
+was moved, resized or removed. The views of both releases are built by
+``make eco``, which applies the ECO to the release 1.0 build and writes the
+release 1.1 views into build/eco/flow/final.
+
+What release 1.1 changes for the chip is listed below, as found by comparing
+its views with those of release 1.0 and by the sign-off command's frozen
+check against the release 1.0 layout.
+
+================== ==============================================================
+View or property   Release 1.1 against release 1.0
+================== ==============================================================
+pins, pin order    unchanged (frozen check, 0 changes)
+outline            unchanged (frozen check, 0 changes)
+core clock tree    unchanged cells, places and sinks (frozen check, 0 changes)
+abstract (LEF)     identical file
+constraints (SDC)  identical files for both modes at every corner
+timing (Liberty)   identical arcs, cell area 6.256 um2 larger
+netlist            one cell added, three nets reconnected
+GDS, parasitics    renewed, since the new cell and its three nets change them
+================== ==============================================================
+
+The chip's own views must therefore be renewed from release 1.1, and no pin,
+floorplan or clock budget at chip level has to change.

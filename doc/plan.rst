@@ -192,7 +192,8 @@ column pass has read and cleared the grid. A frame abandoned after its scatter
 began leaves contributions in the grid, so the sequencer lets the scatter lanes
 drain and runs the 256-cycle grid clear before the next scatter. An integration
 runs for the length captured at its first header. The error flag of the next
-image header collects discarded beats and abandoned frames.
+image header collects discarded beats and abandoned frames, and from release
+1.1 a discarded reserved beat no longer counts.
 
 4 Memories
 ==========

@@ -501,3 +501,26 @@ The following points are outside the record or were not checked.
 - The match check compares the route, its cells and taps, and not the other
   loads on the route or the figures of sections 3 to 7. Its comparison with the
   sign-off figures is a report and judges neither side.
+
+9 Release 1.1
+=============
+
+Release 1.1 was made as an ECO on the routed database of release 1.0, and
+changed no clock cell or net (runs/, runs 14 and 15). Its trunk record was
+written by the same step with RECORD_STRICT=1 from the ECO's routed layout
+and parasitics, and its match check passed against that layout and the ECO's
+sign-off run. The two records are compared below.
+
+======================================= ======================= =======================
+Figure                                  Release 1.0 (run 13)    Release 1.1 (run 14)
+======================================= ======================= =======================
+insertion delay, ss, tt, ff             3.440, 1.891, 1.260 ns  3.440, 1.891, 1.260 ns
+skew, all core sinks, ss, tt, ff        0.235, 0.160, 0.122 ns  0.235, 0.160, 0.122 ns
+gated share                             98.7 %                  98.7 %
+largest clock pin slew, tt              108 ps                  108 ps
+======================================= ======================= =======================
+
+Beyond the header (run time, layout and parasitic files, commit), the two
+records are the same line for line, so every table of sections 3 to 7 holds
+for release 1.1 as well. The 0.060 ns margin of the insertion delay at ss is
+unchanged.
