@@ -215,3 +215,42 @@ make busy_proof          proves by induction, from a core reset, that     tests/
                          the grid only in its scatter, drain and abandon
                          states with the sg gate open (section 2.2)
 ======================== ================================================ =============================================
+
+4 Release 1.1
+=============
+
+Release 1.1's model and testbench are release 1.0's with the patch
+eco/type3_bench.patch, which make applies to a copy of tb/ together with the
+RTL patch. The model discards a reserved beat without setting the pending
+error flag. The malformed run grows to twelve images of two frames, and the
+error flag of each header is checked on its own against the rule of the
+Interface specification, section 3.6, besides the comparison of the header
+with the model. Its images are listed below.
+
+===== ============================================================= ==========
+Image Events of the integration                                     Error flag
+===== ============================================================= ==========
+0     none                                                          0
+1     one reserved beat, the only event                             0
+2     one reserved beat between the two frames                      0
+3     reserved beats after the header, between voltage beats and    0
+      before the eighth, the frame continuing and counted
+4     12 reserved beats back to back between frames and 4 inside    0
+      a frame
+5     unused opcodes 0 and 7 inside a frame                         1
+6     every unused opcode between frames                            1
+7     none, so the flag is cleared                                  0
+8     voltage beats with no frame open, and a reserved beat         1
+      behind them
+9     header before the eighth voltage beat                         1
+10    a missing voltage beat, and a header with none                1
+11    none                                                          0
+===== ============================================================= ==========
+
+The patched bench was run on the release 1.0 RTL and the release 1.0 bench on
+the patched RTL, and both failed in the malformed run alone, as run 14's
+record shows with their lines. On the patched design the sign-off command's
+bench, coverage and mutant checks passed in run 14 (100% of lines and
+branches, 29 of 30 mutants and 19 of 20 in control logic, with the survivors
+of section 2.2). CI runs the patched bench and its mutants on every landing.
+
