@@ -13,7 +13,9 @@ ff_n40C_1v95 (hold), with the commit the run was built from. A commit marked
 + was built with changes of the working tree on top, and one marked - from a
 working tree whose changes were committed next. The trial runs were judged
 by the ECO stage's report on the slow corner's extracted wires, and not by
-the sign-off command; a dash marks a figure that was not kept.
+the sign-off command; a dash marks a figure that was not kept. Runs 14 and 15
+are the release 1.1 ECO on release 1.0's routed database, whose area column
+gives release 1.0's synthesized cells and the one cell that the ECO added.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -31,4 +33,6 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 11  04a1a81+    GDS, sign-off     +1.241    0         +0.109    none      0     49.7%, 39,338    11-trial-signoff.rst
 12c d36a692     routed trial      +1.113    0         +0.059    none      -     49.7%, 39,338    06-clock-trials.rst
 13  dbeb7aa     GDS, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338    13-release-signoff.rst
+14  31a283d+    ECO, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338+1  14-release-1.1-eco.rst
+15  1ce996f     ECO, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338+1  14-release-1.1-eco.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
