@@ -20,9 +20,11 @@ placed in the band between the channelizer to the north and the transport
 block to the south.
 
 Measured figures come from run 13 of runs/, ``make signoff`` from a clean
-checkout of commit dbeb7aa, whose routed layout and views are the hand-off
-release. The figures that were not measured on that run are marked with their
-source. Positions are in um from the lower left corner of the block.
+checkout of commit dbeb7aa, whose routed layout and views are release 1.0.
+Release 1.1 (section 11) comes from run 15, ``make signoff`` from a clean
+checkout of commit 1ce996f, and every figure of sections 2 to 10 holds for it
+unchanged. The figures that were not measured on those runs are marked with
+their source. Positions are in um from the lower left corner of the block.
 
 2 Pins
 ======
