@@ -522,5 +522,6 @@ largest clock pin slew, tt              108 ps                  108 ps
 
 Beyond the header (run time, layout and parasitic files, commit), the two
 records are the same line for line, so every table of sections 3 to 7 holds
-for release 1.1 as well. The 0.060 ns margin of the insertion delay at ss is
+for release 1.1 as well. The records of both layouts in run 15, the clean
+sign-off of release 1.1, were the same again. The 0.060 ns margin of the insertion delay at ss is
 unchanged.
