@@ -380,8 +380,8 @@ check_cases: $(call stage_def,detail_place)
 
 # Every stage again from an empty build folder to GDS and the views, the
 # sign-off command on them, then the project's own checks of the same
-# layout. The release 1.1 ECO follows on that database, with its own
-# sign-off configuration and the same checks. Each step after the build
+# layout. An ECO whose patches stand in eco/ follows on that database, with
+# its own sign-off configuration and the same checks. Each step after the build
 # runs whatever the others gave, and the target fails if any of them
 # failed. A whole run takes about an hour and a half and 25 GB, so it is
 # kept out of CI.
@@ -410,15 +410,19 @@ signoff:
 	fi; \
 	step check_placed $(SIGNOFF_MAKE) check; \
 	step check_routed $(SIGNOFF_MAKE) check CHECK_DEF=$(FINAL_DEF); \
-	step eco $(SIGNOFF_MAKE) eco; \
-	step eco_sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME)_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \
-	step eco_scan_shift $(ECO_CHECK_MAKE) scan_shift VERIFY_DEF=$(ECO_FINAL_DEF); \
-	step eco_reset_known $(ECO_CHECK_MAKE) reset_known VERIFY_DEF=$(ECO_FINAL_DEF); \
-	step eco_trunk_record $(ECO_CHECK_MAKE) trunk_record RECORD_DIR=$(ECO_DIR)/trunk \
-	  RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_STRICT=1; \
-	step eco_trunk_match $(ECO_CHECK_MAKE) trunk_record_match RECORD_DIR=$(ECO_DIR)/trunk \
-	  RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT); \
-	step eco_check_routed $(ECO_CHECK_MAKE) check CHECK_DEF=$(ECO_FINAL_DEF); \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  step eco $(SIGNOFF_MAKE) eco; \
+	  step eco_sign-off $(SIGNOFF_RUN) $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \
+	  step eco_scan_shift $(ECO_CHECK_MAKE) scan_shift VERIFY_DEF=$(ECO_FINAL_DEF); \
+	  step eco_reset_known $(ECO_CHECK_MAKE) reset_known VERIFY_DEF=$(ECO_FINAL_DEF); \
+	  step eco_trunk_record $(ECO_CHECK_MAKE) trunk_record RECORD_DIR=$(ECO_DIR)/trunk \
+	    RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_STRICT=1; \
+	  step eco_trunk_match $(ECO_CHECK_MAKE) trunk_record_match RECORD_DIR=$(ECO_DIR)/trunk \
+	    RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT); \
+	  step eco_check_routed $(ECO_CHECK_MAKE) check CHECK_DEF=$(ECO_FINAL_DEF); \
+	else \
+	  echo "== eco: eco/ holds no patch, so no ECO is built or signed off"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.mk  Release 1.1 change as an ECO on release 1.0's database
+# eco.mk  ECO on a base release's routed database
 # ============================================================================
 
 ECO_DIR     ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/eco
 ECO_SOURCE  := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  ?= signoff/$(DESIGN_NAME)_eco.toml
 ECO_DESIGN  := $(ECO_SOURCE)/design.json
 
 .PHONY: eco_source eco_synth eco

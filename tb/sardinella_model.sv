@@ -210,6 +210,7 @@ package sardinella_model_pkg;
                 BEAT_HEADER:   open_frame(data);
                 BEAT_VOLTAGE:  voltage_beat(data);
                 BEAT_CONFIG:   config_beat(data);
+                BEAT_RESERVED: reserved_beat();
                 default:       discard_beat();
             endcase
         endfunction
@@ -217,6 +218,13 @@ package sardinella_model_pkg;
         function void discard_beat();
             beats_discarded++;
             error_pending = 1'b1;
+        endfunction
+
+        // From release 1.1 a reserved beat fills an idle cycle of the link: it
+        // is discarded, an open frame continues, and the error flag stays as
+        // it was.
+        function void reserved_beat();
+            beats_discarded++;
         endfunction
 
         function void abandon_frame();

@@ -168,9 +168,9 @@ reset_known_case:
 # ----------------------------------------------------------------------------
 
 # Everything is built anew under build/ci, and the first failure stops the
-# run. A partial or open verdict of the sign-off command passes. The
-# release 1.1 ECO's testbench and mutants run beside release 1.0's function
-# checks, on the patched copy of the RTL and testbench.
+# run. A partial or open verdict of the sign-off command passes. An ECO's
+# testbench and mutants run beside the function checks, on the patched copy
+# of the RTL and testbench, while eco/ holds a patch.
 CI_DIR := build/ci
 CI_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CI_DIR)/flow VERIFY_DIR=$(CI_DIR)/verify
 
@@ -183,12 +183,18 @@ ci: tool_check
 	rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@echo "== function at $$(date +%T)"
-	$(MAKE) --no-print-directory eco_source ECO_DIR=$(CI_DIR)/eco
-	@$(SIGNOFF_RUN) signoff/$(DESIGN_NAME)_eco.toml -D source=$(CI_DIR)/eco/source --only design,bench,mutants \
-	  --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1 & eco=$$!; \
+	@if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(MAKE) --no-print-directory eco_source ECO_DIR=$(CI_DIR)/eco || exit 1; \
+	  $(SIGNOFF_RUN) $(ECO_CONFIG) -D source=$(CI_DIR)/eco/source --only design,bench,mutants \
+	    --out $(CI_DIR)/eco_function > $(CI_DIR)/eco_function.log 2>&1 & eco=$$!; \
+	else \
+	  echo "eco/ holds no patch, so no ECO runs beside the function checks"; eco=; \
+	fi; \
 	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function; \
-	status=$$?; wait $$eco; eco_status=$$?; \
-	echo "== release 1.1 function (ECO) at $$(date +%T)"; cat $(CI_DIR)/eco_function.log; \
+	status=$$?; eco_status=0; \
+	if [ -n "$$eco" ]; then \
+	  wait $$eco; eco_status=$$?; echo "== ECO function at $$(date +%T)"; cat $(CI_DIR)/eco_function.log; \
+	fi; \
 	test $$status = 0 && test $$eco_status = 0
 	@echo "== flow through placement at $$(date +%T)"
 	$(CI_MAKE) place
