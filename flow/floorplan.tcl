@@ -342,15 +342,27 @@ set die_y1  [um [$die yMax]]
 set out_mid [expr {($out_x0 + $out_x1) / 2.0}]
 set out_half [expr {$::env(FP_OUT_SPAN) / 2.0}]
 
-set_io_pin_constraint -pin_names [get_ports {in_* clk_in rst_in_n}] \
+set in_ports     {in_* clk_in rst_in_n}
+set centre_ports {clk_core scan_clk test_mode scan_en rst_core_n}
+set out_ports    {out_* clk_out rst_out_n}
+
+set_io_pin_constraint -pin_names [get_ports $in_ports] \
     -region top:[expr {$core_x0 + 5}]-[expr {$iw_x1 - 5}]
-set_io_pin_constraint -pin_names [get_ports {clk_core scan_clk test_mode scan_en rst_core_n}] \
+set_io_pin_constraint -pin_names [get_ports $centre_ports] \
     -region top:[expr {$centre - $span}]-[expr {$centre + $span}]
-set_io_pin_constraint -pin_names [get_ports {out_* clk_out rst_out_n}] \
+set_io_pin_constraint -pin_names [get_ports $out_ports] \
     -region bottom:[expr {$out_mid - $out_half}]-[expr {$out_mid + $out_half}]
+
+# Each group is kept together and ordered from the west by name. Dictionary
+# order compares the indices as numbers, so every bus runs from bit 0 west.
+foreach ports [list $in_ports $centre_ports $out_ports] {
+    set names [lsort -dictionary [lmap port [get_ports $ports] {get_name $port}]]
+    set_io_pin_constraint -pin_names $names -group -order
+}
 
 # Scan pairs are spread along the north edge east of the input pins, clear
 # of the centre group, so that each chain can start and end near its pins.
+# Chain 0 is the westmost pair.
 set scan_x0 [expr {$iw_x1 + 20}]
 set scan_x1 [expr {$core_x1 - 20}]
 set chains  [llength [get_ports {scan_in[*]}]]

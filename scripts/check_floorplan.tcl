@@ -185,6 +185,54 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# Every bit of each bus on its edge, and the bits strictly in index order
+# from bit 0 at the west end. A bit off its edge is left out of the order.
+set die_box [$block getDieArea]
+set buses {
+    in_data   north
+    out_data  south
+    scan_in   north
+    scan_out  north
+}
+foreach {bus side} $buses {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> base index] || $base ne $bus} continue
+        set pins [$bterm getBPins]
+        if {![llength $pins]} {
+            expect 0 "$bus: [$bterm getName] is not placed"
+            continue
+        }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set on_edge [expr {$side eq "north" ? [$box yMax] >= [$die_box yMax] : [$box yMin] <= [$die_box yMin]}]
+        if {!$on_edge} {
+            expect 0 [format "%s: %s at y %.2f is not on the %s edge" $bus [$bterm getName] [um [$box yMin]] $side]
+            continue
+        }
+        lappend bits [list $index [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]]
+    }
+    if {![llength $bits]} {
+        expect 0 "$bus: no bit is placed on the $side edge"
+        continue
+    }
+    set bits [lsort -integer -index 0 $bits]
+    foreach west [lrange $bits 0 end-1] east [lrange $bits 1 end] {
+        lassign $west west_index west_x
+        lassign $east east_index east_x
+        if {$east_x <= $west_x} {
+            expect 0 [format "%s: %s\[%d\] at x %.2f is not east of %s\[%d\] at x %.2f" \
+                $bus $bus $east_index $east_x $bus $west_index $west_x]
+            break
+        }
+    }
+    puts [format "bus %-10s %3d bits on the %s edge, bit %d at x %.2f, bit %d at x %.2f" $bus [llength $bits] $side \
+        {*}[lindex $bits 0] {*}[lindex $bits end]]
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
