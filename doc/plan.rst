@@ -446,6 +446,23 @@ the north edge, and the scan chain pins along the north edge near their chains.
 The output interface pins and clk_out are on the south edge under pi, reached
 through the south channel and the gap between the image banks.
 
+The bits of each bus stand in index order along their edge, bit 0 at the west
+end, so that a neighbour whose pins are in order joins the block without a
+crossing. The order is given below. The scan pins alternate by chain
+(scan_in[n], then scan_out[n]), so each bus is in order on its own.
+
+========= ===== ============================================== =============
+Bus       Edge  Range                                          Bit 0
+========= ===== ============================================== =============
+in_data   north over iw, west of the other input pins          west end
+out_data  south under pi, east of the other output pins        west end
+scan_in   north east of the input pins, clear of the centre    west end
+scan_out  north beside scan_in of the same chain               west end
+========= ===== ============================================== =============
+
+The floorplan check fails a bus with two bits out of order or a bit on another
+edge, on the placed and the routed layout.
+
 6.4 Routing layers and power grid
 ---------------------------------
 
@@ -454,6 +471,57 @@ trunk only, in a track left free between two straps. The grid has met1 rails,
 met4 vertical straps and met5 horizontal straps, with met5 straps crossing each
 macro's met4 ring. Static IR drop stays within 3% of the supply on each rail,
 with 3 mW for each 256 x 32 macro and 4 mW for each 512 x 32 macro.
+
+6.5 Spare cells
+---------------
+
+Spare cells let a later change be made in metal only, with every base cell
+kept where it is. They are placed with the logic, after global placement and
+before the scan stitch and detailed placement, so the router and the checks
+treat them like any other cell. A group of spares stands in each clock region
+(iw, sg, fft, pi) and beside the input FIFO's clk_in side (in), the output port
+(out) and the sequencer (seq), among the cells that a change there would touch.
+Each area gets one group for every 1,000 of its cells and at least one. Its
+cells are split into that many slices of equal count along the band, and each
+group is placed at the median point of its slice.
+
+Every group holds the cells listed below. The mix covers the gates that a small
+fix most often needs: an inverted or extra term of a condition, a select, a
+parity bit or a register stage.
+
+=================================== ===== ======================================
+Cell                                Count Use
+=================================== ===== ======================================
+sky130_fd_sc_hd__nand2_2            2     AND and NAND terms
+sky130_fd_sc_hd__nor2_2             2     OR and NOR terms
+sky130_fd_sc_hd__inv_2              2     inversion, polarity
+sky130_fd_sc_hd__a21oi_2            1     AND-OR term
+sky130_fd_sc_hd__o21ai_2            1     OR-AND term
+sky130_fd_sc_hd__xor2_2             1     parity, compare
+sky130_fd_sc_hd__mux2_2             1     select
+sky130_fd_sc_hd__dfrtp_2            2     register with asynchronous reset
+sky130_fd_sc_hd__conb_1             1     tie cell of the group
+=================================== ===== ======================================
+
+Every input of a group, the flops' D, CLK and RESET_B included, is tied low by
+the group's own conb_1, and every output is left open. The spare flops are
+therefore held in reset with a constant clock. They are on no scan chain and
+on no clock net. Spares are marked dont_touch, so repair and the tree builder
+leave them and their tie nets alone. Each cell is named
+spare_REGION_GROUP_KINDn (spare_fft_07_nand2_1, for example) and each tie cell
+spare_REGION_GROUP_tie, so an ECO finds the spares of an area by name. The
+layout reports give the cell count as logic and spares apart.
+
+A change takes a spare gate by moving its inputs from the tie net to the nets
+of the change and by connecting its output. To use a spare flop, a change
+connects its CLK pin to the nearest leaf net of its region's tree, its RESET_B
+to the region's core reset net and its D to the change's logic. A leaf inverter
+(clkinv_8) drives about 17 clock pins and 60 fF at the slow corner, so one more
+pin (about 2 fF) and 20 um of wire add about 5 fF and slow that leaf by about 5
+ps. The region's insertion delay and skew move by no more than that, which the
+margins of section 5.3 absorb. The new register is on no scan chain, so it is
+not tested by scan, and a change that adds one must say so. Any change is
+signed off again, and the trunk record then counts the new sink.
 
 7 Test
 ======
@@ -468,7 +536,12 @@ chain of the routed netlist and puts zeros through every synchronizer stage.
 8 RTL freeze
 ============
 
-The RTL is frozen at commit 7824b27, after the last change that the sign-off
-runs called for (a known reset state for the FIFO clear handshake). From then
-on an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit, and CI runs the coverage check as well.
+The RTL was frozen at commit 7824b27 for release 1.0, after the last change
+that the sign-off runs called for (a known reset state for the FIFO clear
+handshake). Release 1.1 changed the parser's rule for reserved beats as an ECO,
+with the RTL and testbench changes applied as patches to a copy. Release 1.2
+folds that change into the RTL, the model and the testbench, so the RTL is
+frozen again at commit 33beadb, whose only change after 7824b27 is that of
+release 1.1. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and CI runs the coverage check
+as well.
