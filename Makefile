@@ -82,21 +82,22 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 # Each stage reads the DEF of the one before and writes its own.
-STAGES := floorplan power_grid scan_swap global_place scan_stitch detail_place
+STAGES := floorplan power_grid scan_swap global_place spares scan_stitch detail_place
 
 stage_def = $(FLOW_DIR)/$(1).def
 previous_floorplan    := $(SYNTH_NETLIST)
 previous_power_grid   := $(call stage_def,floorplan)
 previous_scan_swap    := $(call stage_def,power_grid)
 previous_global_place := $(call stage_def,scan_swap)
-previous_scan_stitch  := $(call stage_def,global_place)
+previous_spares       := $(call stage_def,global_place)
+previous_scan_stitch  := $(call stage_def,spares)
 previous_detail_place := $(call stage_def,scan_stitch)
 
 LAYOUT_COMMON := flow/common.tcl tools/tools.mk $(PLACE_SDC) $(SRAM_VIEWS)
 
 # $(1) stage
 define layout_stage
-$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(LAYOUT_COMMON),KIT_% FP_% PDN_% SCAN_% PLACE_% DESIGN_NAME))
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(LAYOUT_COMMON),KIT_% FP_% PDN_% SCAN_% PLACE_% SPARE_% DESIGN_NAME))
 
 $(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
 	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp \
@@ -144,7 +145,7 @@ ROUTE_COMMON := flow/common.tcl flow/corners.tcl tools/tools.mk $(PNR_HOOKS) $(P
 
 # $(1) stage
 define route_stage
-$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(extra_$(1)) $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(extra_$(1)) $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% SPARE_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
 
 $(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
 	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp OUT_DB=$(call stage_db,$(1)).tmp \

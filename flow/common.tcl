@@ -31,11 +31,26 @@ proc load_design {} {
 
     # The root muxes and regional gates are placed cells of the clock plan.
     set_dont_touch [get_cells {u_mux_*.u_cell u_gate_*.u_cell}]
+    hold_spares
 
     if {[file extension $::env(IN_FILE)] eq ".def"} {
         set_layers
     }
     note_names
+}
+
+# Spare cells and their tie nets wait for a metal-only change, and no repair
+# may size, buffer or remove them. DEF keeps no dont_touch, so every stage
+# sets it again.
+proc hold_spares {} {
+    set cells [get_cells -quiet $::env(SPARE_PREFIX)_*]
+    set nets  [get_nets -quiet $::env(SPARE_PREFIX)_*]
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
 }
 
 # Tracks must exist first, so the floorplan calls this once it made them.
@@ -141,10 +156,27 @@ proc read_constraints {path} {
 }
 
 # Stops the stage on an unconstrained endpoint or an unclocked register.
+# The spare flops' clock pins are tied low, so the timer lists them as
+# unclocked; those pins alone are passed.
 proc check_constraints {} {
     set report [report_path $::env(STAGE)_constraints.txt]
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
-    set text [string trim [read_file $report]]
+    set lines {}
+    set unclocked 0
+    foreach line [split [string trim [read_file $report]] \n] {
+        if {![string match " *" $line]} {
+            set unclocked [string match *unclocked* $line]
+        } elseif {$unclocked && [string match "  $::env(SPARE_PREFIX)_*" $line]} {
+            continue
+        }
+        lappend lines $line
+    }
+    set kept {}
+    foreach line $lines next [lrange $lines 1 end] {
+        if {[string match *unclocked* $line] && ![string match " *" $next]} continue
+        lappend kept $line
+    }
+    set text [join $kept \n]
     if {$text ne ""} {
         puts $text
         error "constraints leave endpoints or registers untimed, see $report"
@@ -300,6 +332,30 @@ proc wire_layers {net} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+# Cells with a signal pin, macros aside: logic and spares, the spares by
+# their name.
+proc cell_counts {} {
+    set logic 0
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
+        if {"SIGNAL" ni $types && "CLOCK" ni $types} continue
+        if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+            incr spares
+        } else {
+            incr logic
+        }
+    }
+    return [list $logic $spares]
+}
+
+proc cell_lines {} {
+    lassign [cell_counts] logic spares
+    return [list [format "%-24s %8d" "logic cells" $logic] [format "%-24s %8d" "spare cells" $spares]]
+}
 
 proc report_path {name} {
     return [file join $::env(FLOW_DIR) reports $name]

@@ -142,6 +142,24 @@ export PLACE_SIGNAL_LAYERS := met1-met4
 export PLACE_CLOCK_LAYERS  := met3-met5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of spare cells for a metal-only change, added after global
+# placement. Each region gets one group for every SPARE_GROUP_CELLS of its
+# cells, rounded, and at least one; so does the ungated logic outside the
+# regions (seq). A group holds the mix (cell:count) and one tie cell, whose
+# low output holds every input, the flops' clock and reset included.
+export SPARE_PREFIX      := spare
+export SPARE_REGIONS     := iw sg fft pi in out
+export SPARE_UNGATED     := seq
+export SPARE_GROUP_CELLS := 1000
+export SPARE_MIX         := sky130_fd_sc_hd__nand2_2:2 sky130_fd_sc_hd__nor2_2:2 sky130_fd_sc_hd__inv_2:2 \
+                            sky130_fd_sc_hd__a21oi_2:1 sky130_fd_sc_hd__o21ai_2:1 sky130_fd_sc_hd__xor2_2:1 \
+                            sky130_fd_sc_hd__mux2_2:1 sky130_fd_sc_hd__dfrtp_2:2
+export SPARE_TIE         := sky130_fd_sc_hd__conb_1
+
+# ----------------------------------------------------------------------------
 # Clock trunk
 # ----------------------------------------------------------------------------
 

@@ -67,6 +67,7 @@ proc load_stage {roles} {
     source $::env(KIT_RC)
     set_dont_use $::env(KIT_DONT_USE)
     set_dont_touch [get_cells {u_mux_*.* u_gate_*.*}]
+    hold_spares
     set_layers
     hold_clock_layers
     note_names

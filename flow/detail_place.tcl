@@ -54,6 +54,7 @@ foreach group $groups {
     lappend lines [format "%-12s %10s %10.3f %10.3f %10d" $group $period \
         [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
 }
+lappend lines "" {*}[cell_lines]
 write_report timing.txt [join $lines \n]
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \

@@ -38,7 +38,7 @@ read_tree_constraints
 # ----------------------------------------------------------------------------
 
 set lines [list [timing_table] ""]
-lappend lines [format "%-24s %8.1f %%" utilization [utilization]]
+lappend lines [format "%-24s %8.1f %%" utilization [utilization]] {*}[cell_lines]
 write_report finish.txt [join $lines \n]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators

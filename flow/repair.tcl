@@ -98,7 +98,7 @@ connect_supplies
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set lines [list [timing_table] "" [format "%-24s %8.1f %%" utilization [utilization]]]
+set lines [list [timing_table] "" [format "%-24s %8.1f %%" utilization [utilization]] {*}[cell_lines]]
 write_report repair.txt [join $lines \n]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

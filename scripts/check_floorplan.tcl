@@ -428,6 +428,163 @@ expect {$chains == $::env(SCAN_CHAINS)} "$chains chains, not $::env(SCAN_CHAINS)
 expect {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a chain"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares go by name: PREFIX_AREA_NN_KIND_N, with the group's tie cell
+# PREFIX_AREA_NN_tie and its low net PREFIX_AREA_NN_low. Every area has a
+# group, and every group holds the mix. A spare stands in its region's
+# fence and group, or outside every region for the ungated area. Each
+# input is on its group's tie net, which feeds spares alone, no output has
+# a load, and no spare flop has a scan pin or a clock.
+set spare_areas  [concat $::env(SPARE_REGIONS) $::env(SPARE_UNGATED)]
+set spare_prefix $::env(SPARE_PREFIX)
+set spare_mix    [dict create tie [list $::env(SPARE_TIE) 1]]
+foreach entry $::env(SPARE_MIX) {
+    lassign [split $entry :] name count
+    regexp {__([a-z0-9]+)_[0-9]+$} $name -> kind
+    dict set spare_mix $kind [list $name $count]
+}
+set cell_pattern "^${spare_prefix}_([join $spare_areas |])_(\[0-9\]+)_(?:(\[a-z0-9\]+)_\[0-9\]+|tie)\$"
+set net_pattern  "^${spare_prefix}_([join $spare_areas |])_\[0-9\]+_low\$"
+
+set region_boxes [dict create]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        dict lappend region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# A region's boxes do not overlap, so a cell lies within the region when
+# its overlaps with them add up to its own area.
+proc box_within {box area} {
+    lassign $box x0 y0 x1 y1
+    set covered 0
+    foreach bound $area {
+        lassign $bound bx0 by0 bx1 by1
+        set width  [expr {min($x1, $bx1) - max($x0, $bx0)}]
+        set height [expr {min($y1, $by1) - max($y0, $by0)}]
+        if {$width > 0 && $height > 0} {
+            incr covered [expr {$width * $height}]
+        }
+    }
+    return [expr {$covered == ($x1 - $x0) * ($y1 - $y0)}]
+}
+
+proc box_touches {box area} {
+    lassign $box x0 y0 x1 y1
+    foreach bound $area {
+        lassign $bound bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set spare_groups [dict create]
+set misnamed {}
+set unfenced {}
+set untied   {}
+set loaded   {}
+set clocked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}_* $name]} continue
+    if {![regexp $cell_pattern $name -> area index kind]} {
+        lappend misnamed $name
+        continue
+    }
+    if {$kind eq ""} {
+        set kind tie
+    }
+    set group ${spare_prefix}_${area}_$index
+    dict lappend spare_groups $group [list $kind [[$inst getMaster] getName]]
+
+    set box [$inst getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set member [$inst getGroup]
+    if {$area in $::env(SPARE_UNGATED)} {
+        set fenced [expr {$member eq "NULL" && ![box_touches $box [concat {*}[dict values $region_boxes]]]}]
+    } else {
+        set fenced [expr {$member ne "NULL" && [$member getName] eq $area
+            && [dict exists $region_boxes $area] && [box_within $box [dict get $region_boxes $area]]}]
+    }
+    if {[dict size $region_boxes] && !$fenced} {
+        lappend unfenced $name
+    }
+
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin $name/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || [[$driver getInst] getName] ne "${group}_tie" || [[$driver getMTerm] getName] ne "LO"} {
+                lappend untied $pin
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}}]
+            if {$kind eq "tie" && [[$iterm getMTerm] getName] eq "LO"} {
+                set loads [lsearch -all -inline -not $loads ${group}_*]
+            }
+            if {[llength $loads] || [llength [$net getBTerms]]} {
+                lappend loaded $pin
+            }
+        }
+    }
+
+    if {[is_register $inst]} {
+        set clock [clock_iterm $inst]
+        set net [$clock getNet]
+        if {[$inst findITerm SCD] ne "NULL" || ($net ne "NULL" && [$net getSigType] eq "CLOCK") || [clock_port $clock] ne ""} {
+            lappend clocked $name
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[string match ${spare_prefix}_* [$net getName]] && ![regexp $net_pattern [$net getName]]} {
+        lappend misnamed [$net getName]
+    }
+}
+
+set odd_groups {}
+dict for {group cells} $spare_groups {
+    set found [dict create]
+    foreach cell $cells {
+        dict lappend found {*}$cell
+    }
+    set same [expr {[dict size $found] == [dict size $spare_mix]}]
+    dict for {kind entry} $spare_mix {
+        lassign $entry master count
+        if {![dict exists $found $kind] || [dict get $found $kind] ne [lrepeat $count $master]} {
+            set same 0
+        }
+    }
+    if {!$same} {
+        lappend odd_groups $group
+    }
+}
+
+proc first_of {names} {
+    return "[llength $names], first [lrange $names 0 2]"
+}
+
+foreach area $spare_areas {
+    set count [llength [lsearch -all [dict keys $spare_groups] ${spare_prefix}_${area}_*]]
+    expect {$count >= 1} "no spare group in $area"
+}
+expect {![llength $misnamed]} "spare cells or nets named outside ${spare_prefix}_AREA_NN: [first_of $misnamed]"
+expect {![llength $odd_groups]} "spare groups whose cells differ from the mix: [first_of $odd_groups]"
+expect {![llength $unfenced]} "spares outside their area's fence: [first_of $unfenced]"
+expect {![llength $untied]} "spare inputs off their group's tie net: [first_of $untied]"
+expect {![llength $loaded]} "spare outputs with a load: [first_of $loaded]"
+expect {![llength $clocked]} "spare flops with a scan pin or a clock: [first_of $clocked]"
+if {![dict size $region_boxes]} {
+    puts "note  the layout holds no regions (the clock trunk drops them), so the spares' fences are not checked"
+}
+puts "spares: [dict size $spare_groups] groups, [llength [concat {*}[dict values $spare_groups]]] cells"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -761,6 +761,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set times [sink_times $pin]
     set name  [get_full_name $pin]
     if {![dict size $times]} {
+        # A spare flop's clock pin is tied low until a change uses it.
+        if {[dict get $above port] eq "" && [string match $::env(SPARE_PREFIX)_* [[$iterm getInst] getName]]} continue
         dict lappend unclocked [expr {[dict get $above port] ne "" ? "the [dict get $above port] port" : "no port"}] $name
         continue
     }

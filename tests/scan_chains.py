@@ -215,6 +215,8 @@ def trace(netlist, cells, chain_count):
     async_nets = set()
     port_nets = {}
 
+    # Only the scan flops' sets and resets are watched. A spare flop stays
+    # in reset, held by its tie cell.
     for cell, name, pins in netlist.instances:
         directions = cells.get(cell, {})
         kind = repeater_kind(directions) if directions else None
@@ -224,7 +226,7 @@ def trace(netlist, cells, chain_count):
             net = netlist.resolve(net)
             if directions.get(pin, {}).get("direction") == "input":
                 loads[net].append((name, pin))
-                if pin in ASYNC_PINS:
+                if pin in ASYNC_PINS and "SCD" in pins:
                     async_nets.add(net)
         if "SCD" in pins:
             if "CLK_N" in pins:
