@@ -11,23 +11,143 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
 # ----------------------------------------------------------------------------
-# Taps
+# Regional trees
 # ----------------------------------------------------------------------------
 
+# Each gated region's tree is built here as a tree of inverters by recursive
+# bisection of its sinks, so that every branch has the same depth and each
+# stage drives about four inverters over half the span of the stage above.
+# The tree builder gave these regions six to seven stages, with two-stage
+# buffers among them, and the region's latency was 0.3 ns longer.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_of {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_point $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Splits the sinks into parts of equal count, each cut along the longer
+# side in the ratio of the parts on either side of it.
+proc split_sinks {iterms parts} {
+    if {$parts == 1} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [concat [list $iterm] [pin_point $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$wide >= $tall ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set first [expr {$parts / 2}]
+    set cut [expr {round([llength $sorted] * double($first) / $parts)}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                   [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+proc grow_tree {name net iterms fanouts} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set level [llength $fanouts]
+    if {$level == 0} {
+        return
+    }
+    set parts [split_sinks $iterms [lindex $fanouts 0]]
+
+    # An SRAM clock pin gets a leaf of its own, next to it, because its
+    # macro edge lies far from the flops of its part.
+    if {$level == 1} {
+        set leaves {}
+        foreach part $parts {
+            set flops {}
+            foreach iterm $part {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    lappend leaves [list $iterm]
+                } else {
+                    lappend flops $iterm
+                }
+            }
+            lappend leaves $flops
+        }
+        set parts $leaves
+    }
+
+    set index 0
+    foreach part $parts {
+        if {![llength $part]} continue
+        set leaf [expr {$level == 1}]
+        set master [expr {$leaf && [llength $part] <= $::env(CTS_TREE_LEAF_SINKS) * 1.4 ? $::env(CTS_TREE_LEAF_CELL) : $::env(CTS_TREE_CELL)}]
+        set cell [odb::dbInst_create $block [$db findMaster $master] ${name}_$index]
+        lassign [centre_of $part] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set out [odb::dbNet_create $block [string map {. _} ${name}]_$index]
+        $out setSigType CLOCK
+        [$cell findITerm Y] connect $out
+        if {$leaf} {
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $out
+            }
+        } else {
+            grow_tree ${name}_$index $out $part [lrange $fanouts 1 end]
+        }
+        incr index
+    }
+}
+
+# The region's driver inverts, so every region has an odd number of levels
+# below it: three for up to 192 leaves, the first level two-way for up to
+# 64, and five above 192.
 set taps [core_taps]
+set lines [list [format "%-8s %8s %8s %s" region sinks leaves fanouts]]
+foreach wrapper $::env(TRUNK_GATES) {
+    set region [string map {u_gate_ ""} $wrapper]
+    set net [lindex [dict get $taps $region] 2]
+    set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set count [llength $iterms]
+    set leaves [expr {max(8, round(double($count) / $::env(CTS_TREE_LEAF_SINKS)))}]
+    if {$leaves <= 64} {
+        set fanouts [list 2 4 [expr {int(ceil($leaves / 8.0))}]]
+    } elseif {$leaves <= 192} {
+        set fanouts [list 4 4 [expr {int(ceil($leaves / 16.0))}]]
+    } else {
+        set fanouts [list 2 4 4 4 [expr {int(ceil($leaves / 128.0))}]]
+    }
+    grow_tree $wrapper.tree $net $iterms $fanouts
+    lappend lines [format "%-8s %8d %8d %s" $region $count [tcl::mathop::* {*}$fanouts] $fanouts]
+}
+write_report clock_regions.txt [join $lines \n]
+
+# ----------------------------------------------------------------------------
+# Trees of the ungated taps and the domain roots
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
 set domain_nets {}
 foreach entry $::env(TRUNK_DOMAIN_MUXES) {
     set mux [$block findInst [lindex [split $entry :] 0].u_cell]
     lappend domain_nets [[$mux findITerm X] getNet]
 }
-
-# ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-set tree_nets [concat [lmap {name tap} $taps {lindex $tap 2}] $domain_nets]
+set tree_nets $domain_nets
+foreach entry $::env(TRUNK_UNGATED) {
+    lappend tree_nets [lindex [dict get $taps [lindex [split $entry :] 0]] 2]
+}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 
@@ -43,7 +163,8 @@ set sinks [tap_sinks $taps]
 # ----------------------------------------------------------------------------
 
 # Pads each tap until the middle of its latency range for the clock meets
-# the target, by default that of the slowest tap. A pad goes on the tap's
+# the target, by default that of the slowest tap, while its latest sink
+# stays within the tolerance of the latest of all. A pad goes on the tap's
 # own pin, between trunk and tap. Delays are guessed low, so that each
 # round gets closer without passing the target.
 set pad_guess [dict create]
@@ -61,15 +182,18 @@ proc middles {taps sinks clock} {
 proc balance {taps sinks clock prefix {target ""}} {
     set pads 0
     for {set round 0} {$round < 12} {incr round} {
+        set ranges  [tap_latencies $taps $sinks $clock]
         set middles [middles $taps $sinks $clock]
-        set aim [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $middles]] : $target}]
+        set aim [expr {$target eq "" ? [tcl::mathfunc::max {*}[dict values $middles]] - $::env(CTS_BALANCE_RESERVE) : $target}]
+        set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
         set placed 0
         dict for {tap middle} $middles {
             set need [expr {$aim - $middle}]
+            set room [expr {$latest + $::env(CTS_BALANCE_TOLERANCE) - [lindex [dict get $ranges $tap] 1]}]
             if {![dict exists $taps $tap] || $need < $::env(CTS_BALANCE_TOLERANCE)} continue
             set chosen ""
             dict for {cell guess} $::pad_guess {
-                if {$guess <= $need} {
+                if {$guess <= $need && ($target ne "" || $guess <= $room)} {
                     set chosen $cell
                     break
                 }

@@ -187,16 +187,18 @@ foreach wrapper $::env(TRUNK_GATES) {
     place_at $gate $x $trunk_y
     [$gate findITerm CLK] disconnect
 
-    set drive [new_cell $::env(TRUNK_REGION_DRIVER) $wrapper.drive]
-    place_at $drive $x [expr {$trunk_y - 5.44}]
-    set net [odb::dbNet_create $block ${wrapper}_drive]
-    $net setSigType CLOCK
-    foreach iterm $gated {
-        $iterm disconnect
-        $iterm connect $net
+    if {$::env(TRUNK_REGION_DRIVER) ne ""} {
+        set drive [new_cell $::env(TRUNK_REGION_DRIVER) $wrapper.drive]
+        place_at $drive $x [expr {$trunk_y - 5.44}]
+        set net [odb::dbNet_create $block ${wrapper}_drive]
+        $net setSigType CLOCK
+        foreach iterm $gated {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [output_of $drive] connect $net
+        [$drive findITerm A] connect [[$gate findITerm GCLK] getNet]
     }
-    [$drive findITerm X] connect $net
-    [$drive findITerm A] connect [[$gate findITerm GCLK] getNet]
     dict set taps [string map {u_gate_ ""} $wrapper] [list [$gate findITerm CLK] $x [llength $gated]]
 
     # Each SRAM's write clock pin lies at the foot of its macro, 400 um
@@ -282,32 +284,64 @@ foreach entry $::env(TRUNK_UNGATED) {
 # Trunk
 # ----------------------------------------------------------------------------
 
-# Every arm starts at the foot of the drop under the root mux and runs along
-# the track to its farthest tap, with no repeater on the way, so that every
-# tap is the same number of stages from the pin. The arm's driver is an
-# inverter, which drives a long met5 wire faster than a buffer of its size;
-# a small inverter ahead of it keeps the clock's sense.
+# The root mux drives the drop and one inverter at its foot, the stem,
+# which feeds the arms, so that the mux sees a light load. An arm written
+# NAME:TAPS:STAGES:mux is fed by the mux itself, to spare its taps the
+# stem's delay. Each arm is a chain of inverters along the track, the first
+# at the foot and the others spaced evenly towards its farthest tap, so
+# that no gate's clock pin sees a long met5 wire from one inverter, and the
+# count with the stem is even, so that every tap sees the clock's sense.
 set lines [list [format "%-10s %-10s %9s %8s" tap arm "x um" sinks]]
+set stem [new_cell $::env(TRUNK_STEM) u_mux_core.stem]
+place_at $stem $root_x $trunk_y
+[$stem findITerm A] connect $root_net
+set stem_net [odb::dbNet_create $block clk_core_stem]
+$stem_net setSigType CLOCK
+[output_of $stem] connect $stem_net
+
 foreach entry $::env(TRUNK_ARMS) {
-    lassign [split $entry :] arm members
-    set feed $root_net
-    if {$::env(TRUNK_PREDRIVER) ne ""} {
-        set pre [new_cell $::env(TRUNK_PREDRIVER) u_mux_core.pre_$arm]
-        place_at $pre $root_x $trunk_y
-        [$pre findITerm A] connect $feed
-        set feed [odb::dbNet_create $block clk_core_pre_$arm]
-        $feed setSigType CLOCK
-        [output_of $pre] connect $feed
+    lassign [split $entry :] arm members stages source
+    set feed [expr {$source eq "mux" ? $root_net : $stem_net}]
+    if {($stages + ($source ne "mux")) % 2} {
+        error "arm $arm has $stages inverters after the [expr {$source eq "mux" ? "mux" : "stem"}], which would invert its taps' clock"
     }
-    set driver [new_cell $::env(TRUNK_DRIVER) u_mux_core.trunk_$arm]
-    place_at $driver $root_x $trunk_y
-    set net [odb::dbNet_create $block clk_core_trunk_$arm]
-    $net setSigType CLOCK
-    [$driver findITerm A] connect $feed
-    [output_of $driver] connect $net
+
+    set far_x $root_x
+    foreach member [split $members ,] {
+        set tap_x [lindex [dict get $taps $member] 1]
+        if {abs($tap_x - $root_x) > abs($far_x - $root_x)} {
+            set far_x $tap_x
+        }
+    }
+    set length [expr {abs($far_x - $root_x)}]
+    set side   [expr {$far_x < $root_x ? -1 : 1}]
+    set last   [expr {$length * ($stages - 1) / $stages}]
+
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        if {$stage == 1} {
+            set name u_mux_core.trunk_$arm
+            set x $root_x
+            set net_name clk_core_trunk_$arm
+        } else {
+            set name u_mux_core.repeat_${arm}_$stage
+            set x [expr {$root_x + $side * $last * ($stage - 1) / ($stages - 1)}]
+            set net_name clk_core_trunk_${arm}_$stage
+        }
+        set driver [new_cell $::env(TRUNK_DRIVER) $name]
+        place_at $driver $x $trunk_y
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $feed
+        [output_of $driver] connect $net
+        set feed $net
+    }
+
     foreach member [split $members ,] {
         lassign [dict get $taps $member] pin tap_x count
-        $pin connect $net
+        if {$stages > 1 && abs($tap_x - $root_x) < $last} {
+            error "tap $member stands between the foot and the last repeater of arm $arm"
+        }
+        $pin connect $feed
         lappend lines [format "%-10s %-10s %9.1f %8d" $member $arm $tap_x $count]
     }
 }

@@ -163,26 +163,31 @@ export SPARE_TIE         := sky130_fd_sc_hd__conb_1
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-# The regional gates and the ungated taps hang on a met5 trunk of three
-# arms, NAME:TAPS, each driven from the foot of the drop under the root mux.
+# The regional gates and the ungated taps hang on a met5 trunk of four
+# arms, NAME:TAPS:STAGES, each a chain of inverters fed by the stem at the
+# foot of the drop, or by the root mux itself where the entry ends in :mux.
 # Each ungated tap takes the core root's registers whose names match its
 # pattern, the last one the rest.
 export TRUNK_ROOT_MUX  := sky130_fd_sc_hd__mux2_8
-export TRUNK_PREDRIVER := sky130_fd_sc_hd__clkinv_4
+export TRUNK_STEM      := sky130_fd_sc_hd__clkinv_16
 export TRUNK_DRIVER    := sky130_fd_sc_hd__clkinv_16
-export TRUNK_ARMS      := east:pi,output west:fft,sg,sequencer far_west:iw,input
+export TRUNK_ARMS      := east:pi,output:2:mux west:fft,sg:1 far_west:iw,input:3 seq:sequencer:3
 export TRUNK_LAYERS    := met5
 export TRUNK_GATES     := u_gate_iw u_gate_sg u_gate_fft u_gate_pi
-export TRUNK_REGION_DRIVER := sky130_fd_sc_hd__clkbuf_16
+export TRUNK_REGION_DRIVER := sky130_fd_sc_hd__clkinv_16
+# The ECO stage may make a region's driver smaller, in this order, to
+# balance a region that is early by less than one balance stage.
+export TRUNK_DRIVE_SIZES   := sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 export TRUNK_TAP       := sky130_fd_sc_hd__clkbuf_4
 export TRUNK_UNGATED   := input:u_input_fifo.* output:u_output_fifo.* sequencer:*
 
-# Each SRAM's write clock pin gets a chain of its own from its region's
-# gate, with about as many stages as the region's tree has levels.
+# Each SRAM's write clock pin gets a chain of three buffers of its own from
+# its region's gate, quicker than the region's tree, and balance stages
+# bring it up to the tree.
 export TRUNK_FEED_PIN     := clk0
-export TRUNK_FEED_FIRST   := sky130_fd_sc_hd__clkbuf_2
+export TRUNK_FEED_FIRST   := sky130_fd_sc_hd__clkbuf_8
 export TRUNK_FEED_BUFFER  := sky130_fd_sc_hd__clkbuf_16
-export TRUNK_FEED_STAGES  := 5
+export TRUNK_FEED_STAGES  := 3
 
 # Balance stages ahead of the faster taps, each a cell and its delay at the
 # slow corner in ns with a light load, guessed low. They are buffers like
@@ -210,7 +215,18 @@ export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 s
 export CTS_MAX_SLEW    := 0.16
 export CTS_MAX_SKEW    := 0.25
 export CTS_BALANCE_TOLERANCE := 0.04
+
+# The clock-tree stage balances on estimated wires to this much under the
+# slowest tap, and the ECO stage makes up the rest on extracted wires, so
+# that no balance stage chosen before routing ends up as the latest sink.
+export CTS_BALANCE_RESERVE := 0.15
 export CTS_CLOCK_LAYERS := met3-met4
+
+# Each gated region's tree is built by the flow as a tree of inverters, by
+# recursive bisection of its sinks into leaves of about CTS_TREE_LEAF_SINKS.
+export CTS_TREE_CELL         := sky130_fd_sc_hd__clkinv_16
+export CTS_TREE_LEAF_CELL    := sky130_fd_sc_hd__clkinv_8
+export CTS_TREE_LEAF_SINKS   := 18
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -243,6 +259,9 @@ export ROUTE_MAX_MISS       := 0.15
 # Margins of the ECO repair on extracted wires after routing, in ns.
 export ROUTE_SETUP_MARGIN   := 0.05
 export ROUTE_HOLD_MARGIN    := 0.05
+
+# Rounds of balancing on extracted wires in the ECO stage.
+export ROUTE_BALANCE_ROUNDS := 2
 
 # Diodes at the cell pins and buffers at the SRAM pins that sign-off's
 # antenna check fails on the routed layout: the margin in percent below the

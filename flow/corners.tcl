@@ -155,7 +155,8 @@ proc core_taps {} {
         if {$drive eq "NULL"} {
             dict set taps [string map {u_gate_ ""} $wrapper] [list $gate CLK [[$gate findITerm GCLK] getNet]]
         } else {
-            dict set taps [string map {u_gate_ ""} $wrapper] [list $drive A [[$drive findITerm X] getNet]]
+            set output [expr {[$drive findITerm X] ne "NULL" ? "X" : "Y"}]
+            dict set taps [string map {u_gate_ ""} $wrapper] [list $drive A [[$drive findITerm $output] getNet]]
         }
     }
     foreach entry $::env(TRUNK_UNGATED) {

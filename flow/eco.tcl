@@ -17,68 +17,117 @@ guard_port_hold
 # 0.1 to 0.45 ns at the slow corner, the most to the widest trees. On the
 # slow corner's extracted wires each tap or SRAM chain gets as many more
 # balance stages as bring the middle of its latency nearest to that of the
-# slowest. Only the new cells move, and the nets at their pins are routed
-# again.
-extract_parasitics -ext_model_file $::env(KIT_RCX_SLOW) -for_timing
+# slowest, as long as its latest sink stays within the tolerance of the
+# latest of all. Only the new cells move, and the nets at their pins are
+# routed again. Routing them moves the SRAM chains' latency by up to 0.1 ns,
+# so the taps are measured and balanced again in a second round.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set taps  [dict merge [core_taps] [feed_taps]]
-set sinks [tap_sinks $taps]
-lassign [split [lindex $::env(TRUNK_PADS) 0] :] pad_cell pad_delay
-set middles [dict map {tap range} [tap_latencies $taps $sinks] {
-    expr {([lindex $range 0] + [lindex $range 1]) / 2}
-}]
-set aim [tcl::mathfunc::max {*}[dict values $middles]]
+for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $::env(KIT_RCX_SLOW) -for_timing
+    set taps  [dict merge [core_taps] [feed_taps]]
+    set sinks [tap_sinks $taps]
+    lassign [split [lindex $::env(TRUNK_PADS) 0] :] pad_cell pad_delay
+    set ranges  [tap_latencies $taps $sinks]
+    set middles [dict map {tap range} $ranges {
+        expr {([lindex $range 0] + [lindex $range 1]) / 2}
+    }]
+    set aim [tcl::mathfunc::max {*}[dict values $middles]]
+    set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
 
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-set rerouted {}
-dict for {tap middle} $middles {
-    set count [expr {max(0, int(($aim - $middle) / $pad_delay + 0.5))}]
-    lassign [dict get $taps $tap] inst pin
-    set box [$inst getBBox]
-    for {set index 0} {$index < $count} {incr index} {
-        lappend rerouted [[$inst findITerm $pin] getNet]
-        $inst setDoNotTouch 0
-        insert_buffer -buffer_cell $pad_cell -load_pins [list [$inst getName]/$pin] \
-            -buffer_name u_mux_core.late_pad_$tap -net_name clk_late_pad_$tap \
-            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-        $inst setDoNotTouch 1
-        lappend rerouted [[$inst findITerm $pin] getNet]
-    }
-    puts [format "balance on extracted wires: %-12s middle %.3f ns, %d stages" $tap $middle $count]
-}
-set late_pads {}
-foreach inst [$block getInsts] {
-    if {[string match u_mux_core.late_pad_* [$inst getName]]} {
-        lappend late_pads $inst
-        [[$inst findITerm X] getNet] setSigType CLOCK
-    }
-}
-if {[llength $late_pads]} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    hold_clock_layers
-    global_route -start_incremental
-    foreach net [lsort -unique $rerouted] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # A region whose tree is early by less than one stage can take no stage
+    # without passing the latest sink. Its driver is made smaller instead, one
+    # size at a time, while that brings its middle nearer the slowest's and
+    # keeps its latest sink within the tolerance.
+    set rerouted {}
+    foreach wrapper $::env(TRUNK_GATES) {
+        set tap [string map {u_gate_ ""} $wrapper]
+        set drive [$block findInst $wrapper.drive]
+        if {$drive eq "NULL" || ![dict exists $middles $tap]} continue
+        set sizes $::env(TRUNK_DRIVE_SIZES)
+        set index [lsearch $sizes [[$drive getMaster] getName]]
+        while {$index >= 0 && $index < [llength $sizes] - 1} {
+            set before [dict get $middles $tap]
+            if {$aim - $before < $::env(CTS_BALANCE_TOLERANCE)} break
+            set master [$drive getMaster]
+            $drive setDoNotTouch 0
+            $drive swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            set range [lindex [dict values [tap_latencies [dict create $tap [dict get $taps $tap]] \
+                [dict create $tap [dict get $sinks $tap]]]] 0]
+            set middle [expr {([lindex $range 0] + [lindex $range 1]) / 2}]
+            if {[lindex $range 1] > $latest + $::env(CTS_BALANCE_TOLERANCE) || abs($aim - $middle) >= abs($aim - $before)} {
+                $drive swapMaster $master
+                $drive setDoNotTouch 1
+                break
+            }
+            $drive setDoNotTouch 1
+            dict set middles $tap $middle
+            dict set ranges $tap $range
+            foreach iterm [$drive getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    lappend rerouted [$iterm getNet]
+                }
+            }
+            puts [format "balance on extracted wires: %-12s driver %s, middle %.3f ns" $tap \
+                [lindex $sizes [expr {$index + 1}]] $middle]
+            incr index
         }
     }
-    global_route -end_incremental
-    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1
-}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $late_pads {
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    dict for {tap middle} $middles {
+        # No stage may make the tap's latest sink later than the latest of all.
+        set count [expr {max(0, int(($aim - $middle) / $pad_delay + 0.5))}]
+        set last  [lindex [dict get $ranges $tap] 1]
+        while {$count > 0 && $last + $count * $pad_delay > $latest + $::env(CTS_BALANCE_TOLERANCE)} {
+            incr count -1
+        }
+        lassign [dict get $taps $tap] inst pin
+        set box [$inst getBBox]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend rerouted [[$inst findITerm $pin] getNet]
+            $inst setDoNotTouch 0
+            insert_buffer -buffer_cell $pad_cell -load_pins [list [$inst getName]/$pin] \
+                -buffer_name u_mux_core.late_pad_$tap -net_name clk_late_pad_$tap \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            $inst setDoNotTouch 1
+            lappend rerouted [[$inst findITerm $pin] getNet]
+        }
+        puts [format "balance on extracted wires: %-12s middle %.3f ns, %d stages" $tap $middle $count]
+    }
+    set late_pads {}
+    foreach inst [$block getInsts] {
+        if {[string match u_mux_core.late_pad_* [$inst getName]]} {
+            lappend late_pads $inst
+            [[$inst findITerm X] getNet] setSigType CLOCK
+        }
+    }
+    if {[llength $rerouted]} {
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        detailed_placement
+        hold_clock_layers
+        global_route -start_incremental
+        foreach net [lsort -unique $rerouted] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $late_pads {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
 }
 
 # ----------------------------------------------------------------------------
