@@ -14,33 +14,33 @@ import re
 
 DERATE = 1.05
 
-# Wire capacitance in fF per um and resistance in ohm per um. The tree's
-# wires take the platform's clock layer model and 8% more, the difference
-# between its estimate and extraction on a trial's tree nets. The trunk's
-# met5 runs between two straps and over the met4 straps, which give it 0.25
-# to 0.29 fF/um once extracted at the slow corner.
-WIRE = {'trunk': (0.27, 0.018), 'tree': (0.215 * 1.08, 0.157)}
+# Wire capacitance in fF per um and resistance in ohm per um. The trees'
+# wires take the platform's clock layer model and 20% more, the difference
+# between the estimate and extraction on the tree nets of a routed trial.
+# The trunk's met5 runs between two straps and over the met4 straps, which
+# give it 0.27 to 0.29 fF/um once extracted at the slow corner.
+WIRE = {'trunk': (0.28, 0.018), 'tree': (0.215 * 1.20, 0.157)}
 
-PIN_X, PIN_Y = 2103.0, 1023.0
-TRUNK_Y = 767.0
+PIN_Y, TRUNK_Y = 1023.0, 767.0
 
-# Arms from the foot of the drop: met5 to the farthest tap, and the taps.
+# Arms from the foot of the drop: met5 length to the farthest tap,
+# inverters in the chain, the taps on the last segment, and whether the stem
+# or the mux feeds the arm.
 ARMS = {
-    'far_west': (PIN_X - 390.0, ['sdlclkp_4:CLK', 'clkbuf_4:A']),
-    'west':     (PIN_X - 1528.0, ['sdlclkp_4:CLK', 'sdlclkp_4:CLK', 'clkbuf_4:A']),
-    'east':     (3245.0 - PIN_X, ['sdlclkp_4:CLK', 'clkbuf_4:A']),
+    'far_west': (1710.0, 3, ['sdlclkp_4:CLK', 'clkbuf_4:A'], 'stem'),
+    'west':     (600.0, 1, ['sdlclkp_4:CLK', 'sdlclkp_4:CLK'], 'stem'),
+    'seq':      (1000.0, 3, ['clkbuf_4:A'], 'stem'),
+    'east':     (1140.0, 2, ['sdlclkp_4:CLK', 'clkbuf_4:A'], 'mux'),
 }
 
 # Regions: arm, sinks, width and height of the sinks' spread in um, SRAM
-# write clock chains on the gate's output, and the fanout of each inverting
-# level of clkinv_16 below the region's driver, as the tree builder made
-# them in the trial builds. The last level drives clkinv_8 leaves, which
-# share the region's flop clock pins.
+# write clock chains on the gate's output, and the split of each level of
+# the region's inverter tree below its driver, the last one onto the leaves.
 REGIONS = {
-    'iw':  ('far_west', 676, 500.0, 580.0, 1, (3, 3, 4)),
-    'sg':  ('west', 884, 1930.0, 350.0, 4, (2, 4, 6)),
-    'fft': ('west', 3703, 1610.0, 320.0, 0, (3, 5, 12)),
-    'pi':  ('east', 2236, 1110.0, 690.0, 2, (3, 5, 10)),
+    'iw':  ('far_west', 676, 500.0, 580.0, 1, (2, 4, 5)),
+    'sg':  ('west', 884, 1930.0, 350.0, 4, (2, 4, 7)),
+    'fft': ('west', 3703, 1610.0, 320.0, 0, (2, 4, 4, 4, 2)),
+    'pi':  ('east', 2236, 1110.0, 690.0, 2, (4, 4, 8)),
 }
 
 LEAF_WIRE_UM = 12.0
@@ -126,32 +126,36 @@ def wire(kind, length_um, pins_ff):
     return wire_ff + pins_ff, elmore
 
 
+def split_wire(width, height, parts):
+    """Steiner length from a parent to the middles of its parts, and their box."""
+    long_side, short_side = max(width, height), min(width, height)
+    if parts == 2:
+        return long_side / 2, (long_side / 2, short_side)
+    if parts == 4:
+        return (long_side + short_side) / 2, (long_side / 2, short_side / 2)
+    return long_side * (parts - 1) / parts + short_side / 2, (long_side / parts, short_side)
+
+
 def region_tree(cells, sinks, width, height, fanouts, slew):
-    """Driver beside the gate, inverting levels of clkinv_16, clkinv_8 leaves."""
+    """Driver beside the gate, inverter levels by bisection, clkinv_8 leaves."""
     upper_ff = cells.pin_ff('clkinv_16:A')
     leaf_ff = cells.pin_ff('clkinv_8:A')
 
-    # The driver reaches the middle of the region from the trunk row.
-    load, elmore = wire('tree', height / 2, upper_ff)
-    top, slew = cells.stage('clkbuf_16', 'X', 'A', slew, load)
-    top += elmore
-
-    # The sinks see a rising edge, so the edges alternate up from the leaves.
+    # The driver reaches the first level from the trunk row.
+    edge = 'fall'
+    top = 0.0
     for level, fanout in enumerate(fanouts):
-        edge = 'fall' if (len(fanouts) - level) % 2 else 'rise'
+        length, (width, height) = split_wire(width, height, fanout)
+        if level == 0:
+            length += height / 4
         last = level == len(fanouts) - 1
-        if width > 2 * height:
-            span = 0.75 * width
-            width = width / fanout
-        else:
-            span = (width + height) / 2
-            width, height = width / math.sqrt(fanout), height / math.sqrt(fanout)
-        load, elmore = wire('tree', span, fanout * (leaf_ff if last else upper_ff))
+        load, elmore = wire('tree', length, fanout * (leaf_ff if last else upper_ff))
         delay, slew = cells.stage('clkinv_16', 'Y', 'A', slew, load, edge)
         top += delay + elmore
+        edge = 'rise' if edge == 'fall' else 'fall'
     leaf_sinks = math.ceil(sinks / math.prod(fanouts))
     load, elmore = wire('tree', leaf_sinks * LEAF_WIRE_UM, leaf_sinks * SINK_PIN_FF)
-    delay, leaf_slew = cells.stage('clkinv_8', 'Y', 'A', slew, load, 'rise')
+    delay, leaf_slew = cells.stage('clkinv_8', 'Y', 'A', slew, load, edge)
     return len(fanouts) + 2, top, delay + elmore, leaf_slew
 
 
@@ -161,35 +165,48 @@ def main():
     arguments = parser.parse_args()
     cells = Cells(arguments.liberty)
 
-    # Root: the port's buffer, the test mux and the drop to the trunk row
-    arm_in_ff = cells.pin_ff('clkinv_4:A')
-    drop_ff, drop_elmore = wire('tree', PIN_Y - TRUNK_Y, len(ARMS) * arm_in_ff)
+    # Root: the test mux and the drop, from the pin's edge as the port's
+    # driving cell gives it
+    inverter_ff = cells.pin_ff('clkinv_16:A')
+    mux_fed = [name for name, arm in ARMS.items() if arm[3] == 'mux']
+    drop_ff, drop_elmore = wire('tree', PIN_Y - TRUNK_Y, (1 + len(mux_fed)) * inverter_ff)
     port_delay, port_slew = cells.stage('buf_4', 'X', 'A', 0.1, cells.pin_ff('mux2_8:A0') + 2.0)
     mux_delay, mux_slew = cells.stage('mux2_8', 'X', 'A0', port_slew, drop_ff)
     root = mux_delay + drop_elmore
 
-    # Arms: the inverter pair at the foot of the drop and the met5 wire
+    # The stem at the foot of the drop feeds the other arms.
+    stem_ff, stem_elmore = wire('tree', 20.0, (len(ARMS) - len(mux_fed)) * inverter_ff)
+    stem_delay, stem_slew = cells.stage('clkinv_16', 'Y', 'A', mux_slew, stem_ff, 'fall')
+
+    # Arms: chains of inverters along the met5 track
     arms = {}
-    for name, (length, taps) in ARMS.items():
-        pre_delay, pre_slew = cells.stage('clkinv_4', 'Y', 'A', mux_slew, cells.pin_ff('clkinv_16:A') + 2.0, 'fall')
-        load, elmore = wire('trunk', length, sum(cells.pin_ff(tap) for tap in taps))
-        delay, slew = cells.stage('clkinv_16', 'Y', 'A', pre_slew, load)
-        arms[name] = (pre_delay + delay + elmore, slew)
+    for name, (length, stages, taps, source) in ARMS.items():
+        slew = stem_slew if source == 'stem' else mux_slew
+        delay = stem_delay + stem_elmore if source == 'stem' else 0.0
+        edge = 'rise' if source == 'stem' else 'fall'
+        for stage in range(stages):
+            pins = sum(cells.pin_ff(tap) for tap in taps) if stage == stages - 1 else inverter_ff
+            load, elmore = wire('trunk', length / stages, pins)
+            step, slew = cells.stage('clkinv_16', 'Y', 'A', slew, load, edge)
+            delay += step + elmore
+            edge = 'rise' if edge == 'fall' else 'fall'
+        arms[name] = (delay, slew)
 
     rows = []
     for region, (arm, sinks, width, height, feeds, fanouts) in REGIONS.items():
         trunk, arm_slew = arms[arm]
-        gate_ff = cells.pin_ff('clkbuf_16:A') + feeds * cells.pin_ff('clkbuf_2:A') + 4.0
+        gate_ff = inverter_ff + feeds * cells.pin_ff('clkbuf_8:A') + 4.0
         gate, gate_slew = cells.stage('sdlclkp_4', 'GCLK', 'CLK', arm_slew, gate_ff)
+        driver_ff, driver_elmore = wire('tree', 10.0, inverter_ff)
         stages, top, leaf, leaf_slew = region_tree(cells, sinks, width, height, fanouts, gate_slew)
         sections = [root, trunk, gate, top, leaf]
         rows.append([region, sinks, stages] + [DERATE * value for value in sections]
-                    + [DERATE * sum(sections), leaf_slew])
+                    + [DERATE * sum(sections), 1000 * arm_slew, leaf_slew])
 
-    header = ('Region', 'Sinks', 'Stages', 'Root', 'Trunk', 'Gate', 'Top', 'Leaves', 'Total', 'Leaf slew')
-    print('%-7s %6s %7s %6s %6s %6s %6s %7s %6s %10s' % header)
+    header = ('Region', 'Sinks', 'Stages', 'Root', 'Trunk', 'Gate', 'Tree', 'Leaves', 'Total', 'CLK slew ps', 'Leaf slew')
+    print('%-7s %6s %7s %6s %6s %6s %6s %7s %6s %12s %10s' % header)
     for row in rows:
-        print('%-7s %6d %7d %6.3f %6.3f %6.3f %6.3f %7.3f %6.3f %10.3f' % tuple(row))
+        print('%-7s %6d %7d %6.3f %6.3f %6.3f %6.3f %7.3f %6.3f %12.0f %10.3f' % tuple(row))
 
 
 if __name__ == '__main__':
