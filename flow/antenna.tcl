@@ -198,7 +198,7 @@ for {set round 1} {1} {incr round} {
     puts "antenna round $round: $diodes diodes and $buffers buffers added"
     lappend lines [format "%-6d %10d %8d %8d" $round [llength $violations] $diodes $buffers]
 
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    pad_cells
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED

@@ -151,7 +151,7 @@ foreach entry $::env(TRUNK_UNGATED) {
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr none
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

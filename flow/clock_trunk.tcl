@@ -356,7 +356,7 @@ foreach {name tap} $taps {
 # ----------------------------------------------------------------------------
 
 connect_supplies
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement -verbose
 

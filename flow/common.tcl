@@ -53,6 +53,18 @@ proc hold_spares {} {
     }
 }
 
+# Tie cells beside some cells break the kit's npc.2 rule, and the inputs of
+# two abutting spares on one tie net left their contacts closer than the
+# mcon spacing, so both kinds keep a site free on each side. Padding is not
+# kept in the database, so every stage that legalizes sets it.
+proc pad_cells {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set spares [get_cells -quiet $::env(SPARE_PREFIX)_*]
+    if {[llength $spares]} {
+        set_placement_padding -instances $spares -left 1 -right 1
+    }
+}
+
 # Tracks must exist first, so the floorplan calls this once it made them.
 proc set_layers {} {
     set_routing_layers -signal $::env(PLACE_SIGNAL_LAYERS) -clock $::env(PLACE_CLOCK_LAYERS)

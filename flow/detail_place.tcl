@@ -9,8 +9,8 @@ load_design
 # Legalization
 # ----------------------------------------------------------------------------
 
-# conb_1 beside some cells breaks npc.2, so tie cells keep one site free.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Tie cells and spares keep one site free on each side.
+pad_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -109,7 +109,7 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
         }
     }
     if {[llength $rerouted]} {
-        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        pad_cells
         detailed_placement
         hold_clock_layers
         global_route -start_incremental
@@ -139,7 +139,7 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
 # ps. They are mended here, on the slow corner's wires, with a hold margin
 # that covers the fast corner's lighter ones.
 # The repair also splits tie cells, which need their padding here too.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 repair_routed $::env(KIT_RCX_SLOW) $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) \
     $::env(REPAIR_SLEW_MARGIN) $::env(REPAIR_CAP_MARGIN)
 

@@ -16,7 +16,7 @@ guard_port_hold
 foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # The route stops the stage on overflow, and leaves the congestion report.
 global_route -congestion_report_file [report_path global_route_congestion.rpt] -verbose

@@ -84,7 +84,7 @@ foreach bterm [$block getBTerms] {
 
 # Pins and logic stay as synthesized, as at placement. Setup is judged at
 # the slow corner and hold at the fast one.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
