@@ -204,6 +204,12 @@ if {![info exists ::env(RECORD_CORNER)]} {
         set row [concat {*}[lmap corner $corners {dict get $figures $corner taps $name arrival}]]
         lappend lines [format "%-10s[string repeat { %7.3f} [llength $row]]" $name {*}$row]
     }
+    lappend lines "" "Clock slew at the input pin of each tap, ps."
+    lappend lines [format "%-10s[string repeat { %7s} [llength $corners]]" tap {*}$short]
+    foreach name $tap_names {
+        set row [lmap corner $corners {expr {1000 * [dict get $figures $corner taps $name slew]}}]
+        lappend lines [format "%-10s[string repeat { %7.0f} [llength $row]]" $name {*}$row]
+    }
 
     # Insertion delay and skew
     lappend lines "" "3 Insertion delay and skew" ""
@@ -893,6 +899,7 @@ dict for {name tap} $taps {
     set out [late_arrival [dict get $tap cell]/[dict get $tap output]]
     set latest [tcl::mathfunc::max {*}[lmap entry [dict get $sinks $name] {lindex $entry 0}]]
     dict set taps $name arrival [list $in $out]
+    dict set taps $name slew [get_property [get_pins [dict get $tap cell]/[dict get $tap pin]] slew_max]
     dict set taps $name sinks [llength [dict get $sinks $name]]
     dict set sections $name [list $root_arrival [expr {$in - $root_arrival}] [expr {$out - $in}] \
         [expr {$latest - $out}] $latest]
