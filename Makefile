@@ -143,13 +143,17 @@ extra_eco := $(FLOW_DIR)/global_route.guide
 
 ROUTE_COMMON := flow/common.tcl flow/corners.tcl tools/tools.mk $(PNR_HOOKS) $(PLACE_SDC) $(SRAM_VIEWS) $(SRAM_LEFS)
 
+# Each stage runs flow/STAGE.tcl, unless a make of its own names another
+# script in script_STAGE (the spare path of an ECO keeps the base's fill so).
+$(foreach stage,$(ROUTE_STAGES),$(eval script_$(stage) ?= flow/$(stage).tcl))
+
 # $(1) stage
 define route_stage
-$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(extra_$(1)) $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% SPARE_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) $$(script_$(1)) $$(extra_$(1)) $$(ROUTE_COMMON),KIT_% PLACE_% PDN_% SPARE_% TRUNK_% CTS_% REPAIR_% ROUTE_% DESIGN_NAME))
 
 $(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
 	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp OUT_DB=$(call stage_db,$(1)).tmp \
-	  $$(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  $$(PNR_RUN) -log $(FLOW_DIR)/logs/$(1).log $$(script_$(1)) > /dev/null 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	mv $(call stage_db,$(1)).tmp $(call stage_db,$(1))
 	mv $$@.tmp $$@
@@ -381,11 +385,11 @@ check_cases: $(call stage_def,detail_place)
 
 # Every stage again from an empty build folder to GDS and the views, the
 # sign-off command on them, then the project's own checks of the same
-# layout. An ECO whose patches stand in eco/ follows on that database, with
-# its own sign-off configuration and the same checks. Each step after the build
-# runs whatever the others gave, and the target fails if any of them
-# failed. A whole run takes about an hour and a half and 25 GB, so it is
-# kept out of CI.
+# layout. An ECO whose patches stand in ECO_PATCH_DIR (eco/) follows on
+# that database, with its own sign-off configuration and the same checks.
+# Each step after the build runs whatever the others gave, and the target
+# fails if any of them failed. A whole run takes about an hour and a half
+# and 25 GB, so it is kept out of CI.
 SIGNOFF_OUT  = $(FLOW_DIR)/signoff
 SIGNOFF_VARS = -D views=$(FLOW_DIR)/views -D netlist=$(SYNTH_NETLIST) -D layout=$(FINAL_DEF) -D stream=$(FINAL_GDS)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FLOW_DIR) VERIFY_DIR=$(FLOW_DIR)/verify
@@ -422,7 +426,7 @@ signoff:
 	    RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT); \
 	  step eco_check_routed $(ECO_CHECK_MAKE) check CHECK_DEF=$(ECO_FINAL_DEF); \
 	else \
-	  echo "== eco: eco/ holds no patch, so no ECO is built or signed off"; \
+	  echo "== eco: $(ECO_PATCH_DIR)/ holds no patch, so no ECO is built or signed off"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

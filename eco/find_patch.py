@@ -418,6 +418,105 @@ class Design:
         return cone
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+class SpareKind:
+    def __init__(self, kind, cell, count):
+        self.kind = kind
+        self.inputs = list(cell.inputs)
+        self.output = next(iter(cell.outputs))
+        self.function = compile_function(cell.outputs[self.output], cell.inputs)
+        self.count = count
+
+# The spare mix as the placement stage reads it (CELL:COUNT), by kind. A
+# kind is the cell's name without library and drive.
+def read_spares(cells, entries):
+    kinds = {}
+    registers = []
+    for entry in entries:
+        master, _, count = entry.partition(":")
+        match = re.search(r"__([a-z0-9]+)_[0-9]+$", master)
+        if not match:
+            sys.exit(f"find_patch: spare cell {master} has no kind and drive in its name")
+        cell = cells.get(master)
+        if cell is None:
+            sys.exit(f"find_patch: spare cell {master} is in no Liberty file read")
+        if cell.sequential:
+            registers.append(match.group(1))
+        elif len(cell.outputs) == 1 and cell.inputs:
+            kinds[match.group(1)] = SpareKind(match.group(1), cell, int(count or 1))
+    order = sorted(kinds.values(), key=lambda spare: (len(spare.inputs), spare.kind))
+    return order, registers
+
+# A search for a tree of spare gates whose output meets a required value
+# wherever care is set. Each gate takes existing nets or ties on all of its
+# inputs but one, which a smaller tree drives. An input that an existing
+# net cannot serve is kept only if some value of the inputs still open
+# meets the requirement, which keeps the search short.
+class SpareSearch:
+    def __init__(self, kinds, pool):
+        self.kinds = kinds
+        self.pool = pool
+
+    def leaf(self, required, care):
+        for source, value in self.pool:
+            if not (value ^ required) & care:
+                return source, value
+        return None
+
+    def solve(self, required, care, budget):
+        if not care:
+            return ("tie", 0), 0
+        found = self.leaf(required, care)
+        if found or budget == 0:
+            return found
+        for spare in self.kinds:
+            for open_index in range(len(spare.inputs)):
+                found = self.fill(spare, open_index, [None] * len(spare.inputs), required, care, budget)
+                if found:
+                    return found
+        return None
+
+    def possible(self, spare, chosen, required, care):
+        free = [index for index, item in enumerate(chosen) if item is None]
+        meets = 0
+        for values in range(1 << len(free)):
+            inputs = [item[1] if item else 0 for item in chosen]
+            for bit, index in enumerate(free):
+                inputs[index] = MASK if values >> bit & 1 else 0
+            meets |= ~(spare.function(inputs) ^ required) & MASK
+        return not care & ~meets
+
+    def fill(self, spare, open_index, chosen, required, care, budget):
+        position = next((index for index, item in enumerate(chosen) if item is None and index != open_index), None)
+        if position is None:
+            inputs = [item[1] if item else 0 for item in chosen]
+            low = spare.function(inputs)
+            inputs[open_index] = MASK
+            high = spare.function(inputs)
+            wrong_low = (low ^ required) & care
+            wrong_high = (high ^ required) & care
+            if wrong_low & wrong_high:
+                return None
+            found = self.solve(wrong_low, wrong_low | wrong_high, budget - 1)
+            if not found:
+                return None
+            children = [item[0] if item else None for item in chosen]
+            children[open_index] = found[0]
+            inputs[open_index] = found[1]
+            return ("gate", spare, children), spare.function(inputs)
+        for source, value in self.pool:
+            chosen[position] = (source, value)
+            if self.possible(spare, chosen, required, care):
+                found = self.fill(spare, open_index, chosen, required, care, budget)
+                if found:
+                    chosen[position] = None
+                    return found
+        chosen[position] = None
+        return None
+
+# ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
 
@@ -431,6 +530,8 @@ def main():
     parser.add_argument("--pins", type=int, default=40, help="gates whose pins may move")
     parser.add_argument("--near", type=int, default=40, help="gates whose nets may feed a new gate")
     parser.add_argument("--dont-use", nargs="*", default=[], help="cells that a new gate may not be")
+    parser.add_argument("--spares", nargs="*", default=[], help="spare mix (CELL:COUNT); the patch then uses spares only")
+    parser.add_argument("--spare-gates", type=int, default=4, help="spare gates for each changed endpoint at most")
     parser.add_argument("--patch", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -459,6 +560,11 @@ def main():
         lines.append(f"endpoints in one netlist only: base {only_base[:10]} patched {only_patched[:10]}")
     if not changed:
         sys.exit("find_patch: no endpoint changed, so there is nothing to patch")
+    if only_patched and arguments.spares:
+        registers = sorted({key.split("/")[0] for key in only_patched if not key.startswith("port:")})
+        count = f"{len(registers)} register" + ("s" if len(registers) > 1 else "")
+        sys.exit(f"find_patch: no spare patch: the change adds {count} ({', '.join(registers[:5])}), "
+                 "and a spare flop would take a clock net, which a metal-only change never touches")
     if only_patched:
         sys.exit("find_patch: the patched netlist has endpoints that the base lacks, which a cone copy cannot add")
 
@@ -544,7 +650,7 @@ def main():
 
         # Failing that, one new two-input gate on a pin of the driver, its
         # inputs taken from the nets of the driver's nearest gates
-        if found or not cone:
+        if found or not cone or arguments.spares:
             added.append((key, None))
             continue
         name = cone[0]
@@ -613,9 +719,108 @@ def main():
         return ("net", new_name)
 
     cone_reconnect = []
-    for key in changed:
+    for key in changed if not arguments.spares else []:
         name, pin = key.split("/")
         cone_reconnect.append((name, pin, build(patched.endpoints[key])))
+
+    # Spare path: an endpoint that no pin move serves takes a tree of spare
+    # gates on its own pin or on a pin of its first gates, fed by nets of its
+    # cone and by ties. The requirement at a pin holds where the endpoint
+    # then takes its new value and every other endpoint keeps its own.
+    spare_kinds, spare_registers = read_spares(cells, arguments.spares) if arguments.spares else ([], [])
+
+    def pin_net(name, bit):
+        pins = base.netlist.instances[name].pins
+        if bit in pins:
+            return pins[bit][0]
+        bus, index = re.match(r"(.+)\[(\d+)\]$", bit).groups()
+        return list(reversed(pins[bus]))[int(index)]
+
+    def requirement(key, target, name, pin):
+        if key == f"{name}/{pin}":
+            return target, MASK
+        order = base.fanout(name)
+        wrong = []
+        for value in (0, MASK):
+            values = ChainMap({}, base.values)
+            base.evaluate(order, values, {(name, pin): value})
+            meets = ~(base.endpoint_value(key, values) ^ target) & MASK
+            for net in values.maps[0]:
+                for other in endpoint_keys.get(net, []):
+                    if other != key:
+                        meets &= ~(values[net] ^ patched.endpoint_value(other)) & MASK
+            wrong.append(~meets & MASK)
+        if wrong[0] & wrong[1] or not wrong[0] | wrong[1]:
+            return None
+        return wrong[0], wrong[0] | wrong[1]
+
+    def spare_tree(key):
+        target = patched.endpoint_value(key)
+        cone = base.fanin(base.endpoints[key], arguments.cone)
+        pins = []
+        if not key.startswith("port:"):
+            pins.append(tuple(key.split("/")))
+        for name in cone[:arguments.pins]:
+            instance = base.netlist.instances[name]
+            pins += [(name, pin) for pin in cells[instance.master].inputs if instance.pins.get(pin)]
+        nets = []
+        for name in cone[:arguments.near]:
+            for pin, connected in base.netlist.instances[name].pins.items():
+                if connected and connected[0] in base.values and connected[0] not in nets:
+                    nets.append(connected[0])
+        requirements = {}
+        for budget in range(1, arguments.spare_gates + 1):
+            for name, pin in pins:
+                if (name, pin) not in requirements:
+                    requirements[(name, pin)] = requirement(key, target, name, pin)
+                if requirements[(name, pin)] is None:
+                    continue
+                required, care = requirements[(name, pin)]
+                downstream = set()
+                if name in base.position:
+                    downstream = {net for gate in base.fanout(name) for net in base.outputs(gate)}
+                pool = [(("tie", 0), 0), (("tie", 1), MASK)]
+                seen = {0, MASK}
+                for net in nets:
+                    if net not in downstream and base.values[net] not in seen:
+                        seen.add(base.values[net])
+                        pool.append((("net", net), base.values[net]))
+                found = SpareSearch(spare_kinds, pool).solve(required, care, budget)
+                if found:
+                    return name, pin, found
+        return None
+
+    spare_cells = []
+    spare_moves = []
+
+    def emit(node):
+        if node[0] != "gate":
+            return node
+        spare = node[1]
+        connections = [(pin, emit(child)) for pin, child in zip(spare.inputs, node[2])]
+        net = f"eco_net_{len(spare_cells) + 1}"
+        spare_cells.append((f"eco_spare_{len(spare_cells) + 1}", spare.kind, connections + [(spare.output, ("net", net))]))
+        return ("net", net)
+
+    for key, found in rewires:
+        if found or not arguments.spares:
+            continue
+        tree = spare_tree(key)
+        if tree is None:
+            kinds = " ".join(spare.kind for spare in spare_kinds)
+            sys.exit(f"find_patch: no spare patch for {key}: no tree of at most {arguments.spare_gates} spare gates "
+                     f"({kinds}) on its pin or a pin of its first {arguments.pins} gates, fed from nets of its first "
+                     f"{arguments.near} gates, gives the new function")
+        name, pin, (node, value) = tree
+        if key == f"{name}/{pin}":
+            good = value == patched.endpoint_value(key)
+        else:
+            values = ChainMap({}, base.values)
+            base.evaluate(base.fanout(name), values, {(name, pin): value})
+            good = harmless(values, key, patched.endpoint_value(key))
+        if not good:
+            raise RuntimeError(f"the spare tree found for {key} fails its own simulation")
+        spare_moves.append((key, name, pin, emit(node)))
 
     # Gates of the base that nothing reads once the pins move
     def dead(reconnect, new_cells):
@@ -655,7 +860,20 @@ def main():
         return removed
 
     # The smallest patch found
-    if all(found for _, found in rewires):
+    spare_groups = 0
+    if arguments.spares:
+        mode = "spare" if spare_cells else "metal"
+        reconnect = [move for _, found in rewires for move in found or []]
+        reconnect += [(name, pin, target) for _, name, pin, target in spare_moves]
+        new_cells = []
+        unloaded = dead(reconnect, spare_cells)
+        removed = []
+        used = defaultdict(int)
+        for _, kind, _ in spare_cells:
+            used[kind] += 1
+        mix = {spare.kind: spare.count for spare in spare_kinds}
+        spare_groups = max([-(-count // mix[kind]) for kind, count in used.items()], default=0)
+    elif all(found for _, found in rewires):
         mode = "metal"
         reconnect = [move for _, found in rewires for move in found]
         new_cells = []
@@ -684,6 +902,31 @@ def main():
     def shown(kind, net):
         return net if kind == "net" else f"tie {net}"
 
+    # Nets whose pins change, each routed again: those of moved pins, the
+    # new cells' or spares' nets and the removed cells' nets. A tie target
+    # takes a tie cell's net, and the spares of each group leave their tie
+    # cell's low net.
+    rerouted = set()
+    for name, pin, (kind, net) in reconnect:
+        rerouted.add(pin_net(name, pin))
+        rerouted.add(net if kind == "net" else f"(tie {net})")
+    for _, _, connections in new_cells:
+        for _, (kind, net) in connections:
+            rerouted.add(net if kind == "net" else f"(tie {net})")
+    high = False
+    for _, _, connections in spare_cells:
+        for _, (kind, net) in connections:
+            if kind == "net":
+                rerouted.add(net)
+            high |= kind == "tie" and net == 1
+    for index in range(spare_groups):
+        rerouted.add(f"(tie low of spare group {index + 1})")
+        if high:
+            rerouted.add(f"(tie high of spare group {index + 1})")
+    for name in removed:
+        for pin, nets in base.netlist.instances[name].pins.items():
+            rerouted.update(net for net in nets if net not in ("0", "1"))
+
     lines.append("")
     lines.append(f"metal-only patch        {'yes' if mode == 'metal' else 'no'}")
     for key, found in rewires:
@@ -692,19 +935,32 @@ def main():
         if not found:
             lines.append(f"  {key}: no pin of its first {arguments.pins} gates, moved alone to a tie or a net of")
             lines.append(f"  its first {arguments.cone} gates, and no two pins of its driver give the new function")
-    lines.append(f"one-gate patch          {'yes' if all(choice for _, choice in added) else 'no'}")
-    for key, choice in added:
-        if choice:
-            name, pin, master, first, second = choice
-            lines.append(f"  {key}: {name}/{pin} moves to a new {master} of {first} and {second}")
-    lines.append(f"copied cone             {len(cone_cells)} cells")
-    for cell_name, master, connections in cone_cells:
-        pins = " ".join(f"{pin}={shown(kind, net)}" for pin, (kind, net) in connections)
-        lines.append(f"  + {cell_name:12s} {master:28s} {pins}")
+    if arguments.spares:
+        lines.append(f"spare patch             {'yes' if spare_cells else 'no'}")
+        for key, name, pin, (kind, net) in spare_moves:
+            lines.append(f"  {key}: {name}/{pin} moves to {net}")
+        for cell_name, kind, connections in spare_cells:
+            pins = " ".join(f"{pin}={shown(source, net)}" for pin, (source, net) in connections)
+            lines.append(f"  + {cell_name:12s} spare {kind:8s} {pins}")
+        if spare_registers:
+            lines.append(f"  spare registers unused: {' '.join(spare_registers)} (a register takes a clock net)")
+    else:
+        lines.append(f"one-gate patch          {'yes' if all(choice for _, choice in added) else 'no'}")
+        for key, choice in added:
+            if choice:
+                name, pin, master, first, second = choice
+                lines.append(f"  {key}: {name}/{pin} moves to a new {master} of {first} and {second}")
+        lines.append(f"copied cone             {len(cone_cells)} cells")
+        for cell_name, master, connections in cone_cells:
+            pins = " ".join(f"{pin}={shown(kind, net)}" for pin, (kind, net) in connections)
+            lines.append(f"  + {cell_name:12s} {master:28s} {pins}")
     lines.append("")
     lines.append(f"patch chosen            {mode}")
     lines.append(f"cells added             {len(new_cells)}")
     lines.append(f"cells removed           {len(removed)}")
+    if arguments.spares:
+        lines.append(f"spare cells used        {len(spare_cells)}")
+        lines.append(f"spare groups            {spare_groups}")
     lines.append(f"pins moved              {len(reconnect)}")
     for name in removed:
         lines.append(f"  - {name:40s} {base.netlist.instances[name].master}")
@@ -712,6 +968,9 @@ def main():
         lines.append(f"  unloaded, left in place: {name} {base.netlist.instances[name].master}")
     for name, pin, (kind, net) in reconnect:
         lines.append(f"  {name}/{pin} moves to {shown(kind, net)}")
+    lines.append(f"nets routed again       {len(rerouted)}")
+    for net in sorted(rerouted):
+        lines.append(f"  {net}")
 
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -727,6 +986,11 @@ def main():
         for cell_name, master, connections in new_cells:
             pins = " ".join(f"{pin} {{{kind} {quoted(net)}}}" for pin, (kind, net) in connections)
             handle.write(f"    {{{cell_name} {master} {{{pins}}}}}\n")
+        handle.write("}\n")
+        handle.write("set patch_spares {\n")
+        for cell_name, kind, connections in spare_cells:
+            pins = " ".join(f"{pin} {{{source} {quoted(net)}}}" for pin, (source, net) in connections)
+            handle.write(f"    {{{cell_name} {kind} {{{pins}}}}}\n")
         handle.write("}\n")
         handle.write("set patch_moves {\n")
         for name, pin, (kind, net) in reconnect:

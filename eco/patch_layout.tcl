@@ -10,6 +10,46 @@ source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The spare path takes spares and pin moves only, and the other path never
+# takes spares.
+set spare_path [expr {$::env(ECO_SPARES) ne ""}]
+if {![info exists patch_spares]} {
+    set patch_spares {}
+}
+if {$spare_path && ($patch_mode ni {spare metal} || [llength $patch_cells] || [llength $patch_removed])} {
+    error "the spare path adds and removes no cell, but this is a $patch_mode patch of\
+        [llength $patch_cells] new and [llength $patch_removed] removed cells"
+}
+if {!$spare_path && [llength $patch_spares]} {
+    error "the patch uses spare cells, which only the spare path (ECO_SPARES=1) connects"
+}
+
+# Every cell's master, place and orientation, fill included, and every
+# routed net's wire by its size, length and box, for the spare path's
+# checks at the end
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+proc wire_marks {} {
+    set marks [dict create]
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$wire getBBox]
+        dict set marks [$net getName] [list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $marks
+}
+
+if {$spare_path} {
+    set base_places [cell_places]
+    set base_marks  [wire_marks]
+}
+
 # ----------------------------------------------------------------------------
 # Nets of the patch
 # ----------------------------------------------------------------------------
@@ -32,6 +72,7 @@ proc nearest_tie {value x y} {
     if {$best eq ""} {
         error "no tie cell in the design"
     }
+    $best setDoNotTouch 0
     set iterm [$best findITerm $pin]
     if {[$iterm getNet] eq "NULL"} {
         set net [odb::dbNet_create $::block eco_tie_[$best getName]_$pin]
@@ -144,6 +185,178 @@ foreach entry $patch_cells site $sites {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares are found by name (PREFIX_AREA_NN_KIND_N beside the group's tie
+# cell PREFIX_AREA_NN_tie). A spare is free while every input is on its
+# group's low net and no output drives anything.
+proc spare_free {inst low} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne $low} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A cell's area is the region whose members' names it matches (FP_REGION_*,
+# by name, since the routed database keeps no regions), or else the ungated
+# logic's.
+proc cell_area {inst} {
+    foreach area $::env(SPARE_REGIONS) {
+        foreach member $::env(FP_REGION_[string toupper $area]) {
+            if {[string match [lindex [split $member :] 0] [$inst getName]]} {
+                return $area
+            }
+        }
+    }
+    return $::env(SPARE_UNGATED)
+}
+
+# Free spares by group and kind, in free(GROUP,KIND), and every spare's
+# count by kind
+array set free {}
+set spare_ties  [dict create]
+set spare_area  [dict create]
+set spare_total [dict create]
+set pattern "^$::env(SPARE_PREFIX)_(\[a-z\]+)_(\[0-9\]+)_(.+)\$"
+foreach inst [$block getInsts] {
+    if {![llength $patch_spares] || ![regexp $pattern [$inst getName] -> area index part]} continue
+    set group $::env(SPARE_PREFIX)_${area}_$index
+    if {$part eq "tie"} {
+        dict set spare_ties $group $inst
+        dict set spare_area $group $area
+        continue
+    }
+    if {![regexp {__([a-z0-9]+)_[0-9]+$} [[$inst getMaster] getName] -> kind]} continue
+    dict incr spare_total $kind
+    set low [$block findNet ${group}_low]
+    if {$low ne "NULL" && [spare_free $inst $low]} {
+        lappend free($group,$kind) $inst
+    }
+}
+
+set needed [dict create]
+foreach entry $patch_spares {
+    dict incr needed [lindex $entry 1]
+}
+dict for {kind count} $needed {
+    if {![dict exists $spare_total $kind]} {
+        error "no spare can serve: the layout has no spare $kind, and the patch needs $count"
+    }
+}
+
+# Groups of the change's area come first, each area's nearest first. The
+# area is that of the first moved pin's cell, and the centre the middle of
+# the cells on the patch's existing nets.
+set ranked {}
+if {[llength $patch_spares]} {
+    set first [$block findInst [lindex $patch_moves 0 0]]
+    if {$first eq "NULL"} {
+        error "the patch names cell [lindex $patch_moves 0 0], which the design lacks"
+    }
+    set change_area [cell_area $first]
+    set names {}
+    foreach entry $patch_moves {
+        set net [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet]
+        if {$net ne "NULL"} {
+            lappend names [$net getName]
+        }
+    }
+    foreach entry $patch_spares {
+        foreach {pin target} [lindex $entry 2] {
+            if {[lindex $target 0] eq "net" && ![string match eco_net_* [lindex $target 1]]} {
+                lappend names [lindex $target 1]
+            }
+        }
+    }
+    lassign [net_centre $names] centre_x centre_y
+    dict for {group tie} $spare_ties {
+        lassign [$tie getLocation] x y
+        lappend ranked [list [expr {[dict get $spare_area $group] ne $change_area}] [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $group]
+    }
+    set ranked [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {lindex $item 2}]
+}
+
+# The first group that holds every spare needed serves the whole patch, so
+# that its nets stay short. Failing that, each spare is the first free one
+# of its kind in that order.
+set chosen ""
+foreach group $ranked {
+    set enough 1
+    dict for {kind count} $needed {
+        if {![info exists free($group,$kind)] || [llength $free($group,$kind)] < $count} {
+            set enough 0
+        }
+    }
+    if {$enough} {
+        set chosen $group
+        break
+    }
+}
+set spare_of [dict create]
+set spare_groups {}
+foreach entry $patch_spares {
+    lassign $entry name kind
+    set inst ""
+    foreach group [expr {$chosen ne "" ? [list $chosen] : $ranked}] {
+        if {[info exists free($group,$kind)] && [llength $free($group,$kind)]} {
+            set inst [lindex $free($group,$kind) 0]
+            set free($group,$kind) [lrange $free($group,$kind) 1 end]
+            lappend spare_groups $group
+            break
+        }
+    }
+    if {$inst eq ""} {
+        error "no spare can serve: every one of the [dict get $spare_total $kind] spare $kind cells is in use"
+    }
+    dict set spare_of $name [list $inst $group]
+}
+set spare_groups [lsort -unique $spare_groups]
+
+# Each input that the patch names leaves its group's low net, and a high
+# tie takes the group's own tie cell. Inputs that stay low keep their net.
+set spares_used {}
+foreach entry $patch_spares {
+    lassign $entry name kind pins
+    lassign [dict get $spare_of $name] inst group
+    set low [$block findNet ${group}_low]
+    $inst setDoNotTouch 0
+    $low setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    foreach {pin target} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "spare [$inst getName] has no pin $pin"
+        }
+        lassign $target source value
+        if {$source eq "tie" && !$value} continue
+        if {$source eq "tie"} {
+            [dict get $spare_ties $group] setDoNotTouch 0
+            set high [[dict get $spare_ties $group] findITerm HI]
+            if {[$high getNet] eq "NULL"} {
+                $high connect [odb::dbNet_create $block eco_tie_${group}_high]
+            }
+            set net [$high getNet]
+            lappend touched $net
+        } else {
+            set net [target_net $target $x $y]
+        }
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    lappend spares_used [list $name $inst]
+}
+
+# ----------------------------------------------------------------------------
 # Moved pins and removed cells
 # ----------------------------------------------------------------------------
 
@@ -178,8 +391,11 @@ foreach name $patch_removed {
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# The spare path places nothing, so the legalizer does not run.
+if {!$spare_path} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -204,8 +420,52 @@ foreach net [lsort -unique $touched] {
     }
     lappend rerouted [$net getName]
 }
+
+# The router moves other nets' wires to make way, which the spare path may
+# not do. Every other routed net therefore stands in for the route as a
+# special net, its wire detached and copied into special wires, and gets
+# its own wire back afterwards.
+set held_wires {}
+if {$spare_path} {
+    hold_net_layers $rerouted $::env(ECO_SPARE_LAYERS)
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getName] in $rerouted} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $net setSpecial
+        $wire detach
+        lappend held_wires [list $net $wire $special]
+    }
+}
 global_route -end_incremental
-detailed_route -output_drc [report_path patch_drc.rpt] -verbose 1
+
+# The router's own antenna cure may add diodes or buffers, so on the spare
+# path it may bridge with metal only.
+if {$spare_path} {
+    detailed_route -output_drc [report_path patch_drc.rpt] -verbose 1 -bridge_antennas
+} else {
+    detailed_route -output_drc [report_path patch_drc.rpt] -verbose 1
+}
+foreach item $held_wires {
+    lassign $item net wire special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -227,6 +487,47 @@ set antenna [regexp -all -line {\(VIOLATED\)} [read_file $::env(ANTENNA_REPORT)]
 
 check_top_layer
 set violations [detailed_route_num_drvs]
+
+# The spare path leaves every cell, fill included, as the base has it, and
+# keeps the nets it routes within ECO_SPARE_LAYERS.
+set moved {}
+set above {}
+set layers {}
+set others {}
+if {$spare_path} {
+    set places [cell_places]
+    dict for {name place} $base_places {
+        if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+            lappend moved $name
+        }
+    }
+    dict for {name place} $places {
+        if {![dict exists $base_places $name]} {
+            lappend moved $name
+        }
+    }
+    set top [[[ord::get_db] getTech] findLayer [lindex [split $::env(ECO_SPARE_LAYERS) -] end]]
+    if {$top eq "NULL"} {
+        error "ECO_SPARE_LAYERS names no layer of the technology as its top"
+    }
+    foreach name $rerouted {
+        foreach layer [wire_layers [$block findNet $name]] {
+            dict set layers $layer 1
+            set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+            if {$level > [$top getRoutingLevel]} {
+                lappend above $name
+            }
+        }
+    }
+    set layers [lsort [dict keys $layers]]
+    set above [lsort -unique $above]
+    set marks [wire_marks]
+    dict for {name mark} $base_marks {
+        if {$name ni $rerouted && (![dict exists $marks $name] || [dict get $marks $name] ne $mark)} {
+            lappend others $name
+        }
+    }
+}
 set lines {}
 lappend lines [format "%-24s %8d" "cells added" [llength $new_cells]]
 lappend lines [format "%-24s %8d" "cells removed" [llength $patch_removed]]
@@ -235,7 +536,21 @@ lappend lines [format "%-24s %8d" "fill cells taken out" $fill_removed]
 lappend lines [format "%-24s %8d" "nets routed again" [llength $rerouted]]
 lappend lines [format "%-24s %8d" "router violations" $violations]
 lappend lines [format "%-24s %8d" "antenna violations" $antenna]
+if {$spare_path} {
+    lappend lines [format "%-24s %8d" "spare cells used" [llength $spares_used]]
+    lappend lines [format "%-24s %8d" "spare groups used" [llength $spare_groups]]
+    lappend lines [format "%-24s %8d" "cells moved or changed" [llength $moved]]
+    lappend lines [format "%-24s %8d" "other nets routed again" [llength $others]]
+    lappend lines [format "%-24s %8d" "nets above $::env(ECO_SPARE_LAYERS)" [llength $above]]
+    lappend lines [format "%-24s %s" "layers of routed nets" $layers]
+}
 lappend lines ""
+foreach entry $spares_used {
+    lassign $entry name inst
+    lassign [$inst getLocation] x y
+    lappend lines [format "spare %-14s %-22s %-28s at %9.2f %9.2f um" $name [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
     lappend lines [format "new cell %-14s %-28s at %9.2f %9.2f um" [$inst getName] [[$inst getMaster] getName] \
@@ -245,6 +560,15 @@ foreach name $rerouted {
     lappend lines "routed again $name"
 }
 write_report patch.txt [join $lines \n]
+if {[llength $moved]} {
+    error "the spare path changed [llength $moved] cells of the base, first [lrange $moved 0 9]"
+}
+if {[llength $others]} {
+    error "the router moved the wires of [llength $others] nets that the patch leaves, first [lrange $others 0 9]"
+}
+if {[llength $above]} {
+    error "[llength $above] rerouted nets leave $::env(ECO_SPARE_LAYERS), first [lrange $above 0 9]"
+}
 if {$violations} {
     error "the router left $violations violations"
 }
