@@ -153,3 +153,74 @@ met5 carrying only the arms.
      - minor
      - The claim is removed; the skew's movement with the corner is measured by the trunk record at all three corners.
      - trunk record of run 13 at all three corners
+
+4 Findings on release 1.2
+=========================
+
+Release 1.2 folds release 1.1's rule into the RTL, puts the bus pins in index
+order, adds spare cells and rebuilds the core clock for a lower insertion delay
+(Design Specification, sections 5.2, 5.3, 6.3, 6.5 and 8). A reviewer who had
+no part in these changes read the requirements and the changed specification,
+recomputed the clock budget from the Liberty of the slow and typical corners
+with the budget script, and worked the cases below. The cases that passed were
+the clock's sense through every inverter chain in both modes, the slew of the
+arm segments and leaves at the typical corner, the enable timing to the far
+gates (about 9 ns of slack), hold at the gates' latches, the spare count
+(1.38% of the synthesized cells), the spares' known state, the pin pitch of
+the reordered buses and the reserved-beat rule against the Interface
+specification. Equivalence with the spares in was not checked by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - RV-1
+     - The budget of the changed plan gave pi 3.567 ns, over the specification's 3.5 ns, and three regions over the release's 3.25 ns, because the three-inverter arms cost 0.29 to 0.34 ns over a single inverter.
+     - serious
+     - The budget model is conservative by 0.1 to 0.25 ns against the routed trials (runs 20 to 24). The east arm is fed by the mux itself with two inverters, which spares pi the stem's delay. The release's 3.25 ns was missed after the attempts of runs 16 to 24, and the best figure is given in the README and the trunk record.
+     - runs 16 to 24 and the trunk record of the release run
+   * - RV-2
+     - By the budget model, three-buffer SRAM write clock chains arrive after the iw and sg trees, so balance stages could not line them up.
+     - serious
+     - Not borne out: the routed chains arrive 0.2 to 0.3 ns before their region's latest flops and take balance stages. The ECO stage balances them in two rounds on extracted wires.
+     - trunk record of runs 23 and 24 (SRAM write clock pins within the regions' ranges)
+   * - RV-3
+     - The folded rule would meet release 1.1's patch again in make signoff, which would fail on a patch that is already applied.
+     - serious
+     - The patches and the ECO's sign-off configuration were removed in the freeze commit, and make builds no ECO while eco/ holds no patch. Section 8 now says so.
+     - make signoff of the release run ("eco/ holds no patch")
+   * - RV-4
+     - The spares' tied inputs give 516 constant outputs, which the structure check would fail unless listed.
+     - serious
+     - Not borne out: the structure and crossings checks of the sign-off command passed on a routed trial with the spares (6 of 6 and 7 of 7 items). An ECO that clocks a spare flop lists it under the frozen check's exceptions (section 6.5).
+     - run 22 (structure, crossings), sign-off of the release run
+   * - RV-5
+     - Halving by count cannot give the 40 and 56 leaves of iw and sg.
+     - minor
+     - The splits cut by count in the ratio of the parts, so a split into five or seven gives exactly that many parts. Section 5.2 now says so.
+     - clock_regions report of the clock-tree stage
+   * - RV-6
+     - The budget leaves out the delay of the clock port's driving cell.
+     - minor
+     - The measured figures include it (about 0.04 ns at the pin). The budget is stated as from the pin.
+     - trunk record
+   * - RV-7
+     - Sections 5.2 and 6.4 still gave the release 1.0 gate arrivals, a sequencer by the trunk root and a single met5 track, and did not say that taps sit only where the arm's count gives the clock's sense.
+     - minor
+     - The arrivals, the sequencer's place, the tracks and the rule for taps are corrected.
+     - Design Specification, sections 5.2 and 6.4
+   * - RV-8
+     - A spare flop in the in or out group clocked from a core leaf and reset by rst_core_n would make an unsynchronized crossing.
+     - minor
+     - A spare flop takes a leaf and the synchronized reset of the domain of the logic it joins (section 6.5).
+     - not exercised; the ECO trial uses gates only
+   * - RV-9
+     - Section 7 said every flop becomes a scan flop, and the slew figure for a clocked spare flop was low.
+     - minor
+     - Section 7 excepts the spare flops, the figure is 8 ps, and the trunk record leaves spare flops out of the gated share.
+     - trunk record of the release run

@@ -256,15 +256,31 @@ period on the scan ports.
 The core clock enters at the clk_core pin in the centre of the north edge. The
 test mux (u_mux_core, a sky130_fd_sc_hd__mux2_4 in the netlist, sized to mux2_8
 in the layout) is placed under the pin and drives a met4 drop of about 255 um to
-the trunk row, 270 um above the macro row. From the foot of the drop three arms
-run on met5 between the power straps: far west to the iw gate and the input
-tap, west to the sg and fft gates and the sequencer tap, and east to the output
-tap and the pi gate. The far-west and west arms run side by side from the drop
-to the sg gate, each on a track of its own. Each arm is driven by a clkinv_4 and clkinv_16
-pair at the foot of the drop, so that no arm passes a repeater in series and
-every tap is the same number of stages from the pin. The trunk is tapped at one
-regional clock gate (sky130_fd_sc_hd__sdlclkp_4 behind a wrapper, test enable on
-scan_en) per region. The regions are listed below.
+the trunk row, 270 um above the macro row. At the foot of the drop the mux
+feeds the east arm and one clkinv_16, the stem, which feeds the other three
+arms. The arms run on met5 between the power straps, each on a track of its own
+where they run side by side. The trunk is tapped at one regional clock gate
+(sky130_fd_sc_hd__sdlclkp_4 behind a wrapper, test enable on scan_en) per
+region and at the ungated taps, as listed below.
+
+========= ========= ========================= ========= ==============
+Arm       Fed by    Taps                      Inverters Length (about)
+========= ========= ========================= ========= ==============
+west      stem      fft gate, sg gate         1         600 um
+seq       stem      sequencer tap             3         1,000 um
+far west  stem      input tap, iw gate        3         1,710 um
+east      mux       output tap, pi gate       2         1,140 um
+========= ========= ========================= ========= ==============
+
+Each arm is a chain of clkinv_16 inverters, the first at the foot of the drop
+and the others spaced evenly along the track, and every tap stands beyond the
+last of them. The count with the stem is even, so that every tap sees the
+clock's sense. A single inverter drives up to about 600 um of met5 with a slew
+under 150 ps at the typical corner, so the long arms are split into segments of
+330 to 570 um. The east arm is fed by the mux itself, to spare the pi region
+the stem's delay, and the stem keeps the mux's load to the drop and two
+inverters. The seq arm is split as well, because a single clkbuf_4 tap at the
+end of 1,000 um of met5 broke the antenna rule. The regions are listed below.
 
 ====== =========== ======================================================== ====================================
 Region Gate        Contents                                                 Enabled during
@@ -280,39 +296,70 @@ pi     u_gate_pi   power accumulator, readout, output FIFO write side,      colu
 ====== =========== ======================================================== ====================================
 
 Each gate is placed on the track above the centroid of its region's sinks and
-drives one clkbuf_16 beside it, on which the region's tree is built by the tree
-builder, with inverters and buffers, to a leaf slew of 0.16 ns at the slow
-corner. The SRAM write clock pins (clk0) lie at the foot of the macros, about
-400 um under the logic strip. Each is fed from its gate's output by a chain of
-five buffers of its own (a clkbuf_2, then clkbuf_16 beside the gate, above the
-macro row at the channel beside the macro, and by the pin), which is as deep as
-the flops' path from the gate. The ungated taps (input, output and sequencer)
-are clkbuf_4 cells on the track.
+drives one clkinv_16 beside it, the region's driver, under which the flow builds
+the region's tree of clkinv_16 inverters by recursive bisection of its sinks.
+Every split cuts a part's sinks by count along its longer side, in the ratio of
+the parts on either side of the cut (two and three for a split into five), and
+each new inverter stands at the centroid of its part, so that every branch of a region
+has the same depth and each level drives about four inverters over half the
+span of the level above. The leaves are clkinv_8 inverters with about 18 flops
+each, and every SRAM read clock pin (clk1) gets a leaf of its own beside it. The
+driver inverts, so every region has an odd number of levels below it. The tree
+builder, which gave these regions six or seven stages with two-stage buffers
+among them, builds only the small trees of the ungated taps and of the clk_in
+and clk_out roots.
+
+====== ===== ======================= ======= ======================
+Region Sinks Levels below the driver Leaves  Stages from the gate
+====== ===== ======================= ======= ======================
+iw     676   2, 4, 5                 40      5
+sg     884   2, 4, 7                 56      5
+fft    3,703 2, 4, 4, 4, 2           256     7
+pi     2,236 4, 4, 8                 128     5
+====== ===== ======================= ======= ======================
+
+The SRAM write clock pins (clk0) lie at the foot of the macros, about 400 um
+under the logic strip. Each is fed from its gate's output by a chain of three
+buffers of its own: a clkbuf_8 beside the gate, a clkbuf_16 above the macro row
+in the channel beside the macro, and a clkbuf_16 by the pin. The chain is
+quicker than the region's tree and is brought up to it by balance stages. The
+ungated taps (input, output and sequencer) are clkbuf_4 cells on the track.
 
 The taps and SRAM chains that arrive earlier than the slowest are brought up to
-it by clkbuf_4 stages ahead of them, chosen at the slow corner on the estimated
-tree and again on the routed wires (section 5.3). They are buffers like those of
-the trees, so their delay follows the corner as the trees' does, and they are
-chosen again by the same scripts in every build.
+it by clkbuf_4 stages ahead of them. The clock-tree stage chooses them at the
+slow corner on the estimated tree, to 0.15 ns under the slowest tap, and the
+ECO stage adds the rest on the routed wires (section 5.3). No balance stage may
+make a tap's latest sink later than the latest sink of the block. They are
+buffers like those of the trees, so their delay follows the corner as the
+trees' does, and they are chosen again by the same scripts in every build.
 
 A region's gate stays open until the last write of a phase into its memories
 has been captured, and for one cycle after its unit's busy signal falls, so a
 gated unit sees the edge that ends every pulse it sends or receives. The
 sequencer, the reset synchronizers and the crossing synchronizers are not gated.
-The sequencer sits by the trunk root, and the crossing synchronizers sit by
-their FIFOs on an ungated tap.
+The sequencer's registers and the reset synchronizers are placed with the
+ungated logic about 1 mm west of the trunk root, where the seq arm reaches
+them, and the crossing synchronizers sit by their FIFOs on an ungated tap.
 
 Each regional enable leaves a sequencer flop one cycle before the region's first
 active edge and is timed as an ordinary setup path to the gate's latch. The
-gates take their clock at the trunk, 0.95 to 1.15 ns after the pin at the slow
-corner, and the sequencer's flops about 2.9 ns after it. The iw and pi gates
-are about 1.4 mm from the sequencer, so their enable paths have 13.33 - 2.0
-(clock lead) - 0.4 (uncertainty) - 0.5 (clock to output) - 0.3 (latch setup) =
-about 10.1 ns for about 1.4 mm of buffered wire, which takes about 1 ns at the
-slow corner.
+gates take their clock at the trunk 1.0 to 1.6 ns after the pin at the slow
+corner, and the sequencer's flops about 3.1 ns after it, after balancing. The
+iw and pi gates are 0.7 and 2.1 mm from the sequencer, so the pi enable path
+has 13.33 - 2.0 (clock lead) - 0.4 (uncertainty) - 0.5 (clock to output) - 0.3
+(latch setup) = about 10.1 ns for about 2.1 mm of buffered wire, which takes
+about 1.5 ns at the slow corner. The routed layout leaves about 9 ns of setup
+slack on every enable path.
 
 5.3 Insertion delay and skew budget
 -----------------------------------
+
+Release 1.2 aims at a core insertion delay of at most 3.25 ns at the slow
+corner to every flop and SRAM clock pin, a margin of 0.25 ns to the
+specification's 3.5 ns, with a skew of at most 0.3 ns across all core sinks
+and at most 150 ps of slew at the regional gates' own clock pins at the typical
+corner. Release 1.0 reached 3.440 ns with 0.235 ns of skew, and its far gates
+saw up to 0.24 ns of slew at the typical corner.
 
 The budget for the core clock at the slow corner (ss_100C_1v60) is derived below
 from the kit's Liberty at that corner, with the 5% late derate, for the span and
@@ -320,52 +367,57 @@ sink count of each region. Each stage's delay is looked up for the cell that
 drives it, the slew that reaches it, the edge that it passes (an inverter's
 output falls where the clock rises) and the load that it drives. The loads are
 the input pins of the next stage and the wire. Clock wire on met3 and met4 is
-taken at the platform's 0.215 fF/um and 8% more, the difference measured between
-estimated and extracted tree nets in a trial build. The trunk's met5 is taken at
-0.27 fF/um, because between two straps and over the met4 straps the extracted
-arms came to 0.25 to 0.29 fF/um. Below each region's driver the tree is taken
-as three levels of clkinv_16 with the fanouts that the tree builder gave them
-in the trial builds (iw 3, 3, 4; sg 2, 4, 6; fft 3, 5, 12; pi 3, 5, 10), each
-net spanning half the perimeter of its share of the region, down to clkinv_8
-leaves that share the region's flop clock pins. The root section runs from the
-clk_core pin to the foot of the drop, the trunk section from there through the
-arm's inverter pair and met5 to the gate, and the top section from the gate's
-output through the region's driver and upper levels to the leaf cells.
+taken at the platform's 0.215 fF/um and 20% more, the difference measured between
+estimated and extracted tree nets in a routed trial. The trunk's met5 is taken
+at 0.28 fF/um, because between two straps and over the met4 straps the
+extracted arms came to 0.27 to 0.29 fF/um. Each level of a region's tree is
+taken to span the Steiner length from its part's centre to the centres of the
+parts below it. The root section runs from the clk_core pin through the test
+mux, the drop and the stem, the trunk section along the arm's inverters to the
+gate, the gate section through the gate, and the tree section from the gate's
+output through the region's driver and levels to the leaves.
 
-======= ====== ====== ====== ====== ====== ====== ====== ========
-Region  Sinks  Root   Trunk  Gate   Top    Leaves Total  Margin
-======= ====== ====== ====== ====== ====== ====== ====== ========
-iw      676    0.467  0.705  0.485  1.220  0.209  3.085  0.415
-sg      884    0.467  0.485  0.412  1.686  0.249  3.299  0.201
-fft     3,703  0.467  0.485  0.374  1.670  0.299  3.294  0.206
-pi      2,236  0.467  0.593  0.443  1.646  0.249  3.397  0.103
-======= ====== ====== ====== ====== ====== ====== ====== ========
+The budget and the figures measured on the routed layout of the last trial
+(run 24 of runs/) are given below, in ns at the slow corner, with the slew at
+each gate's own clock pin at the typical corner in ps. The measured sections split the
+path to each region's latest sink, balance stages included.
 
-All figures are in ns, and the margin is to the specification's 3.5 ns. The
-table is printed by ``make clock_budget`` (scripts/clock_budget.py), which reads
-the Liberty and holds the loads above. The pi region has the least margin,
-because its east arm is the second longest and its tree spans 1.1 by 0.7 mm.
-The far-west arm is the slowest, but the iw tree is the smallest. Three routed
-trials of this clock gave 3.24 to 3.43 ns for the latest pi sink, so the budget
-is close to what the layout reaches and leaves about 0.1 ns for the variation
-from one build to the next. The model's leaves reach a slew of 0.15 to 0.20 ns
-at the slow corner. The tree builder aims at 0.16 ns, which is about 0.11 ns at
-the typical corner before routing, and the routed leaf wires add about 0.02 ns,
-against sign-off's 0.150 ns at the typical corner.
+======= ====== ====== ====== ====== ====== ====== ====== ======== ========
+Region  Sinks  Root   Trunk  Gate   Tree   Leaves Budget Measured Gate CLK
+                                                                  slew tt
+======= ====== ====== ====== ====== ====== ====== ====== ======== ========
+iw      676    0.572  1.097  0.507  0.925  0.229  3.331  3.284    84
+sg      884    0.572  0.535  0.550  1.382  0.268  3.307  3.288    110
+fft     3,703  0.572  0.535  0.496  1.668  0.159  3.430  3.307    110
+pi      2,236  0.572  0.636  0.522  1.359  0.269  3.359  3.294    99
+======= ====== ====== ====== ====== ====== ====== ====== ======== ========
+
+The budget is printed by ``make clock_budget`` (scripts/clock_budget.py), which
+reads the Liberty and holds the spans and loads above. It runs 0.02 to 0.12 ns
+above the routed trial, most in the widest trees, because the Steiner lengths
+of its levels are longer than the routed tree's. The measured figures come
+from the trunk record (doc/trunk_record.rst). The release's 3.25 ns is missed by
+about 0.06 ns at the latest sinks of the fft and pi regions, whose paths are
+set by the root (0.58 ns from the pin through the mux and the drop), the arm
+(0.52 to 0.62 ns), the gate (0.48 to 0.53 ns) and five to seven stages of
+tree. The routed trials that led here, and what each changed, are recorded in
+runs/, runs 16 to 24. The margin to the specification's 3.5 ns is about 0.19
+ns, against 0.060 ns in release 1.0.
 
 Skew across all core sinks is held by balance stages in two steps. At the
 clock-tree stage, on estimated wires, each tap and SRAM chain gets clkbuf_4
-stages until it is within one stage of the slowest. Routing then adds 0.1 to
-0.45 ns at the slow corner, the most to the widest trees, so the ECO stage
-measures the taps again on the slow corner's extracted wires and adds the
-stages that bring each nearest to the slowest. The skew left is then half a
-stage (about 0.13 ns) between taps, the tree builder's own skew within each
-tree (at most 0.25 ns) and the spread of the SRAM chains. The paths from the
-pin to the sinks are 8 to 11 cells deep, so the skew also moves with the corner.
-The clock-tree stage reports the latency, skew and clock pin slew over all core
-sinks at every corner before routing, and the trunk record measures them on the
-routed layout from extracted parasitics, with the share of core flops behind
-regional gates (at least 90%).
+stages until the middle of its latency range is within 0.15 ns of the
+slowest tap's. Routing then adds 0.1 to 0.3 ns at the slow corner, the most to
+the widest trees, so the ECO stage measures the taps again on the slow corner's
+extracted wires and adds the stages that bring each nearest to the slowest,
+never past the latest sink of the block. The skew left is then up to half a
+stage (about 0.13 ns) between taps and the spread within each region's tree,
+which the equal depth of its branches keeps to the differences in their wire.
+The paths from the pin to the sinks are 8 to 12 cells deep, so the skew also
+moves with the corner. The clock-tree stage reports the latency, skew and clock
+pin slew over all core sinks at every corner before routing, and the trunk
+record measures them on the routed layout from extracted parasitics, with the
+share of core flops behind regional gates (at least 90%).
 
 5.4 Resets
 ----------
@@ -467,7 +519,7 @@ edge, on the placed and the routed layout.
 ---------------------------------
 
 Signal routing uses met1 to met4. met5 carries the power straps and the clock
-trunk only, in a track left free between two straps. The grid has met1 rails,
+trunk only, on tracks left free between two straps. The grid has met1 rails,
 met4 vertical straps and met5 horizontal straps, with met5 straps crossing each
 macro's met4 ring. Static IR drop stays within 3% of the supply on each rail,
 with 3 mW for each 256 x 32 macro and 4 mW for each 512 x 32 macro.
@@ -514,19 +566,25 @@ layout reports give the cell count as logic and spares apart.
 
 A change takes a spare gate by moving its inputs from the tie net to the nets
 of the change and by connecting its output. To use a spare flop, a change
-connects its CLK pin to the nearest leaf net of its region's tree, its RESET_B
-to the region's core reset net and its D to the change's logic. A leaf inverter
-(clkinv_8) drives about 17 clock pins and 60 fF at the slow corner, so one more
-pin (about 2 fF) and 20 um of wire add about 5 fF and slow that leaf by about 5
-ps. The region's insertion delay and skew move by no more than that, which the
-margins of section 5.3 absorb. The new register is on no scan chain, so it is
-not tested by scan, and a change that adds one must say so. Any change is
-signed off again, and the trunk record then counts the new sink.
+connects its CLK pin to the nearest leaf net of the tree that clocks the logic
+it joins, and its RESET_B to that domain's synchronized reset: a leaf of the
+region's tree and the core reset for iw, sg, fft and pi, a leaf of the
+ungated core tree for seq, and a leaf of the clk_in or clk_out tree with that
+domain's reset for in and out, so that no crossing is made. Its D goes to the
+change's logic. A leaf inverter (clkinv_8) drives about 17 clock pins and 60 fF
+at the slow corner, so one more pin (about 2 fF) and 20 um of wire (about 5 fF)
+add about 7 fF and slow that leaf by about 8 ps. The tree's insertion delay and
+skew move by no more than that, which the margins of section 5.3 absorb. The
+new register is on no scan chain, so it is not tested by scan, and a change
+that adds one must say so. Such a change adds a sink to the clock tree, so its
+sign-off configuration lists the flop under the frozen check's exceptions. Any
+change is signed off again, and the trunk record then counts the new sink.
 
 7 Test
 ======
 
-Every flop is replaced by its scan twin after the floorplan, and the flops are
+Every flop of the design is replaced by its scan twin after the floorplan (the
+spare flops of section 6.5, added later, are not), and the flops are
 stitched by location after global placement into 12 chains of at most 1,000
 flops each. A chain never crosses a clock domain or ends on the first stage of
 a synchronizer. The estimated 8,000 flops need at least eight chains, and 12
@@ -536,12 +594,14 @@ chain of the routed netlist and puts zeros through every synchronizer stage.
 8 RTL freeze
 ============
 
-The RTL was frozen at commit 7824b27 for release 1.0, after the last change
-that the sign-off runs called for (a known reset state for the FIFO clear
-handshake). Release 1.1 changed the parser's rule for reserved beats as an ECO,
-with the RTL and testbench changes applied as patches to a copy. Release 1.2
-folds that change into the RTL, the model and the testbench, so the RTL is
-frozen again at commit 33beadb, whose only change after 7824b27 is that of
-release 1.1. From then on an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit, and CI runs the coverage check
-as well.
+The RTL was frozen at commit 7824b27 for release 1.0, after the last change that
+the sign-off runs called for (a known reset state for the FIFO clear handshake).
+Release 1.1 changed the parser's rule for reserved beats as an ECO, with the RTL
+and testbench changes applied as patches to a copy. Release 1.2 folds that
+change into the RTL, the model and the testbench, so the RTL is frozen again at
+commit 33beadb, whose only RTL change after 7824b27 is that of release 1.1. Release
+1.1's patches and its ECO's sign-off configuration are removed in the same
+commit, so eco/ holds no patch and make builds no ECO, while its scripts stay
+for the next change. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit, and CI runs the coverage
+check as well.
