@@ -196,8 +196,14 @@ make scan_shift          traces the 12 chains from the netlist and        tests/
 make reset_known         runs the RTL and the placed netlist in four      tests/cases/reset_known: out_valid without
                          states and fails on an unknown in_ready,         its reset
                          out_valid or scan_out after reset
-make check               holds the placed design and the flow settings    tests/cases/bad_floorplan.tcl
-                         to the floorplan and scan targets
+make check               holds the placed design and the flow settings    tests/cases/bad_floorplan.tcl,
+                         to the floorplan and scan targets, the bus pins  pins_swapped.tcl (in_data[0] and in_data[1]
+                         to index order along their edges, and the spare  traded), bad_spares.tcl (a region without
+                         cells to their groups, ties, fences and names    spares, a spare flop on a clock net, a spare
+                                                                          outside its fence, a spare driving another,
+                                                                          a spare misnamed); release 1.0's routed DEF
+                                                                          (in_data[2] west of in_data[1], out_data[1]
+                                                                          west of out_data[0])
 make trunk_record        reports the trunk, its taps, per-region          tests/cases/trunk_record (layout, parasitics,
                          insertion delay and skew at every corner, the    stage and shift cases)
                          clk_in, clk_out and shift-mode trees, and the
@@ -209,6 +215,10 @@ make trunk_record_match  checks that every cell and net of the record     tests/
 make views_check         reads every hand-off view back in a fresh        tests/cases/views_check: constraints that name
                          session (LEF, Liberty, netlist, constraints,     a port that does not exist
                          GDS)
+make eco_trials          takes a change through the ECO's spare-cell      tests/cases/eco_trial_new_cell: a change
+                         path on a routed base: tests/cases/eco_trial     that needs a new register, on which the path
+                         must be carried by spares alone and pass its     must stop with its message
+                         sign-off checks
 make busy_proof          proves by induction, from a core reset, that     tests/cases/busy_proof: u_position.busy
                          u_position's first four busy terms add nothing   without its first four terms (fails with a
                          to the iw gate's enable, and that updates reach  trace from reset at step 264)
@@ -216,12 +226,18 @@ make busy_proof          proves by induction, from a core reset, that     tests/
                          states with the sg gate open (section 2.2)
 ======================== ================================================ =============================================
 
-4 Release 1.1
-=============
+On a routed layout the floorplan check cannot hold the spares to their
+fences, because the clock trunk stage removes the regions once the placement
+has used them. It prints a note and checks every other spare rule there. The
+fence rule runs on the placed design in CI.
 
-Release 1.1's model and testbench are release 1.0's with the patch
-eco/type3_bench.patch, which make applies to a copy of tb/ together with the
-RTL patch. The model discards a reserved beat without setting the pending
+4 Release 1.1 and release 1.2
+=============================
+
+Release 1.1's model and testbench were release 1.0's with a patch that make
+applied to a copy of tb/ together with the RTL patch. Release 1.2 folds both
+into rtl/ and tb/ (commit 33beadb), so the model, the testbench and the checks
+below are now those of every build. The model discards a reserved beat without setting the pending
 error flag. The malformed run grows to twelve images of two frames, and the
 error flag of each header is checked on its own against the rule of the
 Interface specification, section 3.6, besides the comparison of the header
@@ -252,5 +268,6 @@ the patched RTL, and both failed in the malformed run alone, as run 14's
 record shows with their lines. On the patched design the sign-off command's
 bench, coverage and mutant checks passed in run 14 (100% of lines and
 branches, 29 of 30 mutants and 19 of 20 in control logic, with the survivors
-of section 2.2). CI runs the patched bench and its mutants on every landing.
+of section 2.2). From release 1.2 CI runs this bench and its mutants as the
+block's own on every landing.
 
