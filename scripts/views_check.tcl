@@ -111,6 +111,35 @@ proc listed {names} {
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The spare flops' clock pins are tied low on purpose, so check_setup lists
+# them as unclocked. A clock pin whose net a tie cell drives is left out of
+# that list; any other unclocked pin still fails.
+proc tied_clocks_left_out {report} {
+    set kept {}
+    set unclocked {}
+    set inside 0
+    foreach line [split $report \n] {
+        if {[regexp {unclocked register/latch pins} $line]} {
+            set inside 1
+            continue
+        }
+        if {$inside && [string match " *" $line]} {
+            set pin [string trim $line]
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
+            if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sky130_fd_sc_hd__conb_1"} {
+                lappend unclocked $line
+            }
+            continue
+        }
+        set inside 0
+        lappend kept $line
+    }
+    if {[llength $unclocked]} {
+        set kept [concat [list "Warning: There are [llength $unclocked] unclocked register/latch pins."] $unclocked $kept]
+    }
+    return [join $kept \n]
+}
+
 if {$part eq "lef"} {
     read_kit_lefs
     if {[reading {read_lef [view $design.lef]}]} {
@@ -243,7 +272,7 @@ if {$part eq "sdc"} {
         with_output_to_variable report {
             check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
         }
-        set report [string trim $report]
+        set report [string trim [tied_clocks_left_out $report]]
         if {$report ne ""} {
             foreach line [lrange [split $report \n] 0 19] {
                 fail "check_setup: $line"
