@@ -1,15 +1,15 @@
 name,figure,value
 sardinella_epic,bench_frame_cycles,1153
-sardinella_epic,cell_area_um2,538039
+sardinella_epic,cell_area_um2,537741
 sardinella_epic,core_area_um2,4.2351e+06
 sardinella_epic,die_area_um2,4.34709e+06
-sardinella_epic,excepted_endpoints,3862
+sardinella_epic,excepted_endpoints,3916
 sardinella_epic,exceptions,21
-sardinella_epic,hold_slack_ns,0.063531
+sardinella_epic,hold_slack_ns,0.085532
 sardinella_epic,max_delays_ns,13
 sardinella_epic,period_ns,13.333
-sardinella_epic,power_mw,97.9952
-sardinella_epic,setup_slack_ns,1.21353
-sardinella_epic,synth_cells,39338
-sardinella_epic,timed_endpoints,36555
-sardinella_epic,wire_length_um,3.36812e+06
+sardinella_epic,power_mw,98.9182
+sardinella_epic,setup_slack_ns,0.424041
+sardinella_epic,synth_cells,39388
+sardinella_epic,timed_endpoints,36582
+sardinella_epic,wire_length_um,3.35558e+06
