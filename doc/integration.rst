@@ -12,19 +12,19 @@ sardinella-epic: Integration Notes
 
 sardinella_epic is a flat hard block of 4,205.78 x 1,033.60 um with a core of
 4,185.54 x 1,011.84 um. It holds seven SRAM macros in a row along its south
-side and about 39,300 standard cells of sky130_fd_sc_hd in the logic strip
-above them, and runs on one supply pair (vccd1, vssd1). Its signal pins are on
+side and about 39,400 standard cells of sky130_fd_sc_hd, with 559 spare cells
+among them, in the logic strip above them, and runs on one supply pair (vccd1, vssd1). Its signal pins are on
 met2, on the north edge (input stream, core clock, test and scan) and on the
 south edge (output stream). The supply pins are the met5 straps. The block is
 placed in the band between the channelizer to the north and the transport
 block to the south.
 
-Measured figures come from run 13 of runs/, ``make signoff`` from a clean
-checkout of commit dbeb7aa, whose routed layout and views are release 1.0.
-Release 1.1 (section 11) comes from run 15, ``make signoff`` from a clean
-checkout of commit 1ce996f, and every figure of sections 2 to 10 holds for it
-unchanged. The figures that were not measured on those runs are marked with
-their source. Positions are in um from the lower left corner of the block.
+Measured figures come from run 25 of runs/, ``make signoff`` from a clean
+checkout of commit dbf55d1, whose routed layout and views are release 1.2,
+unless they name run 13, the sign-off of release 1.0 (commit dbeb7aa). What
+release 1.1 (section 11) and release 1.2 (section 12) changed for the chip is
+given in their own sections. The figures that were not measured on those runs
+are marked with their source. Positions are in um from the lower left corner of the block.
 
 2 Pins
 ======
@@ -35,32 +35,36 @@ touches the block edge, at y = 1,033.60 um on the north edge and y = 0 on the
 south edge. The x position is the centre of the pin. The abstract gives the
 position of each bit.
 
-The bits of in_data, out_data, scan_in and scan_out are not in index order
-along the edge, so a neighbour with its pins in order needs a crossing at chip
-level. An ECO keeps every pin where it is, so release 1.1 has the pins of
-release 1.0, and the order is to be put right in the next base release.
+The bits of in_data, out_data, scan_in and scan_out stand in index order along
+their edges, bit 0 at the west end, from release 1.2 on. Releases 1.0 and 1.1
+had the stream bits in no order. Each interface group keeps its edge and its
+range, and its single pins follow their bus in name order.
 
 ============== ================ ===== ====== ===== ======================
 Interface      Port             Dir   Edge   Layer x (um)
 ============== ================ ===== ====== ===== ======================
-input stream   in_data[63:0]    in    north  met2  46.23 to 501.63
-               in_type[1:0]     in    north  met2  500.71 to 503.47
-               in_valid         in    north  met2  542.11
-               rst_in_n         in    north  met2  543.03
-               in_ready         out   north  met2  543.95
-               clk_in           in    north  met2  544.87
-core and test  scan_en          in    north  met2  2,083.11
-               scan_clk         in    north  met2  2,084.03
-               test_mode        in    north  met2  2,084.95
-               rst_core_n       in    north  met2  2,107.03
-               clk_core         in    north  met2  2,122.67
-scan           scan_in[11:0]    in    north  met2  718.29 to 4,023.39
-               scan_out[11:0]   out   north  met2  721.97 to 4,027.53
-output stream  clk_out          in    south  met2  3,322.35
-               out_ready        in    south  met2  3,323.27
-               rst_out_n        in    south  met2  3,324.19
-               out_valid        out   south  met2  3,371.11
-               out_data[31:0]   out   south  met2  3,409.75 to 3,487.03
+input stream   clk_in           in    north  met2  274.39
+               in_data[63:0]    in    north  met2  275.31 (bit 0) to
+                                                   333.27 (bit 63)
+               in_ready         out   north  met2  334.19
+               in_type[1:0]     in    north  met2  335.11 to 336.03
+               in_valid         in    north  met2  336.95
+               rst_in_n         in    north  met2  337.87
+scan           scan_in[11:0]    in    north  met2  718.29 (chain 0) to
+                                                   4,023.39 (chain 11)
+               scan_out[11:0]   out   north  met2  721.97 (chain 0) to
+                                                   4,027.53 (chain 11)
+core and test  clk_core         in    north  met2  2,118.99
+               rst_core_n       in    north  met2  2,119.91
+               scan_clk         in    north  met2  2,120.83
+               scan_en          in    north  met2  2,121.75
+               test_mode        in    north  met2  2,122.67
+output stream  clk_out          in    south  met2  3,442.87
+               out_data[31:0]   out   south  met2  3,443.79 (bit 0) to
+                                                   3,472.31 (bit 31)
+               out_ready        in    south  met2  3,473.23
+               out_valid        out   south  met2  3,474.15
+               rst_out_n        in    south  met2  3,475.07
 ============== ================ ===== ====== ===== ======================
 
 The scan pins are paired by chain in section 8, and the supply pins are given
@@ -82,8 +86,9 @@ three in test mode.
 ========= ========== ============ ===== ====================================================
 Clock     Pin        Period (ns)  Mode  Path inside the block
 ========= ========== ============ ===== ====================================================
-clk_core  north      13.333       func  test mux u_mux_core, met5 trunk in three arms, four
-                                        regional gates and three ungated taps
+clk_core  north      13.333       func  test mux u_mux_core, met5 trunk in four arms of
+                                        inverters, four regional gates and three
+                                        ungated taps
 clk_in    north      19.531       func  test mux u_mux_in in the input region
 clk_out   south      16.000       func  buffer by the pin, test mux u_mux_out at the mouth
                                         of the gap between the image banks
@@ -99,37 +104,37 @@ The block's insertion delay for each clock and corner is given below, in ns,
 for the chip's clock balancing. Every latency figure of this document stands
 in this table, so a later build replaces it as a whole. The figures are the
 late arrival of the clock edge at the clock pins, counted from the edge at
-the block's clock pin, from the trunk record of run 13 (Core Clock Trunk
-Record, sections 5 and 7.1): routed layout and SPEF of each corner, the func
+the block's clock pin, from the trunk record of run 25 (Core Clock Trunk
+Record, section 10): routed layout and SPEF of each corner, the func
 constraints (the shift constraints for scan_clk) with clocks propagated,
 sky130_fd_sc_hd__buf_4 on the clock pin and a 5% late derate (10% on the
 SRAMs). The clk_core rows hold the 7,580 core flops and 14 SRAM clock pins,
 and the scan_clk rows the 8,766 scan flops. The budget reference is the mean
 of the early and late arrival over the clock's registers, from which the port
-budgets of section 5 count, as the hand-off constraints of run 13 give it.
+budgets of section 5 count, as the hand-off constraints of run 25 give it.
 
 ========= ============== ====== ======== ======== ====== =========
 Clock     Corner         Sinks  Min      Max      Skew   Budget
                                                          reference
 ========= ============== ====== ======== ======== ====== =========
-clk_core  ss_100C_1v60   7,594  3.205    3.440    0.235
-clk_core  tt_025C_1v80   7,594  1.731    1.891    0.160
-clk_core  ff_n40C_1v95   7,594  1.138    1.260    0.122
-clk_in    ss_100C_1v60   1,094  1.575    1.609    0.034  1.514
-clk_in    tt_025C_1v80   1,094  0.869    0.888    0.019  0.837
-clk_in    ff_n40C_1v95   1,094  0.592    0.604    0.012  0.569
-clk_out   ss_100C_1v60   92     1.529    1.537    0.008  1.460
-clk_out   tt_025C_1v80   92     0.824    0.829    0.005  0.787
-clk_out   ff_n40C_1v95   92     0.550    0.554    0.004  0.526
-scan_clk  ss_100C_1v60   8,766  2.780    3.521    0.741  3.154
-scan_clk  tt_025C_1v80   8,766  1.514    1.935    0.421  1.724
-scan_clk  ff_n40C_1v95   8,766  1.006    1.289    0.282  1.145
+clk_core  ss_100C_1v60   7,594  3.107    3.326    0.220
+clk_core  tt_025C_1v80   7,594  1.679    1.853    0.174
+clk_core  ff_n40C_1v95   7,594  1.106    1.249    0.143
+clk_in    ss_100C_1v60   1,094  1.427    1.458    0.032  1.375
+clk_in    tt_025C_1v80   1,094  0.786    0.802    0.017  0.756
+clk_in    ff_n40C_1v95   1,094  0.536    0.547    0.010  0.515
+clk_out   ss_100C_1v60   92     1.633    1.642    0.009  1.560
+clk_out   tt_025C_1v80   92     0.897    0.903    0.006  0.858
+clk_out   ff_n40C_1v95   92     0.590    0.594    0.004  0.564
+scan_clk  ss_100C_1v60   8,766  2.936    3.383    0.447  3.070
+scan_clk  tt_025C_1v80   8,766  1.591    1.883    0.291  1.693
+scan_clk  ff_n40C_1v95   8,766  1.055    1.268    0.213  1.136
 ========= ============== ====== ======== ======== ====== =========
 
 The core tree meets the Design Specification's insertion delay (at most
 3.5 ns) and skew (at most 0.6 ns) at every corner. clk_core has no port
-budget, so it has no budget reference. In shift the flops of the input and
-output domains are clocked about 0.5 ns before the core's at the slow corner.
+budget, so it has no budget reference. In shift the flops of the input domain
+are clocked about 0.3 ns before the core's at the slow corner.
 
 4 Resets and test mode
 ======================
@@ -210,7 +215,8 @@ output drives 20 fF (0.020 pF), and every net is held to 1.5 ns of transition.
 =======
 
 The block has one voltage domain with the supply nets vccd1 and vssd1. Its
-grid is listed below, as found in the routed DEF of run 13. The two nets
+grid is listed below, as found in the routed DEF of run 13. Release 1.2 builds
+it with the same script and settings on the same floorplan. The two nets
 alternate at half the pitch on met4 and on met5.
 
 ====== ========== =========== ========== ============= ============================
@@ -234,9 +240,9 @@ every strap 1 um inside each end (x = 1.00 and 4,204.78).
 
 The static IR drop budget is 3% of the supply on each rail, from the chip's
 supply to every cell of the block, and the chip and the block share it. The
-block's own drop, from the strap ends to its cells, was 0.70% in run 13 at
-98.0 mW, with 3 mW for each 256 x 32 SRAM and 4 mW for each 512 x 32
-SRAM. The chip may therefore lose up to the remaining 2.30% between its
+block's own drop, from the strap ends to its cells, was 0.71% in run 25 at
+98.9 mW, with 3 mW for each 256 x 32 SRAM and 4 mW for each 512 x 32
+SRAM. The chip may therefore lose up to the remaining 2.29% between its
 supply and the strap ends.
 
 7 Routing over the block
@@ -283,7 +289,8 @@ total           8,766
 ===== ========= ====== ============== ===============
 
 The longest chain takes 843 shift cycles. The scan shift simulation of all 12
-chains passed on the routed netlist of run 13.
+chains passed on the routed netlist of run 25, whose chains have the lengths
+and pins above.
 
 9 Keep-outs
 ===========
@@ -348,8 +355,10 @@ constraints   sardinella_epic_MODE_CORNER.sdc func and shift at   section 10.2
 LEF with the kit's technology, cell and SRAM LEFs, each Liberty view with the
 block's pins checked against the LEF, the netlist linked to the kit's cell and
 SRAM views, each constraint file on that netlist with no unmatched name and no
-unconstrained endpoint, and the GDS with its top cell. On the views of run 13
-every part passed.
+unconstrained endpoint, and the GDS with its top cell. A register clock pin on
+a tie cell's net, as the spare flops' are, is not counted as unclocked. On the
+views of run 25 every part passed (check of commit 9adaa1f; the check of the
+release commit failed on the 86 spare flops' tied clock pins).
 
 The netlist and parasitics need the kit's sky130_fd_sc_hd views and the
 SRAMs' typical views. The copies that the flow reads stand in the views folder
@@ -428,3 +437,40 @@ GDS, parasitics    renewed, since the new cell and its three nets change them
 
 The chip's own views must therefore be renewed from release 1.1, and no pin,
 floorplan or clock budget at chip level has to change.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a new base release, built and signed off from commit dbf55d1
+(run 25). Its logic is that of release 1.1, now in the RTL. It puts the bus
+pins in index order, adds 559 spare cells in 43 groups (Design Specification,
+section 6.5), and rebuilds the core clock. What it changes for the chip is
+listed below, as found by comparing its views with those of release 1.0 (run
+13; release 1.1's views equal them but for the netlist and area).
+
+================== ==============================================================
+View or property   Release 1.2 against release 1.0
+================== ==============================================================
+pins, pin order    in_data, out_data and the single pins of both stream
+                   groups and of the centre group moved along their edges
+                   (section 2); scan pins unchanged; every pin on the same
+                   edge, layer and interface group
+abstract (LEF)     the positions of those pins, and the antenna areas of most
+                   pins, which follow the wiring inside; outline, supply pins
+                   and obstructions unchanged
+outline            unchanged (4,205.78 x 1,033.60 um die)
+supply pins        unchanged (met5 straps to the west and east edges)
+port budgets       unchanged (section 5)
+constraints (SDC)  the same clocks, modes, exceptions and budgets; the port
+                   delays are numbers from the routed block's clock arrivals,
+                   so they moved with the rebuilt clock (section 3.2)
+timing (Liberty)   renewed: arcs follow the rebuilt clock and the new pins
+netlist, GDS,      renewed: spares, rebuilt clock, new placement and routing
+parasitics
+core insertion     3.326 ns at ss, against 3.440 ns (section 3.2)
+================== ==============================================================
+
+The chip must renew every view from release 1.2, and the neighbours' bus
+wiring can now run to the pins in index order without a crossing. The spare
+cells need nothing from the chip.
+
