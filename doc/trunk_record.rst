@@ -525,3 +525,82 @@ records are the same line for line, so every table of sections 3 to 7 holds
 for release 1.1 as well. The records of both layouts in run 15, the clean
 sign-off of release 1.1, were the same again. The 0.060 ns margin of the insertion delay at ss is
 unchanged.
+
+10 Release 1.2
+==============
+
+Release 1.2 rebuilds the core clock (Design Specification, sections 5.2 and
+5.3): a stem inverter under the drop feeds the west, seq and far-west arms,
+the mux feeds the east arm, the long arms run as chains of clkinv_16 inverters,
+each gate drives a clkinv_16 under which its region's tree of inverters is
+built by recursive bisection, and the SRAM write clock chains have three
+buffers. Sections 1 to 9 describe releases 1.0 and 1.1. The figures below
+come from the trunk record step of run 25, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit dbf55d1,
+written with RECORD_STRICT=1 from that run's routed layout and parasitics.
+Its three verdicts passed, and its match check found every listed net, cell
+and tap on the routed clock.
+
+The two releases are compared below. Release 1.0's figures are those of run
+13; the slew at the gates' own clock pins was measured on release 1.0's
+routed layout with the same constraints and parasitics, since its record did
+not give it.
+
+======================================= ======================= =======================
+Figure                                  Release 1.0 (run 13)    Release 1.2 (run 25)
+======================================= ======================= =======================
+insertion delay, ss, tt, ff             3.440, 1.891, 1.260 ns  3.326, 1.853, 1.249 ns
+skew, all core sinks, ss, tt, ff        0.235, 0.160, 0.122 ns  0.220, 0.174, 0.143 ns
+largest sink slew, ss, tt, ff           169, 108, 79 ps         186, 112, 83 ps
+largest gate clock pin slew, ss, tt, ff 420, 240, 168 ps (iw)   207, 109, 79 ps (sg)
+gated share                             98.7 %                  98.7 %
+======================================= ======================= =======================
+
+Release 1.2's targets and their outcome are given below. The insertion delay
+target is missed by 0.076 ns. Its latest sinks are the sequencer tap's, brought
+within the tolerance of the latest region by balance stages, then the fft and
+pi regions (runs/, runs 16 to 24 for what was tried).
+
+====================================== ========= ========================== =========
+Target of release 1.2                  Limit     Measured                   Verdict
+====================================== ========= ========================== =========
+insertion delay, ss                    3.25 ns   3.326 ns                   missed
+skew, all core sinks, ss               0.3 ns    0.220 ns                   met
+gates' own clock pin slew, tt          150 ps    109 ps                     met
+====================================== ========= ========================== =========
+
+The path to the latest sink behind each tap is split below as in section 6, in
+ns at the slow corner. The root section now ends at the stem and the east
+arm's first inverter, and the trunk section of a stem-fed arm starts with the
+stem.
+
+========= ====== ====== ====== ====== ======
+Tap       Root   Trunk  Tap    Tree   Total
+========= ====== ====== ====== ====== ======
+iw        0.588  1.024  0.360  1.308  3.280
+input     0.588  1.941  0.300  0.301  3.130
+sequencer 0.588  1.370  0.300  1.068  3.326
+sg        0.588  0.516  0.485  1.713  3.301
+fft       0.588  0.516  0.495  1.711  3.309
+output    0.588  1.535  0.416  0.587  3.125
+pi        0.588  0.624  0.529  1.567  3.308
+========= ====== ====== ====== ====== ======
+
+The slew at each tap's input pin is given below in ps. The record gives it from
+release 1.2 on.
+
+========= ===== ===== =====
+Tap       ss    tt    ff
+========= ===== ===== =====
+iw        152   83    62
+input     53    30    21
+sequencer 54    31    22
+sg        207   109   79
+fft       206   109   79
+output    52    30    21
+pi        186   100   72
+========= ===== ===== =====
+
+In shift mode the core's scan flops see scan_clk between 3.169 and 3.378 ns at
+the slow corner and the input domain's 0.2 to 0.4 ns earlier (2.936 to 2.968
+ns), against 0.5 ns in release 1.0.
