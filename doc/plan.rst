@@ -343,8 +343,8 @@ them, and the crossing synchronizers sit by their FIFOs on an ungated tap.
 
 Each regional enable leaves a sequencer flop one cycle before the region's first
 active edge and is timed as an ordinary setup path to the gate's latch. The
-gates take their clock at the trunk 1.0 to 1.6 ns after the pin at the slow
-corner, and the sequencer's flops about 3.1 ns after it, after balancing. The
+gates take their clock at the trunk 1.1 to 1.6 ns after the pin at the slow
+corner, and the sequencer's flops about 3.3 ns after it, after balancing. The
 iw and pi gates are 0.7 and 2.1 mm from the sequencer, so the pi enable path
 has 13.33 - 2.0 (clock lead) - 0.4 (uncertainty) - 0.5 (clock to output) - 0.3
 (latch setup) = about 10.1 ns for about 2.1 mm of buffered wire, which takes
@@ -377,32 +377,34 @@ mux, the drop and the stem, the trunk section along the arm's inverters to the
 gate, the gate section through the gate, and the tree section from the gate's
 output through the region's driver and levels to the leaves.
 
-The budget and the figures measured on the routed layout of the last trial
-(run 24 of runs/) are given below, in ns at the slow corner, with the slew at
-each gate's own clock pin at the typical corner in ps. The measured sections split the
+The budget and the figures measured on the routed layout of release 1.2 (run
+25 of runs/) are given below, in ns at the slow corner, with the slew at each
+gate's own clock pin at the typical corner in ps. The measured sections split the
 path to each region's latest sink, balance stages included.
 
 ======= ====== ====== ====== ====== ====== ====== ====== ======== ========
 Region  Sinks  Root   Trunk  Gate   Tree   Leaves Budget Measured Gate CLK
                                                                   slew tt
 ======= ====== ====== ====== ====== ====== ====== ====== ======== ========
-iw      676    0.572  1.097  0.507  0.925  0.229  3.331  3.284    84
-sg      884    0.572  0.535  0.550  1.382  0.268  3.307  3.288    110
-fft     3,703  0.572  0.535  0.496  1.668  0.159  3.430  3.307    110
-pi      2,236  0.572  0.636  0.522  1.359  0.269  3.359  3.294    99
+iw      676    0.572  1.097  0.507  0.925  0.229  3.331  3.280    83
+sg      884    0.572  0.535  0.550  1.382  0.268  3.307  3.301    109
+fft     3,703  0.572  0.535  0.496  1.668  0.159  3.430  3.309    109
+pi      2,236  0.572  0.636  0.522  1.359  0.269  3.359  3.308    100
 ======= ====== ====== ====== ====== ====== ====== ====== ======== ========
 
 The budget is printed by ``make clock_budget`` (scripts/clock_budget.py), which
-reads the Liberty and holds the spans and loads above. It runs 0.02 to 0.12 ns
-above the routed trial, most in the widest trees, because the Steiner lengths
-of its levels are longer than the routed tree's. The measured figures come
-from the trunk record (doc/trunk_record.rst). The release's 3.25 ns is missed by
-about 0.06 ns at the latest sinks of the fft and pi regions, whose paths are
-set by the root (0.58 ns from the pin through the mux and the drop), the arm
-(0.52 to 0.62 ns), the gate (0.48 to 0.53 ns) and five to seven stages of
-tree. The routed trials that led here, and what each changed, are recorded in
-runs/, runs 16 to 24. The margin to the specification's 3.5 ns is about 0.19
-ns, against 0.060 ns in release 1.0.
+reads the Liberty and holds the spans and loads above. It runs up to 0.12 ns
+above the routed layout, most in the widest trees, because the Steiner
+lengths of its levels are longer than the routed tree's. The measured figures
+come from the trunk record (doc/trunk_record.rst, section 10). The release's
+3.25 ns is missed by 0.076 ns: the latest sinks are the sequencer tap's
+(3.326 ns), which balance stages bring within their tolerance of the slowest
+region, and those of fft and pi (3.309 and 3.308 ns), whose paths are set by
+the root (0.59 ns from the pin through the mux and the drop), the arm (0.52 to
+0.62 ns), the gate (0.50 to 0.53 ns) and five to seven stages of tree. The
+routed trials that led here, and what each changed, are recorded in runs/,
+runs 16 to 24. The margin to the specification's 3.5 ns is 0.174 ns, against
+0.060 ns in release 1.0, and the skew is 0.220 ns.
 
 Skew across all core sinks is held by balance stages in two steps. At the
 clock-tree stage, on estimated wires, each tap and SRAM chain gets clkbuf_4
