@@ -16,6 +16,9 @@ by the ECO stage's report on the slow corner's extracted wires, and not by
 the sign-off command; a dash marks a figure that was not kept. Runs 14 and 15
 are the release 1.1 ECO on release 1.0's routed database, whose area column
 gives release 1.0's synthesized cells and the one cell that the ECO added.
+Runs 16 to 24 are the clock trials of release 1.2, judged by the finish
+stage's report and the trunk record, and run 26 is the spare-cell ECO trial
+on run 25's layout, which added no cell.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -35,4 +38,15 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 13  dbeb7aa     GDS, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338    13-release-signoff.rst
 14  31a283d+    ECO, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338+1  14-release-1.1-eco.rst
 15  1ce996f     ECO, sign-off     +1.214    0         +0.064    none      0     49.7%, 39,338+1  14-release-1.1-eco.rst
+16  5d0d91e     routed trial      +0.435    0         +0.050    none      -     49.5%, -         16-release-1.2-clock.rst
+17  20f4cc9+    routed trial      -         -         -         none      -     -                16-release-1.2-clock.rst
+18  20f4cc9+    routed trial      -         -         -         none      -     -                16-release-1.2-clock.rst
+19  09d5409+    routed trial      +0.201    0         +0.034    none      -     49.7%, -         16-release-1.2-clock.rst
+20  09d5409+    routed trial      +0.367    0         +0.044    none      -     49.7%, -         16-release-1.2-clock.rst
+21  09d5409+    routed trial      +0.272    0         +0.037    none      -     49.7%, -         16-release-1.2-clock.rst
+22  09d5409+    routed trial      -         -         -         none      -     -                16-release-1.2-clock.rst
+23  09d5409+    routed trial      -         -         -         none      -     -                16-release-1.2-clock.rst
+24  09d5409+    routed trial      +0.700    0         +0.095    none      -     49.8%, -         16-release-1.2-clock.rst
+25  dbf55d1     GDS, sign-off     +0.424    0         +0.086    none      0     49.7%, 39,388    25-release-1.2-signoff.rst
+26  dbf55d1     ECO trial         -         -         -         none      0     -, +0            25-release-1.2-signoff.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
