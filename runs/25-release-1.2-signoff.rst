@@ -59,12 +59,18 @@ mutants caught                           29 of 30, 19 of 20       29 of 30, 19 o
 DRC, LVS, router                         clean, clean, 0          clean, clean, 0
 ======================================== ======================== ========================
 
-The worst setup path at the slow corner is now the core reset's recovery check
-at the input FIFO's read control, from the reset synchronizer over about 5 ns
-of repair buffers across the band (+0.424 ns). Release 1.0's worst path had
-+1.214 ns. The same netlist with release 1.0's clock (run 16) already came to
-+0.435 ns in the finish stage's own report, so the loss follows the new pin
-and placement rather than the clock. It is not a target, and no path fails.
+The worst setup path at the slow corner runs from an output register of the
+FFT's last stage to a squarer register of power lane 0 in pi
+(u_fft.g_path[0].u_path.g_stage[4].u_stage.out_q[13] to
+u_power.g_lane[0].u_lane.im_high_low_q[15], +0.424 ns). Release 1.0's worst
+path was of the same kind, with +1.214 ns. The core reset's recovery checks at
+the input FIFO's read control, from the reset synchronizer over about 5 ns of
+repair buffers across the band, have +6.878 ns. The setup report lists their
+group first, ahead of clk_core. The loss of 0.79 ns lies at the crossing into
+pi and in the lane's squarer and adders, while the lead of the capture clock
+over the launch clock changed by 0.02 ns (runs/25-setup-path.rst). The same
+netlist with release 1.0's clock (run 16) came to +0.435 ns in the finish
+stage's own report. No path fails.
 
 2 Spare-cell ECO trial (run 26)
 ===============================

@@ -18,7 +18,8 @@ are the release 1.1 ECO on release 1.0's routed database, whose area column
 gives release 1.0's synthesized cells and the one cell that the ECO added.
 Runs 16 to 24 are the clock trials of release 1.2, judged by the finish
 stage's report and the trunk record, and run 26 is the spare-cell ECO trial
-on run 25's layout, which added no cell.
+on run 25's layout, which added no cell. A second record of run 25 compares
+its worst setup path with release 1.0's.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -48,5 +49,6 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 23  09d5409+    routed trial      -         -         -         none      -     -                16-release-1.2-clock.rst
 24  09d5409+    routed trial      +0.700    0         +0.095    none      -     49.8%, -         16-release-1.2-clock.rst
 25  dbf55d1     GDS, sign-off     +0.424    0         +0.086    none      0     49.7%, 39,388    25-release-1.2-signoff.rst
+                                                                                                 25-setup-path.rst
 26  dbf55d1     ECO trial         -         -         -         none      0     -, +0            25-release-1.2-signoff.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
