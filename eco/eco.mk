@@ -5,12 +5,13 @@
 # An ECO takes every patch (*.patch) in ECO_PATCH_DIR and builds in ECO_DIR,
 # with ECO_CONFIG as its sign-off configuration. ECO_SPARES picks the path:
 #
-#   ECO_SPARES empty   a new cell may be added in freed fill sites, and the
+#   ECO_SPARES=        a new cell may be added in freed fill sites, and the
 #                      release's finish stage fills the layout again
-#   ECO_SPARES=1       metal only: the patch is built from the base's spare
-#                      cells (SPARE_MIX) and existing nets, no cell is added,
-#                      removed or moved, and fill stays as the base has it;
-#                      a change that no spare can carry stops with an error
+#   ECO_SPARES=1       the default, metal only: the patch is built from the
+#                      base's spare cells (SPARE_MIX) and existing nets, no
+#                      cell is added, removed or moved, and fill stays as the
+#                      base has it; a change that no spare can carry stops
+#                      with an error
 #
 # The spare path routes its nets again within ECO_SPARE_LAYERS.
 ECO_DIR          ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/eco
@@ -19,7 +20,7 @@ ECO_SOURCE       := $(ECO_DIR)/source
 ECO_PATCHES      := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_CONFIG       ?= signoff/$(DESIGN_NAME)_eco.toml
 ECO_DESIGN       := $(ECO_SOURCE)/design.json
-ECO_SPARES       ?=
+ECO_SPARES       ?= 1
 ECO_SPARE_LAYERS ?= met1-met3
 
 export ECO_SPARES ECO_SPARE_LAYERS

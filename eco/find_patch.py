@@ -532,6 +532,7 @@ def main():
     parser.add_argument("--dont-use", nargs="*", default=[], help="cells that a new gate may not be")
     parser.add_argument("--spares", nargs="*", default=[], help="spare mix (CELL:COUNT); the patch then uses spares only")
     parser.add_argument("--spare-gates", type=int, default=4, help="spare gates for each changed endpoint at most")
+    parser.add_argument("--focus", type=int, default=12, help="gates of the patched cone whose nets feed spares first")
     parser.add_argument("--patch", required=True, help="Tcl file of the patch")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -763,13 +764,28 @@ def main():
         for name in cone[:arguments.pins]:
             instance = base.netlist.instances[name]
             pins += [(name, pin) for pin in cells[instance.master].inputs if instance.pins.get(pin)]
-        nets = []
+        # The base nets that the patched cone's nearest gates read, either
+        # polarity, come first: they carry the terms of the new function.
+        # The search over them alone is short, and only if it fails do the
+        # nets of the base's own cone join.
+        focused = []
+        if key in patched.endpoints:
+            for name in patched.fanin(patched.endpoints[key], arguments.cone)[:arguments.focus]:
+                for pin, connected in patched.netlist.instances[name].pins.items():
+                    if not connected or connected[0] not in patched.values:
+                        continue
+                    value = patched.values[connected[0]]
+                    for match in (value, value ^ MASK):
+                        if match in signatures and signatures[match] not in focused:
+                            focused.append(signatures[match])
+        wide = list(focused)
         for name in cone[:arguments.near]:
             for pin, connected in base.netlist.instances[name].pins.items():
-                if connected and connected[0] in base.values and connected[0] not in nets:
-                    nets.append(connected[0])
+                if connected and connected[0] in base.values and connected[0] not in wide:
+                    wide.append(connected[0])
         requirements = {}
-        for budget in range(1, arguments.spare_gates + 1):
+        for nets, budget in [(focused, budget) for budget in range(1, arguments.spare_gates + 1)] + \
+                           [(wide, budget) for budget in range(1, arguments.spare_gates + 1)]:
             for name, pin in pins:
                 if (name, pin) not in requirements:
                     requirements[(name, pin)] = requirement(key, target, name, pin)
