@@ -71,7 +71,7 @@ in_type Name          Use
 0       header        starts a frame
 1       voltage       eight antenna voltages of the open frame
 2       configuration writes one register or position-table word
-3       reserved      discarded, fills idle cycles on the link
+3       reserved      discarded, fills idle cycles between frames
 ======= ============= =====================================================
 
 A frame is one header beat followed by eight voltage beats. Configuration beats
@@ -143,17 +143,21 @@ applies from the next integration on.
 3.6 Malformed streams
 ---------------------
 
-The rules for beats out of place are given in the table below. A frame that is
-abandoned adds nothing to any image and is not counted. Every event in the
-table but a reserved beat sets the error flag of the next image header (section
-5.2). A reserved beat is discarded without an error, so that the channelizer
-can fill idle cycles with them. Release 1.0 set the error flag for a reserved
-beat too.
+The channelizer sends a frame's header and its eight voltage beats back to
+back, and fills idle cycles with reserved beats between frames only. A frame is
+open from its header until its eighth voltage beat in stream order, or until
+it is abandoned. A reserved beat right behind a header is therefore inside the
+frame, and one right behind the eighth voltage beat is not.
+
+The rules for beats out of place are given in the table below. The last column
+gives whether the event sets the error flag of the next image header (section
+5.2). A frame that is abandoned adds nothing to any image and is not counted.
 
 ================================================ ===================================== ==========
 Case                                             Outcome                               Error flag
 ================================================ ===================================== ==========
-reserved beat (type 3)                           discarded, an open frame continues    not set
+reserved beat (type 3) with no frame open        discarded                             not set
+reserved beat (type 3) inside an open frame      discarded, the frame continues        set
 configuration beat with an unused opcode         discarded, an open frame continues    set
 voltage beat with no frame open                  discarded                             set
 header before the open frame's eighth voltage    open frame abandoned, the header      set
@@ -161,7 +165,21 @@ beat                                             opens a new frame
 input reset (rst_in_n) with a frame open         open frame abandoned                  set
 ================================================ ===================================== ==========
 
-A frame that is open when the stream ends simply waits for its beats.
+A reserved beat inside an open frame means that the channelizer's framer has
+slipped, so the host must see it. The frame itself is still completed and
+counted when its eighth voltage beat arrives. A frame that is open when the
+stream ends simply waits for its beats.
+
+The rule for reserved beats is new in release 1.3. In every release a reserved
+beat is discarded and an open frame continues, and only the error flag differs,
+as given in the table below.
+
+======================== =========== ================= ===========
+Reserved beat            Release 1.0 Releases 1.1, 1.2 Release 1.3
+======================== =========== ================= ===========
+inside an open frame     set         not set           set
+with no frame open       set         not set           not set
+======================== =========== ================= ===========
 
 4 Processing
 ============
@@ -287,9 +305,8 @@ Bits        Field         Meaning
 =========== ============= ==========================================================
 31          padded        the image sent before this one was cut short by a core
                           reset and completed with zero words
-30          error         since the previous header was formed a beat other than a
-                          reserved one was discarded or a frame was abandoned
-                          (section 3.6)
+30          error         since the previous header was formed a beat was discarded
+                          with an error or a frame was abandoned (section 3.6)
 29:16       sequence      image count since the last core reset, from 0, modulo 2^14
 15:0        length        integration length of this image (2 where 0 or 1 was
                           written)
