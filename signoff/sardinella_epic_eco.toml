@@ -37,8 +37,13 @@ keep   = [
     "placement",    # the spares are wired where they stand
     "base_layers",  # no cell is added, removed or resized, and fill stays
 ]
+# The seven nets of the estimate lie on li1 and met1 to met3 in the base,
+# and the patch routes them within met1 to met3 again, so via3 and every
+# layer above it stay as they are.
 layers = [
-    "via4",         # no rerouted net climbs above met3
+    "via3",         # no rerouted net climbs above met3
+    "met4",
+    "via4",
     "met5",         # only the clock trunk's arms lie here
 ]
 reason = "a spare xor2 and nor2 of one parser group take the reserved-beat term, and only their own nets are routed again"
