@@ -435,9 +435,12 @@ expect {$chained == $scan_flops} "$chained of $scan_flops scan flops are on a ch
 # PREFIX_AREA_NN_tie and its low net PREFIX_AREA_NN_low. Every area has a
 # group, and every group holds the mix. A spare stands in its region's
 # fence and group, or outside every region for the ungated area. Each
-# input is on its group's tie net, which feeds spares alone, no output has
-# a load, and no spare flop has a scan pin or a clock.
+# input of a free spare is on its group's tie net, which feeds spares
+# alone, no output has a load, and no spare flop has a scan pin or a clock.
+# The spares that an ECO took are named in CHECK_SPARES_USED: each must
+# drive a load, and its inputs and clock are the change's.
 set spare_areas  [concat $::env(SPARE_REGIONS) $::env(SPARE_UNGATED)]
+set spares_taken [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : {}}]
 set spare_prefix $::env(SPARE_PREFIX)
 set spare_mix    [dict create tie [list $::env(SPARE_TIE) 1]]
 foreach entry $::env(SPARE_MIX) {
@@ -488,6 +491,8 @@ set unfenced {}
 set untied   {}
 set loaded   {}
 set clocked  {}
+set taken    {}
+set idle     {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match ${spare_prefix}_* $name]} continue
@@ -512,6 +517,21 @@ foreach inst [$block getInsts] {
     }
     if {[dict size $region_boxes] && !$fenced} {
         lappend unfenced $name
+    }
+
+    if {$name in $spares_taken} {
+        lappend taken $name
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] > 1} {
+                set drives 1
+            }
+        }
+        if {!$drives} {
+            lappend idle $name
+        }
+        continue
     }
 
     foreach iterm [$inst getITerms] {
@@ -579,10 +599,14 @@ expect {![llength $unfenced]} "spares outside their area's fence: [first_of $unf
 expect {![llength $untied]} "spare inputs off their group's tie net: [first_of $untied]"
 expect {![llength $loaded]} "spare outputs with a load: [first_of $loaded]"
 expect {![llength $clocked]} "spare flops with a scan pin or a clock: [first_of $clocked]"
+expect {![llength $idle]} "spares taken by the ECO that drive no load: [first_of $idle]"
+set unknown [lmap name $spares_taken {expr {$name in $taken ? [continue] : $name}}]
+expect {![llength $unknown]} "spares named as taken that the layout lacks: [first_of $unknown]"
 if {![dict size $region_boxes]} {
     puts "note  the layout holds no regions (the clock trunk drops them), so the spares' fences are not checked"
 }
-puts "spares: [dict size $spare_groups] groups, [llength [concat {*}[dict values $spare_groups]]] cells"
+puts "spares: [dict size $spare_groups] groups, [llength [concat {*}[dict values $spare_groups]]] cells,\
+    [llength $taken] taken by the ECO[expr {[llength $taken] ? " ([lsort $taken])" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Verdict

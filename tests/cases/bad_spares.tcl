@@ -39,3 +39,6 @@ set net [odb::dbNet_create $block ${prefix}_sg_00_y]
 [$load findITerm A] disconnect
 [$load findITerm A] connect $net
 [$block findInst ${prefix}_sg_01_nor2_0] rename ${prefix}_side_01_nor2_0
+
+# An ECO names an out spare that drives nothing, and one that no group has.
+set ::env(CHECK_SPARES_USED) "${prefix}_out_00_nand2_0 ${prefix}_out_99_inv_0"
