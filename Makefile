@@ -358,10 +358,12 @@ pictures: $(PICTURES)
 
 # The placed design against the floorplan and scan targets, or the routed
 # one with CHECK_DEF set to it. CHECK_CASE names an edit from tests/cases
-# that the check must catch.
+# that the check must catch, and CHECK_SPARES_USED the spares that an ECO
+# took.
 CHECK_DEF  ?= $(call stage_def,detail_place)
 CHECK_CASE ?=
-export CHECK_CASE
+CHECK_SPARES_USED ?=
+export CHECK_CASE CHECK_SPARES_USED
 
 check: $(CHECK_DEF)
 	CHECK_DEF=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -385,8 +387,9 @@ check_cases: $(call stage_def,detail_place)
 
 # Every stage again from an empty build folder to GDS and the views, the
 # sign-off command on them, then the project's own checks of the same
-# layout. An ECO whose patches stand in ECO_PATCH_DIR (eco/) follows on
-# that database, with its own sign-off configuration and the same checks.
+# layout and its views. An ECO whose patches stand in ECO_PATCH_DIR (eco/)
+# follows on that database, with its own sign-off configuration, the same
+# checks, and the list of masks that it changes.
 # Each step after the build runs whatever the others gave, and the target
 # fails if any of them failed. A whole run takes about an hour and a half
 # and 25 GB, so it is kept out of CI.
@@ -415,6 +418,7 @@ signoff:
 	fi; \
 	step check_placed $(SIGNOFF_MAKE) check; \
 	step check_routed $(SIGNOFF_MAKE) check CHECK_DEF=$(FINAL_DEF); \
+	step views_check $(SIGNOFF_MAKE) views_check; \
 	if [ -n "$(ECO_PATCHES)" ]; then \
 	  step eco $(SIGNOFF_MAKE) eco; \
 	  step eco_sign-off $(SIGNOFF_RUN) $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \
@@ -424,7 +428,11 @@ signoff:
 	    RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_STRICT=1; \
 	  step eco_trunk_match $(ECO_CHECK_MAKE) trunk_record_match RECORD_DIR=$(ECO_DIR)/trunk \
 	    RECORD_FILE=$(ECO_DIR)/trunk/trunk_record.txt RECORD_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT); \
-	  step eco_check_routed $(ECO_CHECK_MAKE) check CHECK_DEF=$(ECO_FINAL_DEF); \
+	  step eco_check_routed $(ECO_CHECK_MAKE) check CHECK_DEF=$(ECO_FINAL_DEF) \
+	    CHECK_SPARES_USED="$$(awk '$$1 == "spare" && $$2 ~ /^eco_/ {print $$3}' $(ECO_FLOW)/reports/patch.txt)"; \
+	  step eco_views_check $(ECO_CHECK_MAKE) views_check; \
+	  step eco_change_report $(SIGNOFF_MAKE) eco_change_report; \
+	  step mask_diff $(SIGNOFF_MAKE) mask_diff MASK_DIFF_METAL_ONLY=$(ECO_SPARES); \
 	else \
 	  echo "== eco: $(ECO_PATCH_DIR)/ holds no patch, so no ECO is built or signed off"; \
 	fi; \
@@ -438,3 +446,4 @@ include tools/verify.mk tests/verify.mk
 include tests/formal/formal.mk
 include scripts/trunk_record.mk
 include eco/eco.mk
+include scripts/mask_diff.mk

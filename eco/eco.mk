@@ -25,7 +25,7 @@ ECO_SPARE_LAYERS ?= met1-met3
 
 export ECO_SPARES ECO_SPARE_LAYERS
 
-.PHONY: eco_source eco_synth eco eco_signoff eco_trials
+.PHONY: eco_source eco_synth eco eco_signoff eco_trials eco_change_report
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL and testbench
@@ -120,7 +120,8 @@ endif
 # after the base release's in make signoff. Every make call on the ECO's
 # layout carries the stage overrides, so that none can rebuild its flow
 # folder from the start. ECO_SIGNOFF_ONLY limits make eco_signoff to some
-# checks.
+# checks. The patched copy of the sources is made again first, since the
+# bench reads it and a patch may have changed since the layout was built.
 ECO_FINAL_DEF    := $(ECO_FLOW)/final/$(DESIGN_NAME).def
 ECO_SIGNOFF_OUT   = $(ECO_DIR)/signoff
 ECO_SIGNOFF_VARS  = -D views=$(ECO_FLOW)/views -D source=$(ECO_SOURCE) -D netlist=$(ECO_NETLIST) \
@@ -128,7 +129,7 @@ ECO_SIGNOFF_VARS  = -D views=$(ECO_FLOW)/views -D source=$(ECO_SOURCE) -D netlis
 ECO_CHECK_MAKE    = $(ECO_LAYOUT_MAKE) VERIFY_DIR=$(ECO_DIR)/verify
 ECO_SIGNOFF_ONLY ?=
 
-eco_signoff:
+eco_signoff: $(ECO_DESIGN)
 	$(SIGNOFF_RUN) $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) \
 	  $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
 
@@ -177,3 +178,33 @@ eco_trials:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco_trials: failed:$$failed"; exit 1; fi; \
 	echo "eco_trials: every trial behaved as expected"
+
+# ----------------------------------------------------------------------------
+# Change report
+# ----------------------------------------------------------------------------
+
+# The changed endpoints' setup slack at the slow corner and hold slack at
+# the fast one, on the base's layout and the ECO's, each from its own
+# extracted parasitics, and the length and layers of every rerouted net.
+CHANGE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CHANGE_SDC     := constraints/$(DESIGN_NAME)_func.sdc
+
+eco_change_report:
+	@test -f $(ECO_FLOW)/reports/patch.txt || { echo "eco_change_report: $(ECO_FLOW) holds no patched layout"; exit 1; }
+	@endpoints=$$(awk '/^endpoints changed/ {keep = 1; next} keep && /^  / {print $$1; next} {keep = 0}' \
+	   $(ECO_FLOW)/reports/patch_estimate.txt); \
+	nets=$$(awk '$$1 == "routed" && $$2 == "again" {print $$3}' $(ECO_FLOW)/reports/patch.txt); \
+	test -n "$$endpoints" && test -n "$$nets" || { echo "eco_change_report: no endpoint or net in the patch reports"; exit 1; }; \
+	failed=""; \
+	for side in base eco; do \
+	  folder=$$(if [ $$side = base ]; then echo $(FLOW_DIR); else echo $(ECO_FLOW); fi); \
+	  for corner in $(CHANGE_CORNERS); do \
+	    STAGE=change IN_FILE=$$folder/finish.odb VIEW_CORNER=$$corner CHANGE_SPEF=$$folder/final/$(DESIGN_NAME)_$$corner.spef \
+	      CHANGE_SDC=$(CHANGE_SDC) CHANGE_ENDPOINTS="$$endpoints" CHANGE_NETS="$$nets" \
+	      CHANGE_REPORT=$(ECO_DIR)/change_$${side}_$$corner.txt \
+	      $(PNR_RUN) -log $(ECO_DIR)/change_$${side}_$$corner.log eco/change_report.tcl > /dev/null 2>&1 \
+	      || { tail -5 $(ECO_DIR)/change_$${side}_$$corner.log; failed="$$failed $${side}_$$corner"; continue; }; \
+	    sed "s/^/$$side  /" $(ECO_DIR)/change_$${side}_$$corner.txt; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco_change_report: failed:$$failed"; exit 1; fi
