@@ -271,3 +271,70 @@ branches, 29 of 30 mutants and 19 of 20 in control logic, with the survivors
 of section 2.2). From release 1.2 CI runs this bench and its mutants as the
 block's own on every landing.
 
+
+5 Release 1.3
+=============
+
+Release 1.3 sets the error flag for a reserved beat inside an open frame
+(Interface specification, section 3.6). rtl/ and tb/ stay at release 1.2, so
+that make rebuilds release 1.2's database, and the change is held in two
+patches in eco/: the RTL patch and a patch of the model and testbench. make
+applies both to a copy of rtl/ and tb/. In the patched model a reserved beat
+sets the pending error only while a frame is open. The malformed run grows to
+seventeen images, and the flag of each is checked on its own, as listed below.
+Every event is sent after the previous image's header has been formed and
+before the last frame of its integration, so each flag is decided, and each
+image without the flag follows one with it, so that a flag which is never
+cleared would show.
+
+===== ============================================================= ==========
+Image Events of the integration                                     Error flag
+===== ============================================================= ==========
+0     none                                                          0
+1     one reserved beat, the only event                             0
+2     one reserved beat between the two frames                      0
+3     reserved beats after the header, between voltage beats and    1
+      before the eighth, the frame continuing and counted
+4     12 reserved beats back to back between frames and 4 inside    1
+      a frame
+5     one reserved beat right after a header                        1
+6     one reserved beat right after the eighth voltage beat, with   0
+      no header waiting for 200 cycles
+7     one reserved beat between voltage beats 4 and 5               1
+8     one reserved beat between frames, 200 cycles from either      0
+9     one reserved beat inside a frame that an early header then    1
+      abandons
+10    unused opcodes 0 and 7 inside a frame                         1
+11    every unused opcode between frames                            1
+12    none, so the flag is cleared                                  0
+13    voltage beats with no frame open, and a reserved beat         1
+      behind them
+14    header before the eighth voltage beat                         1
+15    a missing voltage beat, and a header with none                1
+16    none                                                          0
+===== ============================================================= ==========
+
+The patched bench was run with the sign-off command's design and bench checks
+on three sets of RTL, each with its own output folder, and its mutant check on
+the patched sources. The results are given below.
+
+=================================== ========================= =================================================
+RTL under the patched bench         Verdict                   Failing items
+=================================== ========================= =================================================
+release 1.3 (both patches)          bench 18 of 18 passed     none, all twelve runs pass
+release 1.2 (bench patch only)      bench 17 of 18 passed     malformed run: images 3, 4, 5 and 7, and 6 headers
+                                                              with the flag against 10
+release 1.0 rule (every reserved    bench 17 of 18 passed     malformed run: images 1, 2, 6 and 8, and 14
+beat sets the flag)                                           headers with the flag against 10
+release 1.3, mutant check           mutants 2 of 2 passed     none: 29 of 30 caught, 19 of 20 in control logic
+=================================== ========================= =================================================
+
+The release 1.0 rule was taken from the RTL patch of the spare-cell trial in
+tests/cases/eco_trial. Images 6 and 8 therefore catch a fix that flags every
+reserved beat, and images 5 and 7 one that flags none. Image 9 does not tell
+the rules apart, since the abandoned frame sets the flag by itself, and it
+checks only that the frame and image counts stay right. The mutant check drew
+four mutants in the parser and caught every one, and none of the drawn mutants
+touches the new term. The survivors are those of section 2.2. CI runs the
+patched design, bench and mutant checks beside release 1.2's own while eco/
+holds the patches.
