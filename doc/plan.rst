@@ -573,7 +573,11 @@ it joins, and its RESET_B to that domain's synchronized reset: a leaf of the
 region's tree and the core reset for iw, sg, fft and pi, a leaf of the
 ungated core tree for seq, and a leaf of the clk_in or clk_out tree with that
 domain's reset for in and out, so that no crossing is made. Its D goes to the
-change's logic. A leaf inverter (clkinv_8) drives about 17 clock pins and 60 fF
+change's logic. A new register belongs to the area whose region members
+(FP_REGION_*, by instance name and, where given, clock) it matches, or else to
+seq, and only the spare flops of that area's groups are in its reach. A change
+that needs more registers than those stops, as does one whose registers span
+two areas. A leaf inverter (clkinv_8) drives about 17 clock pins and 60 fF
 at the slow corner, so one more pin (about 2 fF) and 20 um of wire (about 5 fF)
 add about 7 fF and slow that leaf by about 8 ps. The tree's insertion delay and
 skew move by no more than that, which the margins of section 5.3 absorb. The

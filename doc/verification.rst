@@ -199,8 +199,8 @@ make reset_known         runs the RTL and the placed netlist in four      tests/
 make check               holds the placed design and the flow settings    tests/cases/bad_floorplan.tcl,
                          to the floorplan and scan targets, the bus pins  pins_swapped.tcl (in_data[0] and in_data[1]
                          to index order along their edges, and the spare  traded), bad_spares.tcl (a region without
-                         cells to their groups, ties, fences and names    spares, a spare flop on a clock net, a spare
-                                                                          outside its fence, a spare driving another,
+                         cells to their groups, ties, fences and names,   spares, a spare flop on a clock net, a spare
+                         counting those an ECO took as used               outside its fence, a spare driving another,
                                                                           a spare misnamed); release 1.0's routed DEF
                                                                           (in_data[2] west of in_data[1], out_data[1]
                                                                           west of out_data[0])
@@ -215,10 +215,11 @@ make trunk_record_match  checks that every cell and net of the record     tests/
 make views_check         reads every hand-off view back in a fresh        tests/cases/views_check: constraints that name
                          session (LEF, Liberty, netlist, constraints,     a port that does not exist
                          GDS)
-make eco_trials          takes a change through the ECO's spare-cell      tests/cases/eco_trial_new_cell: a change
-                         path on a routed base: tests/cases/eco_trial     that needs a new register, on which the path
-                         must be carried by spares alone and pass its     must stop with its message
-                         sign-off checks
+make eco_trials          takes a change through the ECO's spare-cell      tests/cases/eco_trial_many_registers: a
+                         path on a routed base: tests/cases/eco_trial     change that needs 12 new registers, more than
+                         (spare gates) and eco_trial_new_cell (a spare    the 8 spare flops of the iw groups, on which
+                         flop) must be carried by spares alone and pass   the path must stop with its message
+                         their sign-off checks, timing included
 make busy_proof          proves by induction, from a core reset, that     tests/cases/busy_proof: u_position.busy
                          u_position's first four busy terms add nothing   without its first four terms (fails with a
                          to the iw gate's enable, and that updates reach  trace from reset at step 264)

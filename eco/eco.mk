@@ -10,7 +10,9 @@
 #   ECO_SPARES=1       the default, metal only: the patch is built from the
 #                      base's spare cells (SPARE_MIX) and existing nets, no
 #                      cell is added, removed or moved, and fill stays as the
-#                      base has it; a change that no spare can carry stops
+#                      base has it; a new register takes a spare flop of its
+#                      area, on the nearest leaf of its clock tree and its
+#                      reset net, and a change that no spare can carry stops
 #                      with an error
 #
 # The spare path routes its nets again within ECO_SPARE_LAYERS.
@@ -82,13 +84,17 @@ ifdef ECO_BASE
 
 ECO_FIND_INPUTS := $(ECO_BASE)/final/$(DESIGN_NAME).v $(SYNTH_NETLIST) eco/find_patch.py $(SRAM_VIEWS)
 
-$(eval $(call checksum,find_patch,$(ECO_FIND_INPUTS),KIT_% SPARE_% ECO_SPARES DESIGN_NAME))
+$(eval $(call checksum,find_patch,$(ECO_FIND_INPUTS),KIT_% SPARE_% FP_REGION_% ECO_SPARES DESIGN_NAME))
+
+# Region members by area, as the spares were placed (iw=u_parser.*)
+ECO_AREAS := $(foreach area,$(SPARE_REGIONS),$(addprefix $(area)=,$(FP_REGION_$(shell echo $(area) | tr a-z A-Z))))
 
 $(FLOW_DIR)/patch/patch.tcl: $(FLOW_DIR)/find_patch.sum
 	@mkdir -p $(@D) $(FLOW_DIR)/reports
 	python3 eco/find_patch.py --base $(ECO_BASE)/final/$(DESIGN_NAME).v --patched $(SYNTH_NETLIST) \
 	  --liberty $(KIT_LIB_SLOW) $(SRAM_VIEWS) --hold scan_en=0 test_mode=0 --dont-use $(KIT_DONT_USE) \
-	  $(if $(ECO_SPARES),--spares $(SPARE_MIX)) --patch $@.tmp --report $(FLOW_DIR)/reports/patch_estimate.txt
+	  $(if $(ECO_SPARES),--spares $(SPARE_MIX) --spare-prefix $(SPARE_PREFIX) --areas $(foreach entry,$(ECO_AREAS),'$(entry)') --ungated $(SPARE_UNGATED)) \
+	  --patch $@.tmp --report $(FLOW_DIR)/reports/patch_estimate.txt
 	mv $@.tmp $@
 
 # The spare path starts from the base's DEF, because the other nets' wires
@@ -141,11 +147,13 @@ eco_signoff: $(ECO_DESIGN)
 # sign-off configuration (*.toml) must build on the spare path and pass
 # TRIAL_CHECKS of its sign-off; one with a file named failure must stop on
 # the spare path with a message that contains that file's line. Each builds
-# in a folder of its own beside FLOW_DIR, which must hold a routed base, so
-# the target stays out of CI and out of make signoff.
+# in a folder of its own in TRIAL_BUILD (beside FLOW_DIR unless given), and
+# FLOW_DIR must hold a routed base, so the target stays out of CI and out of
+# make signoff. Timing is among the checks, because a spare flop adds a
+# clock sink and new paths through the spares' long wires.
 TRIAL_CASES  := $(sort $(patsubst %/,%,$(dir $(wildcard tests/cases/eco_trial*/*.patch))))
-TRIAL_CHECKS ?= frozen,equiv,drc,lvs
-TRIAL_BUILD   = $(patsubst %/,%,$(dir $(FLOW_DIR)))
+TRIAL_CHECKS ?= frozen,equiv,timing,routing,antenna,drc,lvs
+TRIAL_BUILD  ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
 eco_trials:
 	@if [ -n "$$CI" ]; then echo "eco_trials: not in CI, each trial needs a routed base"; exit 1; fi

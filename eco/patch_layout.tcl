@@ -218,6 +218,122 @@ proc cell_area {inst} {
     return $::env(SPARE_UNGATED)
 }
 
+# ----------------------------------------------------------------------------
+# Clock and reset of a spare flop
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters carry a clock or reset tree, and any other driver
+# (a regional gate, a root mux, a synchronizer) is its root.
+proc is_repeater {inst} {
+    set inputs  0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] {
+            INPUT  { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc repeater_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Every net of the tree that holds a net, from its root down through
+# buffers and inverters
+proc tree_nets {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+        set above [repeater_input [$driver getInst]]
+        if {$above eq "NULL"} break
+        set net $above
+    }
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![is_repeater [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc distance {inst other} {
+    lassign [centre_of $inst] x0 y0
+    lassign [centre_of $other] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The leaf nets of a register's clock tree are those on its registers'
+# pins of the same name, so every one has the register's polarity. The
+# spare takes the leaf whose driver or sinks lie nearest to it.
+proc clock_leaf {register pin spare} {
+    set reference [$::block findInst $register]
+    if {$reference eq "NULL"} {
+        error "the patch names register $register, which the design lacks"
+    }
+    set best ""
+    foreach net [tree_nets [[$reference findITerm $pin] getNet]] {
+        set sinks 0
+        set near 1e12
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $spare} continue
+            if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq $pin} {
+                incr sinks
+            }
+            set near [expr {min($near, [distance [$iterm getInst] $spare])}]
+        }
+        if {$sinks && ($best eq "" || $near < [lindex $best 1])} {
+            set best [list $net $near $sinks]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of the clock tree of $register drives a $pin pin"
+    }
+    return $best
+}
+
+# The reset pin takes the net of the nearest register on the same reset
+# tree as the patch's reference register.
+proc reset_net {register pin spare} {
+    set reference [$::block findInst $register]
+    if {$reference eq "NULL"} {
+        error "the patch names register $register, which the design lacks"
+    }
+    set best ""
+    foreach net [tree_nets [[$reference findITerm $pin] getNet]] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $spare || [[$iterm getMTerm] getName] ne $pin || ![is_register $inst]} continue
+            set here [distance $inst $spare]
+            if {$best eq "" || $here < [lindex $best 1]} {
+                set best [list $net $here [$inst getName]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no register on the reset tree of $register has a $pin pin"
+    }
+    return $best
+}
+
 # Free spares by group and kind, in free(GROUP,KIND), and every spare's
 # count by kind
 array set free {}
@@ -261,6 +377,9 @@ if {[llength $patch_spares]} {
         error "the patch names cell [lindex $patch_moves 0 0], which the design lacks"
     }
     set change_area [cell_area $first]
+    if {[info exists patch_area] && $patch_area ne ""} {
+        set change_area $patch_area
+    }
     set names {}
     foreach entry $patch_moves {
         set net [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet]
@@ -321,7 +440,11 @@ set spare_groups [lsort -unique $spare_groups]
 
 # Each input that the patch names leaves its group's low net, and a high
 # tie takes the group's own tie cell. Inputs that stay low keep their net.
-set spares_used {}
+# A spare flop's clock and reset take the nets found from its reference
+# register.
+set spares_used  {}
+set clock_leaves {}
+set reset_nets   {}
 foreach entry $patch_spares {
     lassign $entry name kind pins
     lassign [dict get $spare_of $name] inst group
@@ -336,7 +459,15 @@ foreach entry $patch_spares {
         }
         lassign $target source value
         if {$source eq "tie" && !$value} continue
-        if {$source eq "tie"} {
+        if {$source eq "clock"} {
+            lassign [clock_leaf $value $pin $inst] net near sinks
+            lappend clock_leaves [list $name [$inst getName] $net $near $sinks]
+            lappend touched $net
+        } elseif {$source eq "reset"} {
+            lassign [reset_net $value $pin $inst] net near register
+            lappend reset_nets [list $name [$inst getName] $net $near $register]
+            lappend touched $net
+        } elseif {$source eq "tie"} {
             [dict get $spare_ties $group] setDoNotTouch 0
             set high [[dict get $spare_ties $group] findITerm HI]
             if {[$high getNet] eq "NULL"} {
@@ -406,11 +537,42 @@ check_placement -verbose
 connect_supplies
 
 # Nets whose pins changed are routed again on the release's guides, and
-# no other net loses its wires here.
+# no other net loses its wires here. A clock leaf that takes a spare flop
+# keeps its wire, so that the router can leave the rest of it in place,
+# and the report counts the base shapes that survive, because an
+# incremental session may still route the whole leaf again.
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set shape [odb::dbShape]
+    set walk [odb::dbWireShapeItr]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            lappend shapes [list via {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+set leaf_names [lmap entry $clock_leaves {[lindex $entry 2] getName}]
+set leaf_shapes [dict create]
+set leaf_layers [dict create]
 set rerouted {}
 foreach net [lsort -unique $touched] {
     if {[$net isSpecial]} {
         error "the patch touches supply net [$net getName]"
+    }
+    if {[$net getName] in $leaf_names} {
+        dict set leaf_shapes [$net getName] [wire_shapes $net]
+        dict set leaf_layers [$net getName] [wire_layers $net]
+        lappend rerouted [$net getName]
+        continue
     }
     if {[$net getSigType] eq "CLOCK"} {
         error "the patch touches clock net [$net getName]"
@@ -514,7 +676,8 @@ if {$spare_path} {
         foreach layer [wire_layers [$block findNet $name]] {
             dict set layers $layer 1
             set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
-            if {$level > [$top getRoutingLevel]} {
+            set kept [expr {[dict exists $leaf_layers $name] && $layer in [dict get $leaf_layers $name]}]
+            if {$level > [$top getRoutingLevel] && !$kept} {
                 lappend above $name
             }
         }
@@ -558,6 +721,23 @@ foreach inst $new_cells {
 }
 foreach name $rerouted {
     lappend lines "routed again $name"
+}
+foreach entry $clock_leaves {
+    lassign $entry name spare net near sinks
+    set driver [$net getFirstOutput]
+    lappend lines [format "clock of %-10s %-22s leaf %s of %s (%s), %d sinks, %.1f um away" $name $spare [$net getName] \
+        [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $sinks [expr {double($near) / $dbu}]]
+}
+foreach entry $reset_nets {
+    lassign $entry name spare net near register
+    lappend lines [format "reset of %-10s %-22s net %s of %s, %.1f um away" $name $spare [$net getName] $register \
+        [expr {double($near) / $dbu}]]
+}
+dict for {name before} $leaf_shapes {
+    set after [wire_shapes [$block findNet $name]]
+    set kept [llength [lmap shape $before {expr {$shape in $after ? $shape : [continue]}}]]
+    lappend lines [format "clock net routed again %s: %d of %d base shapes kept, %d shapes after" $name $kept \
+        [llength $before] [llength $after]]
 }
 write_report patch.txt [join $lines \n]
 if {[llength $moved]} {
