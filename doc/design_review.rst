@@ -224,3 +224,35 @@ specification. Equivalence with the spares in was not checked by the review.
      - minor
      - Section 7 excepts the spare flops, the figure is 8 ps, and the trunk record leaves spare flops out of the gated share.
      - trunk record of the release run
+
+5 Findings of the release 1.3 work
+==================================
+
+Release 1.3 changes no unit, memory, clock or floorplan, so the plan was not
+reviewed again. The findings below were met while the ECO and the spare flop
+path were built, each with the case that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The reserved-beat term needs two spare gates, and the spare search over the nets of the base cone's first 40 gates (about 200 nets) had not ended after 16 minutes.
+     - serious
+     - The search tries first the base nets that the patched netlist's own cone reads, in either polarity, and falls back to the wide pool only if that fails. It found the patch in under 4 minutes.
+     - run 27, make signoff of run 29
+   * - EC-2
+     - The floorplan check held every spare to the free-spare rules, so the ECO layout failed on the two spares that it took (4 inputs off the tie net, 2 outputs with a load).
+     - minor
+     - The spares that the patch stage reports as taken are named to the check, which counts them as taken and requires each to drive a load. Every other spare must still be free.
+     - tests/cases/bad_spares.tcl, the routed ECO check of run 29
+   * - EC-3
+     - make eco_signoff judged the patched sources as they were when the layout was built, so a later bench patch was not seen and the bench failed on image 3.
+     - minor
+     - make eco_signoff makes the patched copy again first.
+     - run 27 (failing), run 29

@@ -474,3 +474,52 @@ The chip must renew every view from release 1.2, and the neighbours' bus
 wiring can now run to the pins in index order without a crossing. The spare
 cells need nothing from the chip.
 
+
+13 Release 1.3
+==============
+
+Release 1.3 is a metal-only ECO on release 1.2's routed database. A reserved
+beat inside an open frame now sets the error flag of the next image header
+(Interface specification, section 3.6). The change takes a spare xor2 and a
+spare nor2 of the parser's group spare_iw_03, which stand in the iw region,
+and moves one pin. No cell is added, removed, resized or moved, and fill is
+kept. What it changes for the chip is listed below, as found by comparing
+release 1.3's views with release 1.2's, both from run 29.
+
+================== ==============================================================
+View or property   Release 1.3 against release 1.2
+================== ==============================================================
+pins, pin order    unchanged
+abstract (LEF)     unchanged, byte for byte
+outline            unchanged (4,205.78 x 1,033.60 um die)
+supply pins        unchanged
+port budgets       unchanged (section 5)
+constraints (SDC)  unchanged, byte for byte, in both modes at every corner
+timing (Liberty)   tt and ff unchanged; at ss one value of clk_core's minimum
+                   pulse width moves from 1.42796 to 1.42797 ns
+netlist, GDS,      renewed: two spares wired in, seven nets routed again
+parasitics
+core insertion     unchanged, 3.326 ns at ss (section 3.2)
+masks              six change: mcon, met1, via, met2, via2 and met3; every
+                   base layer, li1, via3, met4, via4 and met5 are unchanged
+================== ==============================================================
+
+The mask list is the layer-by-layer XOR of the two GDS files (make mask_diff),
+given below. Every difference lies in a box from (503.8, 694.3) to (557.0,
+895.5) um, beside the spare group and the parser's decoder.
+
+================== ========= ============== ==============
+Layer              GDS       Area 1.2 (um2) XOR area (um2)
+================== ========= ============== ==============
+mcon.drawing       67/44     90,578.120     0.636
+met1.drawing       68/20     957,609.638    21.498
+via.drawing        68/44     17,795.632     0.720
+met2.drawing       69/20     459,942.628    85.699
+via2.drawing       69/44     8,979.200      0.320
+met3.drawing       70/20     369,586.980    23.311
+================== ========= ============== ==============
+
+The chip can therefore take release 1.3 by renewing the netlist, the GDS and
+the parasitics, and the six metal masks above. The abstract, the constraints
+and the port budgets stay those of release 1.2, and the ss Liberty's single
+change lies far inside every margin.

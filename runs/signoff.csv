@@ -13,3 +13,17 @@ sardinella_epic,setup_slack_ns,0.424041
 sardinella_epic,synth_cells,39388
 sardinella_epic,timed_endpoints,36582
 sardinella_epic,wire_length_um,3.35558e+06
+sardinella_epic-eco,bench_frame_cycles,1153
+sardinella_epic-eco,cell_area_um2,537741
+sardinella_epic-eco,core_area_um2,4.2351e+06
+sardinella_epic-eco,die_area_um2,4.34709e+06
+sardinella_epic-eco,excepted_endpoints,3916
+sardinella_epic-eco,exceptions,21
+sardinella_epic-eco,hold_slack_ns,0.0866
+sardinella_epic-eco,max_delays_ns,13
+sardinella_epic-eco,period_ns,13.333
+sardinella_epic-eco,power_mw,98.9188
+sardinella_epic-eco,setup_slack_ns,0.424041
+sardinella_epic-eco,synth_cells,39443
+sardinella_epic-eco,timed_endpoints,36582
+sardinella_epic-eco,wire_length_um,3.35627e+06
