@@ -218,7 +218,7 @@ specification. Equivalence with the spares in was not checked by the review.
      - A spare flop in the in or out group clocked from a core leaf and reset by rst_core_n would make an unsynchronized crossing.
      - minor
      - A spare flop takes a leaf and the synchronized reset of the domain of the logic it joins (section 6.5).
-     - not exercised; the ECO trial uses gates only
+     - spare flop trials, runs 30 and 32 (a parser register on an iw leaf and the core reset's tree)
    * - RV-9
      - Section 7 said every flop becomes a scan flop, and the slew figure for a clocked spare flop was low.
      - minor

@@ -586,6 +586,18 @@ that adds one must say so. Such a change adds a sink to the clock tree, so its
 sign-off configuration lists the flop under the frozen check's exceptions. Any
 change is signed off again, and the trunk record then counts the new sink.
 
+The patch stage finds the leaf by tracing the clock of a register of the
+logic that the new one joins, through the tree's inverters, back to its gate,
+and takes the net of that tree which drives flop clock pins nearest the
+chosen spare. RESET_B takes the reset net of the nearest register on the
+same reset tree. The leaf is routed again with the change's nets, and no
+other clock net is touched. On release 1.2's layout a new register of the
+parser took spare_iw_03_dfrtp_0 on the leaf u_gate_iw_tree_1_2_2 (17 sinks,
+5.9 um away). Its clock pin slew was 117 ps and the leaf's other sinks
+arrived 4.2 ps later at the slow corner, within the estimate above, and the
+insertion delay (3.326 ns) and skew (0.220 ns) stayed as they were (runs/,
+runs 30 and 32).
+
 7 Test
 ======
 

@@ -200,10 +200,11 @@ make check               holds the placed design and the flow settings    tests/
                          to the floorplan and scan targets, the bus pins  pins_swapped.tcl (in_data[0] and in_data[1]
                          to index order along their edges, and the spare  traded), bad_spares.tcl (a region without
                          cells to their groups, ties, fences and names,   spares, a spare flop on a clock net, a spare
-                         counting those an ECO took as used               outside its fence, a spare driving another,
-                                                                          a spare misnamed); release 1.0's routed DEF
-                                                                          (in_data[2] west of in_data[1], out_data[1]
-                                                                          west of out_data[0])
+                         and each spare that an ECO took (named to it)    outside its fence, a spare driving another,
+                         to a load                                        a spare misnamed, an idle and an unknown
+                                                                          spare named as taken); release 1.0's routed
+                                                                          DEF (in_data[2] west of in_data[1],
+                                                                          out_data[1] west of out_data[0])
 make trunk_record        reports the trunk, its taps, per-region          tests/cases/trunk_record (layout, parasitics,
                          insertion delay and skew at every corner, the    stage and shift cases)
                          clk_in, clk_out and shift-mode trees, and the
