@@ -159,6 +159,13 @@ byte for byte: release 1.2's final DEF equals run 25's, and the ECO's patch
 and final DEF equal run 27's, so the figures of sections 2 and 3 stand for
 run 29 too. runs/signoff.csv was renewed with the ECO's rows.
 
+The ECO's trunk record differs from the base's by 1 ps at most, on the pads
+of the far west arm and at the input tap, and the insertion delay (3.326 ns)
+and skew (0.220 ns) at ss are unchanged. The cause of the 1 ps, in the
+extracted parasitics of an unchanged clock net, was not traced. It names
+its commit as abe3b37 "with uncommitted changes", because the base's sign-off
+had renewed runs/signoff.csv in the clone by then.
+
 Release 1.2's rebuild took 8 minutes and its sign-off 55, the ECO's layout
 5 minutes and its sign-off 51, and the project's checks 8 and 10 minutes.
 
