@@ -19,7 +19,11 @@ gives release 1.0's synthesized cells and the one cell that the ECO added.
 Runs 16 to 24 are the clock trials of release 1.2, judged by the finish
 stage's report and the trunk record, and run 26 is the spare-cell ECO trial
 on run 25's layout, which added no cell. A second record of run 25 compares
-its worst setup path with release 1.0's.
+its worst setup path with release 1.0's. Runs 27 and 29 are release 1.3, a
+metal-only ECO on release 1.2's routed database, whose area column gives
+release 1.2's synthesized cells and the cells that the ECO added. Runs 28 and
+30 to 32 are ECO trials on run 25's layout whose new register takes a spare
+flop, judged by the sign-off command with timing.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -51,4 +55,10 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 25  dbf55d1     GDS, sign-off     +0.424    0         +0.086    none      0     49.7%, 39,388    25-release-1.2-signoff.rst
                                                                                                  25-setup-path.rst
 26  dbf55d1     ECO trial         -         -         -         none      0     -, +0            25-release-1.2-signoff.rst
+27  346b976+    ECO, sign-off     +0.424    0         +0.087    none      0     49.7%, 39,388+0  27-release-1.3-eco.rst
+28  c70fe61+    ECO trial         +0.424    0         +0.086    none      -     -, +0            28-spare-flop-eco-trial.rst
+29  abe3b37     ECO, sign-off     +0.424    0         +0.087    none      0     49.7%, 39,388+0  27-release-1.3-eco.rst
+30  c70fe61+    ECO trial         +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
+31  c70fe61+    ECO trials        +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
+32  f01e9c2-    ECO trials        +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
