@@ -405,7 +405,7 @@ signoff:
 	$(SIGNOFF_MAKE) gds views
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name at $$(date +%T)"; "$$@" || failed="$$failed $$name"; }; \
-	step sign-off $(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
+	step sign-off $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	step scan_shift $(SIGNOFF_MAKE) scan_shift VERIFY_DEF=$(FINAL_DEF); \
 	step reset_known $(SIGNOFF_MAKE) reset_known VERIFY_DEF=$(FINAL_DEF); \
 	if [ -f scripts/trunk_record.mk ]; then \

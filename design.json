@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 11.765,
+      "target_ns": 11.765
     },
     {
       "port": "clk_in",

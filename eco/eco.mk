@@ -20,7 +20,7 @@ ECO_DIR          ?= $(patsubst %/,%,$(dir $(FLOW_DIR)))/eco
 ECO_PATCH_DIR    ?= eco
 ECO_SOURCE       := $(ECO_DIR)/source
 ECO_PATCHES      := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_CONFIG       ?= signoff/$(DESIGN_NAME)_eco.toml
+ECO_CONFIG       ?= $(SIGNOFF_CONFIG:.toml=_eco.toml)
 ECO_DESIGN       := $(ECO_SOURCE)/design.json
 ECO_SPARES       ?= 1
 ECO_SPARE_LAYERS ?= met1-met3

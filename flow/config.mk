@@ -4,6 +4,10 @@
 
 export DESIGN_NAME := sardinella_epic
 
+# The 85 MHz speed grade is signed off under its own configuration. The
+# block's 75 MHz configuration serves the releases built before the grade.
+export SIGNOFF_CONFIG := signoff/sardinella_epic_85.toml
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------

@@ -220,11 +220,14 @@ package sardinella_model_pkg;
             error_pending = 1'b1;
         endfunction
 
-        // From release 1.1 a reserved beat fills an idle cycle of the link: it
-        // is discarded, an open frame continues, and the error flag stays as
-        // it was.
+        // A reserved beat is idle fill between frames. Inside an open frame it
+        // means that the framer has slipped, so it sets the error flag, and the
+        // frame continues.
         function void reserved_beat();
             beats_discarded++;
+            if (frame_open) begin
+                error_pending = 1'b1;
+            end
         endfunction
 
         function void abandon_frame();

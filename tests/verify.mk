@@ -190,7 +190,7 @@ ci: tool_check
 	else \
 	  echo "eco/ holds no patch, so no ECO runs beside the function checks"; eco=; \
 	fi; \
-	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function; \
 	status=$$?; eco_status=0; \
 	if [ -n "$$eco" ]; then \
 	  wait $$eco; eco_status=$$?; echo "== ECO function at $$(date +%T)"; cat $(CI_DIR)/eco_function.log; \
@@ -202,7 +202,7 @@ ci: tool_check
 	$(CI_MAKE) equiv
 	@echo "== early sign-off at $$(date +%T)"
 	$(CI_MAKE) $(addprefix $(CI_DIR)/flow/views/,$(notdir $(KIT_SRAM_LEFS)))
-	$(SIGNOFF_RUN) signoff/$(DESIGN_NAME).toml --early $(CI_DIR)/flow/detail_place.def -D views=$(CI_DIR)/flow/views --out $(CI_DIR)/early
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(CI_DIR)/flow/detail_place.def -D views=$(CI_DIR)/flow/views --out $(CI_DIR)/early
 	@echo "== floorplan check at $$(date +%T)"
 	$(CI_MAKE) check
 	$(CI_MAKE) check_cases
