@@ -6,12 +6,12 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_core -period 11.765 [get_ports clk_core]
 create_clock -name clk_in   -period 19.531 [get_ports clk_in]
 create_clock -name clk_out  -period 16.000 [get_ports clk_out]
 create_clock -name scan_clk -period 50.000 [get_ports scan_clk]
 
-set_clock_uncertainty -setup 0.400 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.353 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.586 [get_clocks clk_in]
 set_clock_uncertainty -setup 0.480 [get_clocks clk_out]
 set_clock_uncertainty -setup 1.500 [get_clocks scan_clk]
@@ -28,7 +28,10 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_c
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.500 [current_design]
+# At the 85 MHz grade no net may take longer than 0.75 ns to switch, since a
+# slow edge adds its own delay to each cell that it drives. The clock nets
+# stay far below this, so the one bound on the design holds the data nets.
+set_max_transition 0.750 [current_design]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -81,25 +84,25 @@ set_output_delay {*}$outside -min  0.000 [get_ports {scan_out[*]}]
 # Input FIFO into the core side: the Gray write pointer, the clear handshake
 # and the words read through the FIFO's output mux. The bound keeps pointer
 # bits within one core period of each other.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_in] -to [get_clocks clk_core]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_in] -to [get_clocks clk_core]
 # The core side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
 
 # Input FIFO back to the input side: the Gray read pointer and the clear
 # handshake.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_in]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_in]
 # The input side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
 
 # Output FIFO into the output side: the Gray write pointer, the clear
 # handshake and the words read through the FIFO's output mux.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_out]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_out]
 # The output side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_out]
 
 # Output FIFO back to the core side: the Gray read pointer and the clear
 # handshake.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_out] -to [get_clocks clk_core]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_out] -to [get_clocks clk_core]
 # The core side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 
@@ -111,7 +114,7 @@ set reset_ports [get_ports {rst_core_n rst_in_n rst_out_n}]
 
 # Resets are asserted asynchronously and released through each domain's own
 # synchronizer, or come straight from the port in test mode.
-set_max_delay 13.000 -ignore_clock_latency -from $reset_ports
+set_max_delay 11.500 -ignore_clock_latency -from $reset_ports
 # Assertion has no hold relation to any clock.
 set_false_path -hold -from $reset_ports
 

@@ -6,11 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_core -period 11.765 [get_ports clk_core]
 create_clock -name clk_in   -period 19.531 [get_ports clk_in]
 create_clock -name clk_out  -period 16.000 [get_ports clk_out]
 
-set_clock_uncertainty -setup 0.400 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.353 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.586 [get_clocks clk_in]
 set_clock_uncertainty -setup 0.480 [get_clocks clk_out]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_in clk_out}]
@@ -26,7 +26,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.500 [current_design]
+# At the 85 MHz grade no net may take longer than 0.75 ns to switch, since a
+# slow edge adds its own delay to each cell that it drives. The clock nets
+# stay far below this, so the one bound on the design holds the data nets.
+set_max_transition 0.750 [current_design]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -68,25 +71,25 @@ set_output_delay {*}$outside -min 0.000 $out_outputs
 # Input FIFO into the core side: the Gray write pointer, the clear handshake
 # and the words read through the FIFO's output mux. The bound keeps pointer
 # bits within one core period of each other.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_in] -to [get_clocks clk_core]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_in] -to [get_clocks clk_core]
 # The core side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
 
 # Input FIFO back to the input side: the Gray read pointer and the clear
 # handshake.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_in]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_in]
 # The input side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
 
 # Output FIFO into the output side: the Gray write pointer, the clear
 # handshake and the words read through the FIFO's output mux.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_out]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_out]
 # The output side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_out]
 
 # Output FIFO back to the core side: the Gray read pointer and the clear
 # handshake.
-set_max_delay 13.000 -ignore_clock_latency -from [get_clocks clk_out] -to [get_clocks clk_core]
+set_max_delay 11.500 -ignore_clock_latency -from [get_clocks clk_out] -to [get_clocks clk_core]
 # The core side samples through its own synchronizers, so no hold relation exists.
 set_false_path -hold -from [get_clocks clk_out] -to [get_clocks clk_core]
 
@@ -98,7 +101,7 @@ set reset_ports [get_ports {rst_core_n rst_in_n rst_out_n}]
 
 # Resets are asserted asynchronously and released through each domain's own
 # synchronizer, so the port path is bounded like a crossing.
-set_max_delay 13.000 -ignore_clock_latency -from $reset_ports
+set_max_delay 11.500 -ignore_clock_latency -from $reset_ports
 # Assertion has no hold relation to any clock.
 set_false_path -hold -from $reset_ports
 

@@ -22,7 +22,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
-set_max_transition 1.500 [current_design]
+# At the 85 MHz grade no net may take longer than 0.75 ns to switch, since a
+# slow edge adds its own delay to each cell that it drives. The clock nets
+# stay far below this, so the one bound on the design holds the data nets.
+set_max_transition 0.750 [current_design]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -55,8 +58,8 @@ set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
 # Every flop takes its scan input while scan_en is high, so nothing from the
 # stream inputs is captured, and the stream outputs carry nothing that the
 # tester compares. Both keep a bound, as asynchronous ports do.
-set_max_delay 13.000 -ignore_clock_latency -from $stream_inputs
-set_max_delay 13.000 -ignore_clock_latency -to $stream_outputs
+set_max_delay 11.500 -ignore_clock_latency -from $stream_inputs
+set_max_delay 11.500 -ignore_clock_latency -to $stream_outputs
 # Neither has a hold relation to scan_clk.
 set_false_path -hold -from $stream_inputs
 set_false_path -hold -to $stream_outputs
@@ -69,6 +72,6 @@ set reset_ports [get_ports {rst_core_n rst_in_n rst_out_n}]
 
 # In test mode each reset comes straight from its port and is held inactive
 # by the tester through the shift, so the port path is bounded like a crossing.
-set_max_delay 13.000 -ignore_clock_latency -from $reset_ports
+set_max_delay 11.500 -ignore_clock_latency -from $reset_ports
 # Assertion has no hold relation to scan_clk.
 set_false_path -hold -from $reset_ports
