@@ -64,6 +64,9 @@ export SYNTH_CLOCK_CELLS := u_mux_*/u_cell u_gate_*/u_cell
 # Utilization counts cells and macros over the core. The core width follows
 # from the macro row, and the height from this share.
 export FP_UTILIZATION  := 46
+# The 85 MHz grade keeps release 1.2's outline, whose core of 1,011.84 um
+# came from 46% of that netlist, so that it drops into the same slot.
+export FP_CORE_HEIGHT  := 1011.84
 export FP_CORE_MARGIN  := 10
 
 # Macro row along the south side, west to east in data-flow order.

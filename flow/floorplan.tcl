@@ -45,7 +45,8 @@ write_report cells_by_unit.txt [join $lines \n]
 # ----------------------------------------------------------------------------
 
 # The macro row sets the core width: the macros, the gaps between them and
-# a routing channel at each end. The core height then gives the utilization.
+# a routing channel at each end. The core height then gives the utilization,
+# unless FP_CORE_HEIGHT holds it.
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $::env(KIT_SITE)]
     if {$site ne "NULL"} break
@@ -67,6 +68,10 @@ set row_height  [um [$site getHeight]]
 set core_width  [expr {ceil($row_width / $site_width) * $site_width}]
 set core_area   [expr {($logic_area + $macro_area) / ($::env(FP_UTILIZATION) / 100.0)}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# A grade that keeps a released outline gives its core height instead.
+if {[info exists ::env(FP_CORE_HEIGHT)] && $::env(FP_CORE_HEIGHT) ne ""} {
+    set core_height [expr {round($::env(FP_CORE_HEIGHT) / $row_height) * $row_height}]
+}
 
 # The margins are whole sites and rows, so that nothing is lost to snapping.
 set margin_x    [expr {ceil($::env(FP_CORE_MARGIN) / $site_width) * $site_width}]
