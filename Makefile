@@ -343,6 +343,23 @@ views_check_cases:
 clock_budget:
 	python3 scripts/clock_budget.py $(KIT_LIB_SLOW)
 
+# Core clock setup endpoints under FAMILY_LIMIT ns at the slow corner, by
+# launch and capture unit, on the routed layout with sign-off's parasitics.
+# A layout before routing is read with FAMILY_SPEF empty, on wire estimates.
+FAMILY_DEF    ?= $(FINAL_DEF)
+FAMILY_SPEF   ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+FAMILY_LIMIT  ?= 1.6
+FAMILY_REPORT ?= $(FLOW_DIR)/reports/path_families.txt
+
+.PHONY: path_families
+path_families:
+	@mkdir -p $(dir $(FAMILY_REPORT)) $(FLOW_DIR)/logs
+	FAMILY_LIB=$(KIT_LIB_SLOW) FAMILY_DEF=$(FAMILY_DEF) FAMILY_SPEF=$(FAMILY_SPEF) FAMILY_LIMIT=$(FAMILY_LIMIT) \
+	  FAMILY_SDC=constraints/$(DESIGN_NAME)_func.sdc FAMILY_REPORT=$(FAMILY_REPORT) \
+	  $(OPENROAD_RUN) scripts/path_families.tcl > $(FLOW_DIR)/logs/path_families.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/path_families.log; exit 1; }
+	@cat $(FAMILY_REPORT)
+
 PICTURES := $(FLOW_DIR)/pictures/power_grid.png $(FLOW_DIR)/pictures/detail_place.png \
             $(FLOW_DIR)/pictures/finish.png $(FLOW_DIR)/pictures/trunk.png
 
