@@ -161,6 +161,9 @@ export SPARE_PREFIX      := spare
 export SPARE_REGIONS     := iw sg fft pi in out
 export SPARE_UNGATED     := seq
 export SPARE_GROUP_CELLS := 1000
+# The 85 MHz grade keeps release 1.2's 43 groups (559 spares), region by
+# region, whatever the repairs add to the regions.
+export SPARE_GROUPS      := iw:4 sg:3 fft:23 pi:7 in:2 out:1 seq:3
 export SPARE_MIX         := sky130_fd_sc_hd__nand2_2:2 sky130_fd_sc_hd__nor2_2:2 sky130_fd_sc_hd__inv_2:2 \
                             sky130_fd_sc_hd__a21oi_2:1 sky130_fd_sc_hd__o21ai_2:1 sky130_fd_sc_hd__xor2_2:1 \
                             sky130_fd_sc_hd__mux2_2:1 sky130_fd_sc_hd__dfrtp_2:2

@@ -177,6 +177,14 @@ proc add_group {area index x y} {
 
 set lines [list [format "%-10s %8s %8s %8s" area cells groups spares]]
 set total_cells  0
+# Groups fixed by area (NAME:GROUPS) keep a released layout's spares.
+set fixed_groups [dict create]
+if {[info exists ::env(SPARE_GROUPS)]} {
+    foreach entry $::env(SPARE_GROUPS) {
+        dict set fixed_groups {*}[split $entry :]
+    }
+}
+
 set total_groups 0
 set total_spares 0
 foreach area [concat $::env(SPARE_REGIONS) $::env(SPARE_UNGATED)] {
@@ -185,6 +193,9 @@ foreach area [concat $::env(SPARE_REGIONS) $::env(SPARE_UNGATED)] {
         error "area $area holds no placed cell"
     }
     set groups [expr {max(1, round([llength $members] / double($::env(SPARE_GROUP_CELLS))))}]
+    if {[dict exists $fixed_groups $area]} {
+        set groups [dict get $fixed_groups $area]
+    }
     set spares 0
     set index 0
     foreach point [group_points $members $groups] {
