@@ -147,6 +147,22 @@ foreach entry $::env(TRUNK_DOMAIN_MUXES) {
     [$mux findITerm A1] connect $net
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $scan_net
+
+    # A far root gets a repeater half way. The output root's 1.8 mm of
+    # wire with its antenna diodes took 0.90 ns to switch at ss, over the
+    # 0.75 ns limit.
+    lassign $best - mux_x mux_y
+    set reach [expr {abs($mux_x - $scan_x) + abs($mux_y - $scan_y)}]
+    if {$reach > $::env(TRUNK_SCAN_REACH)} {
+        set repeater [new_cell $::env(TRUNK_SCAN_BUFFER) $wrapper.scan_repeater]
+        place_at $repeater [expr {($scan_x + $mux_x) / 2}] [expr {($scan_y + $mux_y) / 2}]
+        set far_net [odb::dbNet_create $block ${wrapper}_scan_far]
+        $far_net setSigType CLOCK
+        [$mux findITerm A1] disconnect
+        [$mux findITerm A1] connect $far_net
+        [$repeater findITerm X] connect $far_net
+        [$repeater findITerm A] connect $net
+    }
 }
 
 foreach group [$block getGroups] {

@@ -210,6 +210,7 @@ export TRUNK_PADS      := sky130_fd_sc_hd__clkbuf_4:0.25
 export TRUNK_DOMAIN_MUXES := u_mux_in:in u_mux_out:out
 export TRUNK_SCAN_BUFFER  := sky130_fd_sc_hd__clkbuf_8
 export TRUNK_PORT_REACH   := 100
+export TRUNK_SCAN_REACH   := 1000
 
 # ----------------------------------------------------------------------------
 # Clock trees
