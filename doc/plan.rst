@@ -623,3 +623,143 @@ commit, so eco/ holds no patch and make builds no ECO, while its scripts stay
 for the next change. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit, and CI runs the coverage
 check as well.
+
+9 Speed grade at 85 MHz
+=======================
+
+9.1 Targets
+-----------
+
+Release 2.0 is the block with clk_core at 85 MHz (11.765 ns, 0.353 ns of setup
+uncertainty), so that it carries seven 10 kHz channels: 70,000 frames a second
+at 1,200 cycles a frame need 84.0 MHz. Its function is that of release 1.3.
+clk_in, clk_out, scan_clk, the port budgets, the corners and every other
+target of sections 5 and 6 stay as they are, and the block keeps release 1.2's
+outline (core height 1,011.84 um), macro row, trunk route, stream, clock, reset
+and test pins and its 43 spare groups (559 cells) by region. Every
+set_max_delay of the func, shift and flow constraints is 11.5 ns, and every
+net is held to a 0.75 ns transition in every mode.
+
+9.2 Budget
+----------
+
+A full-cycle path loses 1.568 ns of period and gains 0.047 ns of uncertainty
+at 85 MHz, so one with slack S at 75 MHz has about S - 1.52 ns. The endpoint
+families of clk_core under +1.6 ns at ss in release 1.2 are listed below, from
+release 1.2's layout rebuilt with sign-off's slow-corner parasitics (run 33,
+whose sign-off slack equals run 25's). A family is the set of endpoints with
+the same launching and capturing unit; the stages are the cells on the
+deepest endpoint's worst path. Every family is a full-cycle path.
+
+=========================================== ============ ===== ===== ======= ========
+Family (launch to capture)                  Region       Ends  Cells Slack   At 85 MHz
+=========================================== ============ ===== ===== ======= ========
+FFT last stage to power lane                fft to pi    18    21    +0.424  -1.10
+grid bank ports to FFT stage                sg to fft    15    26    +0.531  -0.99
+grid bank 3 read data to FFT stage          row to fft   14    25    +0.539  -0.98
+FFT stage to eighth-turn multiplier         fft          24    27    +0.639  -0.88
+FFT stage to FFT stage                      fft          75    24    +0.669  -0.85
+FFT stage to general multiplier             fft          16    20    +0.721  -0.80
+inside the general multiplier               fft          172   33    +0.723  -0.80
+position unit                               iw           20    20    +0.772  -0.75
+FFT path control to FFT stage               fft          14    23    +0.888  -0.63
+inside the eighth-turn multiplier           fft          8     34    +1.058  -0.46
+table to position multiplier                row to iw    5     24    +1.165  -0.36
+power lane                                  pi           5     32    +1.209  -0.31
+scatter lane                                sg           23    24    +1.240  -0.28
+image bank 1 read data to power lane        row to pi    1     29    +1.311  -0.21
+grid bank 3 read data to scatter lane       row to sg    3     24    +1.511  -0.01
+=========================================== ============ ===== ===== ======= ========
+
+At 75 MHz none of these paths was worked on by the repairs, since all met the
+period with margin. A trial of release 1.3's RTL with the grade's constraints
+through placement, global and detailed routing (run 34) showed that the
+repairs close every family at 85 MHz. Its sign-off timing at ss gave +0.447 ns
+of setup slack and +0.084 ns of hold slack at ff. The worst families of that
+trial are listed below.
+
+=========================================== ============ ===== ===== =======
+Family (launch to capture)                  Region       Ends  Cells Slack
+=========================================== ============ ===== ===== =======
+image bank 1 read data to power lane        row to pi    7     26    +0.447
+FFT stage to FFT stage                      fft          92    27    +0.755
+inside the general multiplier               fft          210   37    +0.928
+inside the eighth-turn multiplier           fft          20    32    +0.955
+power lane                                  pi           8     31    +0.971
+FFT last stage to power lane                fft to pi    24    23    +1.180
+=========================================== ============ ===== ===== =======
+
+The planned pipeline changes are therefore left out: the FFT's output
+registers keep their size, the power accumulator's input gets no register
+stage, and neither the FFT, its route through the grid bank ports nor the
+scatter's issue gets a stage. The frame's latencies, the sequencer's regional
+enables and the pass control stay as in sections 3 and 5.2. The trial failed
+only the 0.75 ns slew limit, on 35 pins. Two layout changes mend it: the
+antenna repairs add diodes alone, since the load gates that they used to add
+put up to 40 fF on weak drivers, and a scan clock root more than 1,000 um from
+the scan_clk pin gets a repeater half way.
+
+9.3 Output buffering
+--------------------
+
+At 85 MHz the output link takes 85 / 62.5 = 1.36 core cycles a word, against
+1.2 at 75 MHz, so a readout of 1,025 words takes at least 1,394 cycles. The
+next integration's first frame reaches the grid cell that gives pixel 953
+about 1,112 cycles after the readout starts, and the readout has read that
+pixel once (954 - D) x 1.36 cycles have passed with a FIFO of D words. The
+column pass then runs without a hold if D is at least 137. The 48-word FIFO
+serves up to about 76.7 MHz. The workload's longest frame at 85 MHz is given
+below for several depths (run 35).
+
+================ ========================
+FIFO depth       Longest frame (cycles)
+================ ========================
+48               1,284
+128              1,176
+144              1,168
+160              1,158
+192              1,143
+================ ========================
+
+Three ways were weighed. A deeper FIFO of scan flops keeps the block's test as
+it is and costs three more chains, and so three more scan pin pairs. The same
+storage off the chains saves about 6 um2 a bit and the new pins, but its
+5,120 bits and their read multiplexer, about a quarter of the block's cells,
+would be left to a functional test, for which the stream can't set the data.
+A readout scheme without a buffer is not possible, since the last frame's
+column pass reads and writes each image bank in nearly every cycle, and the
+next first frame writes two pixels a cycle while the link drains 0.74.
+
+The output FIFO is therefore 160 words deep, all on the scan chains. The 23
+words above 137 let out_ready stall for about 370 ns in a readout without
+lengthening the frame. The synthesized netlist grows by 10,140 cells, 3,600
+registers and 128,900 um2 (23% of its logic area), nearly all in the FIFO and
+the output port's read multiplexer.
+
+9.4 Scan chains
+---------------
+
+The block has 15 chains of at most 1,000 flops: two on clk_in, one on clk_out
+and twelve on clk_core. Pairs 0 to 11 stay where release 1.2 has them, and the
+three new pairs stand between them, each next to the slice of core flops that
+its chain takes. The chains are cut along the band by location and each takes
+the nearest free pair, so chain and port indices no longer run together. The
+Integration notes list each chain with its port.
+
+9.5 Scatter loop and readout
+----------------------------
+
+The scatter loop is unchanged: a grid read is registered as it arrives, added
+and forwarded to the next antenna one cycle later, and an update takes four
+cycles from issue to bank write. No register stands on its read or write route
+through the grid bank ports. The readout starts, as before, after the last
+power write of an integration's last frame, and its FIFO writes fall in the
+readout phase, while the pi gate is open.
+
+9.6 Cell count
+--------------
+
+The grade's synthesis counts 51,186 cells and 12,366 registers, against
+41,046 and 8,766 with the 48-word FIFO and 38,000 in the estimate of section 1.
+The output FIFO and port take 14,388 of them, against 4,592 with 48 words.
+
