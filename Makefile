@@ -95,9 +95,12 @@ previous_detail_place := $(call stage_def,scan_stitch)
 
 LAYOUT_COMMON := flow/common.tcl tools/tools.mk $(PLACE_SDC) $(SRAM_VIEWS)
 
+# The floorplan also reads the record of the pins' places.
+extra_floorplan := $(FP_PIN_PLACES)
+
 # $(1) stage
 define layout_stage
-$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(LAYOUT_COMMON),KIT_% FP_% PDN_% SCAN_% PLACE_% SPARE_% DESIGN_NAME))
+$$(eval $$(call checksum,$(1),$$(previous_$(1)) flow/$(1).tcl $$(extra_$(1)) $$(LAYOUT_COMMON),KIT_% FP_% PDN_% SCAN_% PLACE_% SPARE_% DESIGN_NAME))
 
 $(call stage_def,$(1)): $(FLOW_DIR)/$(1).sum
 	STAGE=$(1) IN_FILE=$$(previous_$(1)) OUT_DEF=$$@.tmp \

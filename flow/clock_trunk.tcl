@@ -68,6 +68,18 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A tap whose place TRUNK_TAP_X gives (NAME:X) keeps it. Elsewhere a tap
+# stands over the middle of its registers.
+proc tap_x {name iterms} {
+    foreach entry $::env(TRUNK_TAP_X) {
+        lassign [split $entry :] tap x
+        if {$tap eq $name} {
+            return $x
+        }
+    }
+    return [lindex [centroid $iterms] 0]
+}
+
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -192,14 +204,14 @@ $root_net setSigType CLOCK
 # Regional gates
 # ----------------------------------------------------------------------------
 
-# Each gate stands on the track over the middle of its registers, and
+# Each gate stands on the track at its tap's place (tap_x), and
 # drives one large buffer beside it, on which the region's tree is built.
 set taps [dict create]
 set gate_cells [lmap wrapper $::env(TRUNK_GATES) {string cat $wrapper .u_cell}]
 foreach wrapper $::env(TRUNK_GATES) {
     set gate  [$block findInst $wrapper.u_cell]
     set gated [loads [[$gate findITerm GCLK] getNet]]
-    set x     [lindex [centroid $gated] 0]
+    set x     [tap_x [string map {u_gate_ ""} $wrapper] $gated]
     place_at $gate $x $trunk_y
     [$gate findITerm CLK] disconnect
 
@@ -260,7 +272,7 @@ foreach wrapper $::env(TRUNK_GATES) {
 # Ungated taps
 # ----------------------------------------------------------------------------
 
-# Each tap buffer stands on the track over the middle of its registers.
+# Each tap buffer stands on the track at its tap's place (tap_x).
 set remaining {}
 foreach iterm $sinks {
     if {[[$iterm getInst] getName] ni $gate_cells} {
@@ -283,7 +295,7 @@ foreach entry $::env(TRUNK_UNGATED) {
         error "the ungated tap $name takes no register of the core root"
     }
 
-    set x   [lindex [centroid $own] 0]
+    set x   [tap_x $name $own]
     set tap [new_cell $::env(TRUNK_TAP) u_mux_core.tap_$name]
     place_at $tap $x $trunk_y
     set net [odb::dbNet_create $block clk_core_$name]

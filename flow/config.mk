@@ -57,6 +57,10 @@ export KIT_DONT_USE   := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* 
 export SYNTH_SDC      := constraints/sardinella_epic_func.sdc
 export SYNTH_CLOCK_CELLS := u_mux_*/u_cell u_gate_*/u_cell
 
+# Memories are built from registers up to this many bits: the output FIFO's
+# 160 words of 32 bits are the largest.
+export SYNTH_MEMORY_MAX_BITS := 5120
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -82,13 +86,19 @@ export FP_MACRO_TOP_GRID   := 6.9
 export FP_MACRO_TOP_OFFSET := 0.8
 
 # Regions: members by instance path, where NAME:CLOCK takes only the part
-# of a unit on that clock, and the macros that each region spans. Each SRAM
+# of a unit on that clock and NAME@CLOCK the unit's logic that reads that
+# clock's registers, and the macros that each region spans. Each SRAM
 # wrapper also gets a read band over its macro's read pins. Heights and
-# widths of the bands and pockets are in um.
+# widths of the bands and pockets are in um. The output FIFO's read
+# multiplexer, part of which synthesis puts into the output port, stays in
+# pi with the 5,120 bits that it reads, so that 32 nets and not thousands
+# enter the out pocket: with the multiplexer inside, global routing
+# overflowed round the pocket (run 38).
 export FP_REGION_IW    := u_input_fifo.*:clk_core u_parser.* u_position.* u_gate_iw.*
 export FP_REGION_SG    := u_scatter.* u_grid_ports.* u_gate_sg.*
 export FP_REGION_FFT   := u_fft.* u_gate_fft.*
-export FP_REGION_PI    := u_power.* u_readout.* u_output_fifo.*:clk_core u_gate_pi.*
+export FP_REGION_PI    := u_power.* u_readout.* u_output_fifo.*:clk_core u_output_fifo.*@clk_core \
+                         u_output_port.*@clk_core u_gate_pi.*
 export FP_REGION_IN    := u_input_fifo.*:clk_in u_rst_in.*
 export FP_REGION_OUT   := u_output_port.* u_output_fifo.*:clk_out u_rst_out.*
 export FP_IW_SPAN      := u_table
@@ -107,6 +117,14 @@ export FP_OUT_SPAN     := 260
 # the north edge, scan pairs spread along the north edge.
 export FP_PIN_LAYER    := met2
 export FP_CENTRE_SPAN  := 40
+
+# The stream, clock and test pins keep the places that this file records.
+export FP_PIN_PLACES   := flow/pin_places.txt
+
+# Scan pairs 0 to 11 stay where the block's twelve chains had them, spread
+# evenly in FP_SCAN_SPREAD steps, and the grade's three more stand east of
+# pair 11.
+export FP_SCAN_SPREAD  := 12
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -184,6 +202,10 @@ export TRUNK_DRIVER    := sky130_fd_sc_hd__clkinv_16
 export TRUNK_ARMS      := east:pi,output:2:mux west:fft,sg:1 far_west:iw,input:3 seq:sequencer:3
 export TRUNK_LAYERS    := met5
 export TRUNK_GATES     := u_gate_iw u_gate_sg u_gate_fft u_gate_pi
+# The grade's taps keep release 1.2's places, so that the trunk and its
+# route stay as released while the regions' registers move.
+export TRUNK_TAP_X     := iw:409.86 sg:1519.38 fft:1882.78 pi:3258.18 input:517.50 \
+                          output:2900.76 sequencer:1129.76
 export TRUNK_REGION_DRIVER := sky130_fd_sc_hd__clkinv_16
 # The ECO stage may make a region's driver smaller, in this order, to
 # balance a region that is early by less than one balance stage.

@@ -237,7 +237,19 @@ foreach name {iw sg fft pi in out} {
 
 # Members by instance path. A unit written as NAME:CLOCK joins with its part
 # on that clock only: its registers there and the logic that feeds them alone.
+# NAME@CLOCK takes the unit's logic that reads registers on that clock, which
+# for a crossing stays with the registers that launch it.
 proc unit_members {block entry} {
+    if {[string first @ $entry] >= 0} {
+        lassign [split $entry @] pattern clock
+        set launching {}
+        foreach inst [$block getInsts] {
+            if {[is_register $inst] && [clock_port [clock_iterm $inst]] eq $clock} {
+                lappend launching $inst
+            }
+        }
+        return [fanout_cells $launching $pattern]
+    }
     lassign [split $entry :] pattern clock
     set cells {}
     foreach inst [$block getInsts] {
@@ -269,6 +281,37 @@ proc unit_members {block entry} {
         }
     }
     return $members
+}
+
+# The logic cells within a unit that the given registers' outputs reach
+# before the next register.
+proc fanout_cells {registers pattern} {
+    set found [dict create]
+    set queue {}
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set name [$inst getName]
+            if {[dict exists $found $name] || ![string match $pattern $name] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
+            dict set found $name $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
 }
 
 # The logic cells within a unit that feed the given registers' data pins.
@@ -365,23 +408,93 @@ foreach ports [list $in_ports $centre_ports $out_ports] {
     set_io_pin_constraint -pin_names $names -group -order
 }
 
-# Scan pairs are spread along the north edge east of the input pins, clear
-# of the centre group, so that each chain can start and end near its pins.
-# Chain 0 is the westmost pair.
+# The stream, clock and test pins stand where FP_PIN_PLACES records them,
+# to the database unit: the pin placer goes by a trial placement of the
+# whole netlist, so that any change of the netlist would move them. They
+# are fixed until the placer has placed any port that the record lacks,
+# and then placed, as the placer leaves its own.
+set tech     [[ord::get_db] getTech]
+set recorded {}
+set channel  [open $::env(FP_PIN_PLACES)]
+set number   0
+foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 6} {
+        error "$::env(FP_PIN_PLACES):$number: [llength $line] words, not port, layer and box"
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "$::env(FP_PIN_PLACES):$number: $name is no port of the design"
+    }
+    if {[string match scan_in\[* $name] || [string match scan_out\[* $name]} {
+        error "$::env(FP_PIN_PLACES):$number: the scan pairs are placed by rule, not by the record"
+    }
+    if {[llength [$bterm getBPins]]} {
+        error "$::env(FP_PIN_PLACES):$number: $name has a pin already"
+    }
+    set pin_layer [$tech findLayer $layer_name]
+    if {$pin_layer eq "NULL"} {
+        error "$::env(FP_PIN_PLACES):$number: no layer $layer_name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $pin_layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus FIRM
+    lappend recorded $bpin
+}
+close $channel
+
+# Scan pairs stand along the north edge east of the input pins, clear of
+# the centre group, so that each chain can start and end near its pins. The
+# first FP_SCAN_SPREAD pairs are spread evenly, pair 0 westmost, where the
+# block's twelve chains have always had them. The pairs added later stand
+# evenly between the last of them and the east end, so that both buses stay
+# in index order. The stitch gives the chains the pairs west to east.
 set scan_x0 [expr {$iw_x1 + 20}]
 set scan_x1 [expr {$core_x1 - 20}]
 set chains  [llength [get_ports {scan_in[*]}]]
-set step    [expr {($scan_x1 - $scan_x0) / $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
+set spread  $::env(FP_SCAN_SPREAD)
+if {[llength [get_ports {scan_out[*]}]] != $chains} {
+    error "the design has $chains scan inputs and [llength [get_ports {scan_out[*]}]] scan outputs"
+}
+if {$spread > $chains} {
+    error "FP_SCAN_SPREAD ($spread) is more than the design's $chains scan pairs"
+}
+set step    [expr {($scan_x1 - $scan_x0) / $spread}]
+set pair_x  [dict create]
+for {set chain 0} {$chain < $spread} {incr chain} {
     set x [expr {$scan_x0 + ($chain + 0.5) * $step}]
     if {abs($x - $centre) < $span + 10} {
         set x [expr {$x < $centre ? $centre - $span - 10 : $centre + $span + 10}]
     }
+    dict set pair_x $chain $x
+}
+set last_x [dict get $pair_x [expr {$spread - 1}]]
+set added  [expr {$chains - $spread}]
+for {set chain $spread} {$chain < $chains} {incr chain} {
+    dict set pair_x $chain [expr {$last_x + ($chain - $spread + 1) * ($scan_x1 - $last_x) / ($added + 1)}]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set x [dict get $pair_x $chain]
     place_pin -pin_name scan_in\[$chain\]  -layer $layer -location [list [expr {$x - 2}] $die_y1] -force_to_die_boundary
     place_pin -pin_name scan_out\[$chain\] -layer $layer -location [list [expr {$x + 2}] $die_y1] -force_to_die_boundary
 }
 
-place_pins -hor_layers met3 -ver_layers $layer
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]] && [$bterm getSigType] ni {POWER GROUND}} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    puts "[llength $unplaced] ports that $::env(FP_PIN_PLACES) lacks go to the pin placer: [lrange [lsort -dictionary $unplaced] 0 9]"
+    place_pins -hor_layers met3 -ver_layers $layer
+}
+foreach bpin $recorded {
+    $bpin setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Record and save

@@ -93,8 +93,9 @@ dict for {port flops} $domains {
             lappend order {*}[lmap item $items {lindex $item 0}]
             set eastward [expr {!$eastward}]
         }
-        set mean [expr {[tcl::mathop::+ {*}[lmap item $slice {lindex $item 1}]] / double([llength $slice])}]
-        lappend chains [list $mean $port $order]
+        set xs   [lmap item $slice {lindex $item 1}]
+        set mean [expr {[tcl::mathop::+ {*}$xs] / double([llength $slice])}]
+        lappend chains [list $mean $port $order [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
     }
 }
 
@@ -129,8 +130,10 @@ proc arrange {order} {
 # Stitch
 # ----------------------------------------------------------------------------
 
-# Chains are numbered west to east and take the scan pins in the same order.
-# Each scan port gets a buffer of its own at the pin.
+# Chains are numbered west to east by the mean x of their slice, and the
+# scan pairs by the x of their input pin, which need not follow the pins'
+# indices: chain N takes the Nth pair from the west, the one nearest its
+# slice in that order. Each scan port gets a buffer of its own at the pin.
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set gate_master   [$db findMaster $::env(SCAN_OUT_GATE)]
 
@@ -161,13 +164,21 @@ set pins [lsort -real -index 0 [lmap port [get_ports {scan_in[*]}] {
     set bterm [$block findBTerm [get_full_name $port]]
     list [um [lindex [centre $bterm] 0]] $bterm
 }]]
+if {[llength $pins] != [llength $chains]} {
+    error "[llength $chains] chains for [llength $pins] scan pairs"
+}
 
-set lines [list [format "%-14s %-9s %6s  %s" chain domain flops "last flop"]]
+set lines [list [format "%5s  %-13s %-14s %8s %8s %8s %8s  %-9s %6s  %s" \
+    chain "scan input" "scan output" "pin x" "slice x0" "mean x" "slice x1" domain flops "last flop"]]
+set number 0
 foreach chain [lsort -real -index 0 $chains] pin $pins {
-    lassign $chain mean port order
+    lassign $chain mean port order slice_x0 slice_x1
     set order    [arrange $order]
     set scan_in  [lindex $pin 1]
     set scan_out [$block findBTerm [string map {scan_in scan_out} [$scan_in getName]]]
+    if {$scan_out eq "NULL"} {
+        error "[$scan_in getName] has no scan output of the same index"
+    }
     set in_name  [plain_name [$scan_in getName]]
     set out_name [plain_name [$scan_out getName]]
 
@@ -210,7 +221,10 @@ foreach chain [lsort -real -index 0 $chains] pin $pins {
     [$buffer findITerm X] connect $out_net
     $scan_out connect $out_net
 
-    lappend lines [format "%-14s %-9s %6d  %s" [$scan_in getName] $port [llength $order] [[lindex $order end] getName]]
+    lappend lines [format "%5d  %-13s %-14s %8.1f %8.1f %8.1f %8.1f  %-9s %6d  %s" \
+        $number [$scan_in getName] [$scan_out getName] [lindex $pin 0] \
+        [um $slice_x0] [um $mean] [um $slice_x1] $port [llength $order] [[lindex $order end] getName]]
+    incr number
 }
 write_report scan_chains.txt [join $lines \n]
 

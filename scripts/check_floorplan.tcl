@@ -184,6 +184,33 @@ foreach bterm [$block getBTerms] {
     expect {$placed} "pin $name belongs to no pin group"
 }
 
+# Each pin that FP_PIN_PLACES records stands on its layer with the box
+# recorded, to the database unit.
+set channel [open $::env(FP_PIN_PLACES)]
+set recorded 0
+set moved {}
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer_name x0 y0 x1 y1
+    incr recorded
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        lappend moved "$name (no pin)"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set wanted [list $layer_name {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+    if {$found ne $wanted} {
+        lappend moved [format "%s (%s %.3f %.3f %.3f %.3f, recorded %s)" $name [lindex $found 0] \
+            {*}[lmap value [lrange $found 1 end] {um $value}] [lrange $line 1 end]]
+    }
+}
+close $channel
+expect {$recorded > 0} "$::env(FP_PIN_PLACES) records no pin"
+expect {![llength $moved]} "[llength $moved] of $recorded pins off their place in $::env(FP_PIN_PLACES), first [lrange $moved 0 2]"
+
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
@@ -197,6 +224,7 @@ set buses {
     scan_in   north
     scan_out  north
 }
+
 foreach {bus side} $buses {
     set bits {}
     foreach bterm [$block getBTerms] {
@@ -230,6 +258,27 @@ foreach {bus side} $buses {
     }
     puts [format "bus %-10s %3d bits on the %s edge, bit %d at x %.2f, bit %d at x %.2f" $bus [llength $bits] $side \
         {*}[lindex $bits 0] {*}[lindex $bits end]]
+}
+
+# Each scan pair together: scan_out[N] is the next scan pin east of
+# scan_in[N]. No scan pin stands within the centre group's stretch.
+set scan_pins {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName]] || ![llength [$bterm getBPins]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    lappend scan_pins [list [$bterm getName] $x]
+    expect {abs($x - $centre) > $span} \
+        [format "scan pin %s at x %.2f stands among the centre group, %.0f to %.0f" [$bterm getName] $x [expr {$centre - $span}] [expr {$centre + $span}]]
+}
+set scan_pins [lsort -real -index 1 $scan_pins]
+for {set index 0} {$index < [llength $scan_pins]} {incr index} {
+    set name [lindex $scan_pins $index 0]
+    if {![regexp {^scan_in\[(\d+)\]$} $name -> bit]} continue
+    set next [lindex $scan_pins [expr {$index + 1}] 0]
+    expect {$next eq "scan_out\[$bit\]"} \
+        [format "%s at x %.2f is followed to the east by %s, not scan_out\[%d\]" $name [lindex $scan_pins $index 1] \
+            [expr {$next eq "" ? "no scan pin" : $next}] $bit]
 }
 
 # ----------------------------------------------------------------------------

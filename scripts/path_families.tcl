@@ -63,7 +63,7 @@ proc unit_of {pin} {
 set region_patterns {}
 foreach name {iw sg fft pi in out} {
     foreach member $::env(FP_REGION_[string toupper $name]) {
-        lappend region_patterns [lindex [split $member :] 0] $name
+        lappend region_patterns [lindex [split $member :@] 0] $name
     }
 }
 

@@ -25,7 +25,6 @@ module sardinella_reset_known_tb;
     logic        in_ready;
     logic        out_valid;
     logic [31:0] out_data;
-    logic [11:0] scan_out;
 
     sardinella_epic dut (
         .clk_core   (clk_core),
@@ -44,8 +43,8 @@ module sardinella_reset_known_tb;
         .scan_clk   (1'b0),
         .test_mode  (1'b0),
         .scan_en    (1'b0),
-        .scan_in    (12'd0),
-        .scan_out   (scan_out)
+        .scan_in    ('0),
+        .scan_out   ()
     );
 
     always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
@@ -58,7 +57,8 @@ module sardinella_reset_known_tb;
 
     // From the assertion of the resets on, every control output is sampled
     // at each falling edge of its own clock, and scan_out at both stream
-    // clocks.
+    // clocks. scan_out is read at the block's own port, every bit of it
+    // whatever the number of chains.
     bit checking = 1'b0;
     int unknown_in_ready  = 0;
     int unknown_out_valid = 0;
@@ -79,9 +79,9 @@ module sardinella_reset_known_tb;
     end
 
     always @(negedge clk_in or negedge clk_out) begin
-        if (checking && $isunknown(scan_out)) begin
+        if (checking && $isunknown(dut.scan_out)) begin
             unknown_scan_out++;
-            if (unknown_scan_out <= 3) $error("scan_out is %b at %0.1f ns", scan_out, $realtime);
+            if (unknown_scan_out <= 3) $error("scan_out is %b at %0.1f ns", dut.scan_out, $realtime);
         end
     end
 

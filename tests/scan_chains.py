@@ -202,6 +202,22 @@ class Netlist:
 # Trace
 # ----------------------------------------------------------------------------
 
+def scan_port_width(netlist):
+    """The width of scan_in and scan_out, one chain a bit, each a bus from
+    bit 0."""
+    widths = {}
+    for name, direction in (("scan_in", "input"), ("scan_out", "output")):
+        if name not in netlist.ports:
+            raise NetlistError(f"the netlist has no port {name}")
+        found, width = netlist.ports[name]
+        if found != direction or width is None or min(width) != 0:
+            raise NetlistError(f"{name} is not an {direction} bus from bit 0")
+        widths[name] = max(width) + 1
+    if widths["scan_in"] != widths["scan_out"]:
+        raise NetlistError(f"scan_in is {widths['scan_in']} bits wide and scan_out {widths['scan_out']}")
+    return widths["scan_in"]
+
+
 def reference(net):
     """A hierarchical reference to a net of the instance dut."""
     return f"dut.{net} " if net.startswith("\\") else f"dut.{net}"
@@ -343,7 +359,8 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--chains", type=int, required=True,
+                        help="chains that the settings ask for, which must be the scan ports' width")
     parser.add_argument("--include", required=True, help="SystemVerilog include for the testbench")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -351,7 +368,10 @@ def main():
     try:
         cells = read_liberty(arguments.liberty)
         netlist = Netlist(arguments.netlist)
-        chains, scan_flops, async_nets = trace(netlist, cells, arguments.chains)
+        chain_count = scan_port_width(netlist)
+        if chain_count != arguments.chains:
+            raise NetlistError(f"the scan ports are {chain_count} bits wide, the settings ask for {arguments.chains} chains")
+        chains, scan_flops, async_nets = trace(netlist, cells, chain_count)
     except (NetlistError, IndexError, ValueError) as error:
         print(f"FAIL  {error}")
         return 1

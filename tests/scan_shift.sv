@@ -16,11 +16,12 @@ module sardinella_scan_shift_tb;
     // Block under test
     // ------------------------------------------------------------------------
 
-    logic        scan_clk  = 1'b0;
-    logic        test_mode = 1'b1;
-    logic        scan_en   = 1'b1;
-    logic [11:0] scan_in   = '0;
-    logic [11:0] scan_out;
+    // The scan ports carry one chain a bit, as wide as the trace found them.
+    logic              scan_clk  = 1'b0;
+    logic              test_mode = 1'b1;
+    logic              scan_en   = 1'b1;
+    logic [CHAINS-1:0] scan_in   = '0;
+    logic [CHAINS-1:0] scan_out;
     logic        in_ready;
     logic        out_valid;
     logic [31:0] out_data;

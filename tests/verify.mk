@@ -72,7 +72,9 @@ equiv_case:
 # Scan shift
 # ----------------------------------------------------------------------------
 
-# Chain lengths and the set and reset nets come from the netlist itself.
+# Chain lengths and the set and reset nets come from the netlist itself,
+# and the number of chains from the width of its scan ports, which must
+# match SCAN_CHAINS. The summary shows a line for each chain.
 # $(1) netlist, $(2) output folder
 define scan_shift_run
 	@mkdir -p $(2)
@@ -81,7 +83,7 @@ define scan_shift_run
 	$(SIM_RUN) $(SIM_INCLUDE)$(2) $(SIM_TOP) sardinella_scan_shift_tb \
 	  tests/scan_shift.sv $(1) $(SIM_MACROS) $(SIM_CELLS) > $(2)/sim.log 2>&1 \
 	  || { grep -v -i warning $(2)/sim.log | tail -30; exit 1; }
-	@grep -v -i warning $(2)/sim.log | tail -16
+	@grep -v -i warning $(2)/sim.log | tail -n $$(($(SCAN_CHAINS) + 4))
 endef
 
 scan_shift: $(NETLIST)
