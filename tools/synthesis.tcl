@@ -21,6 +21,10 @@ set_dont_use $::env(KIT_DONT_USE)
 
 read_rtl -top $top {*}$::env(RTL_FILES)
 
+# Memories are built from registers up to the settings' size, above the
+# tool's own limit of 4096 bits.
+set_memory_limit $::env(SYNTH_MEMORY_MAX_BITS)
+
 # Registers keep their source names and are never joined, so that the
 # register-level checks against the RTL can pair them.
 set_register_policy keep
