@@ -28,7 +28,7 @@ port list is given in the table below.
 ============ ===== ===== ========= ==============================================
 Port         Dir   Width Clock     Function
 ============ ===== ===== ========= ==============================================
-clk_core     in    1               core clock, 75 MHz
+clk_core     in    1               core clock, 85 MHz
 rst_core_n   in    1     async     core reset, active low
 clk_in       in    1               input clock, 51.2 MHz
 rst_in_n     in    1     async     input-side reset, active low
@@ -44,12 +44,14 @@ out_data     out   32    clk_out   image header and pixel words
 scan_clk     in    1               scan shift clock, 20 MHz
 test_mode    in    1     static    selects scan_clk at all three clock roots
 scan_en      in    1     scan_clk  shift enable, opens every clock gate
-scan_in      in    12    scan_clk  scan chain inputs
-scan_out     out   12    scan_clk  scan chain outputs
+scan_in      in    15    scan_clk  scan chain inputs
+scan_out     out   15    scan_clk  scan chain outputs
 ============ ===== ===== ========= ==============================================
 
-The three functional clocks are asynchronous to each other. In functional
-operation test_mode and scan_en are held low. scan_out is low in the RTL and
+The three functional clocks are asynchronous to each other. The table gives
+release 2.0, the 85 MHz speed grade. Releases 1.0 to 1.3 run clk_core at
+75 MHz and have 12 scan chains, and their other ports are those above. In
+functional operation test_mode and scan_en are held low. scan_out is low in the RTL and
 carries the chain outputs once the chains are stitched in the layout.
 
 Both streams follow the usual valid/ready rules. A word or beat transfers on a

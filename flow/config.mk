@@ -147,7 +147,7 @@ export PDN_TRUNK_HEIGHT := 270
 
 # Chains are ordered by location in rows of SCAN_ROW_HEIGHT um, and never
 # end on a flop named like SCAN_FIRST_STAGE (a synchronizer's first stage).
-export SCAN_CHAINS      := 12
+export SCAN_CHAINS      := 15
 export SCAN_MAX_LENGTH  := 1000
 export SCAN_FIRST_STAGE := *stage1_q*
 export SCAN_ROW_HEIGHT  := 20

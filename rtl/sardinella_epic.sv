@@ -24,8 +24,8 @@ module sardinella_epic #(
     input  logic        scan_clk,
     input  logic        test_mode,
     input  logic        scan_en,
-    input  logic [11:0] scan_in,
-    output logic [11:0] scan_out
+    input  logic [14:0] scan_in,
+    output logic [14:0] scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -502,7 +502,7 @@ module sardinella_epic #(
 
     sardinella_async_fifo #(
         .WIDTH (32),
-        .DEPTH (48)
+        .DEPTH (160)
     ) u_output_fifo (
         .wr_clk      (clk_pi),
         .wr_sync_clk (clk_core_root),
