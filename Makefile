@@ -341,6 +341,26 @@ views_check_cases:
 # Pictures and checks
 # ----------------------------------------------------------------------------
 
+# The abstract against a released one: outline, obstructions and every
+# released pin unchanged, new pins listed. LEF_RELEASED names the released
+# abstract, from a build of that release's commit.
+LEF_RELEASED ?=
+
+.PHONY: lef_compare lef_compare_cases
+lef_compare: $(FLOW_DIR)/final/$(DESIGN_NAME).lef
+	@test -n "$(LEF_RELEASED)" || { echo "lef_compare: LEF_RELEASED names no released abstract"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_RELEASED) $<
+
+# Each case edits the abstract and must fail the comparison.
+lef_compare_cases: $(FLOW_DIR)/final/$(DESIGN_NAME).lef
+	@for case in tests/cases/lef_compare/*.sed; do \
+	  sed -f $$case $< > $(FLOW_DIR)/lef_case.lef; \
+	  if cmp -s $< $(FLOW_DIR)/lef_case.lef; then echo "$$case: the edit changed nothing"; exit 1; fi; \
+	  if python3 scripts/lef_compare.py $< $(FLOW_DIR)/lef_case.lef > $(FLOW_DIR)/lef_case.txt; then \
+	    echo "$$case: the comparison passed an edited abstract"; exit 1; fi; \
+	  echo "$$case: failed as it must"; \
+	done
+
 # The core clock budget of the specification, section by section, from the
 # slow corner's Liberty.
 clock_budget:
