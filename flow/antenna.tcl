@@ -213,9 +213,14 @@ for {set round 1} {1} {incr round} {
 # Record and save
 # ----------------------------------------------------------------------------
 
-set violations [detailed_route_num_drvs]
+# A layout that passed the first check is not routed here, and the router
+# has no count of its own then.
 check_top_layer
-lappend lines "" [format "%-24s %8d" "router violations" $violations]
+if {$round > 1} {
+    lappend lines "" [format "%-24s %8d" "router violations" [detailed_route_num_drvs]]
+} else {
+    lappend lines "" [format "%-24s %8s" "router violations" "not routed"]
+}
 write_report antenna.txt [join $lines \n]
 
 save_stage
