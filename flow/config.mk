@@ -14,7 +14,10 @@ export SIGNOFF_CONFIG := signoff/sardinella_epic_85.toml
 
 export KIT_REF        := $(PDK_ROOT)/sky130A/libs.ref
 export KIT_TECH_LEF   := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export KIT_CELL_LEF   := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads the cells as sign-off does, from the platform's LEF,
+# since the kit's LEF has none of the cells' own mcon cuts: with it the
+# router set an mcon too close to one inside an xor2_2 (run 39).
+export KIT_CELL_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export KIT_SRAM_LEFS  := $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                          $(KIT_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export KIT_LIB_SLOW   := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
