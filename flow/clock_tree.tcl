@@ -36,8 +36,10 @@ proc centre_of {iterms} {
     return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
-# Splits the sinks into parts of equal count, each cut along the longer
-# side in the ratio of the parts on either side of it.
+# Splits the sinks into parts of equal count, each cut across the axis that
+# gives the two sides the smaller sum of spans. A cut across the longer
+# side alone put pi's sinks on two sides of the out pocket into one part,
+# whose leaves were the block's latest (run 39).
 proc split_sinks {iterms parts} {
     if {$parts == 1} {
         return [list $iterms]
@@ -46,14 +48,24 @@ proc split_sinks {iterms parts} {
     foreach iterm $iterms {
         lappend points [concat [list $iterm] [pin_point $iterm]]
     }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$wide >= $tall ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
     set first [expr {$parts / 2}]
-    set cut [expr {round([llength $sorted] * double($first) / $parts)}]
+    set cut [expr {round([llength $points] * double($first) / $parts)}]
+    set best ""
+    foreach axis {1 2} {
+        set order [lsort -integer -index $axis $points]
+        set spans 0.0
+        foreach half [list [lrange $order 0 [expr {$cut - 1}]] [lrange $order $cut end]] {
+            if {![llength $half]} continue
+            set xs [lmap point $half {lindex $point 1}]
+            set ys [lmap point $half {lindex $point 2}]
+            set spans [expr {$spans + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        }
+        if {$best eq "" || $spans < [lindex $best 0]} {
+            set best [list $spans $order]
+        }
+    }
+    set sorted [lmap point [lindex $best 1] {lindex $point 0}]
     return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
                    [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
