@@ -250,7 +250,10 @@ export TRUNK_SCAN_REACH   := 1000
 export CTS_BUFFERS     := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_MAX_SLEW    := 0.16
 export CTS_MAX_SKEW    := 0.25
-export CTS_BALANCE_TOLERANCE := 0.04
+# No balance stage may make a tap's latest sink later than the latest of
+# all. The grade's pi region is the latest and lies near the 3.5 ns limit,
+# and 0.04 ns of room let sg's latest pass pi's (run 39).
+export CTS_BALANCE_TOLERANCE := 0.0
 
 # The clock-tree stage balances on estimated wires to this much under the
 # slowest tap, and the ECO stage makes up the rest on extracted wires, so
