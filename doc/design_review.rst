@@ -256,3 +256,110 @@ path were built, each with the case that showed it.
      - minor
      - make eco_signoff makes the patched copy again first.
      - run 27 (failing), run 29
+
+6 Findings on the 85 MHz grade
+==============================
+
+The grade runs clk_core at 85 MHz with release 1.3's function (Design
+Specification, section 9). The plan of the grade was reviewed before its
+RTL, and findings SG-1 to SG-5 came from that review. A reviewer who had no
+part in the work then read the requirements, the changed specification, the
+Interface specification, the grade's limits and the RTL that the grade
+changes, worked the cases below by reading, and ran no tool. The reviewer
+confirmed that the 160-word FIFO's Gray pointers take single-bit steps over
+their 320 codes, the wrap included. Findings GR-1 to GR-12 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - At 85 MHz the link takes 1.36 core cycles a word, so the 48-word output FIFO held the first frame of every integration to 1,284 cycles.
+     - serious
+     - A 160-word FIFO on the scan chains (section 9.3).
+     - run 35 (1,284 cycles with 48 words, 1,158 with 160), bench_frame_cycles of run 47 (1,158)
+   * - SG-2
+     - The bench's core period defaults to 13.333 ns, so a run without a period would measure the frame at 75 MHz.
+     - serious
+     - design.json gives clk_core 11.765 ns, and sign-off adds +period_ns=11.765 to every bench run.
+     - the bench check of every sign-off run of the grade (runs 35, 39 and 47), which confirms the applied period
+   * - SG-3
+     - A register on the scatter's read or write route through the grid bank ports would lose a forwarded update of antennas four apart.
+     - serious
+     - No register is added anywhere in the RTL but the FIFO's storage, and the scatter loop keeps four cycles from issue to write (section 9.5).
+     - the conflicts run of the bench at 85 MHz in runs 39 and 47
+   * - SG-4
+     - Bounds left at 13.0 ns in the func, shift and flow constraints break the 11.5 ns limit.
+     - serious
+     - Every set_max_delay is 11.5 ns in all three constraint files.
+     - sign-off timing of runs 37, 39 and 47 (max_delays_ns = 11.5, the sdc and exceptions checks passed)
+   * - SG-5
+     - Budget figures of the plan (the grid bank 3 read path, the enable budget, the flop share, the clock ratio).
+     - minor
+     - Section 9.2 gives the measured families of release 1.2 and of the trial at 85 MHz.
+     - runs 33 and 34
+   * - GR-1
+     - The grade's netlist fills the kept outline to 49.2% at the floorplan, not 46%, and 46% would need a core of about 4.53 mm2, above the 4,400,000 um2 limit.
+     - serious
+     - The outline stays release 1.2's, since the grade must drop into the same slot. Section 9.1 states that the 46% start holds for release 1.2's netlist, and the floorplan check's range of 46 to 58% holds the grade.
+     - the floorplan check of run 47 (49.2% at the floorplan, 55.4% routed)
+   * - GR-2
+     - pi's sinks grow from 2,236 to 5,824, so its tree needs five levels, and every region is balanced to the latest, which can pass the 3.5 ns insertion limit.
+     - serious
+     - The tree was built again for the new sinks. Seven other trees were tried (runs 40 to 43 and 48) and none was faster; the cuts across the axis of smaller spans and the balance without room past the latest sink took 0.041 ns off (section 9.6). The limit is still missed.
+     - trunk record of run 47 (3.531 ns at ss, against 3.572 ns in run 39), listed as open
+   * - GR-3
+     - The decision to add no pipeline stage rested on a trial with the 48-word FIFO and 12 chains.
+     - serious
+     - The grade with the 160-word FIFO and 15 chains was routed and signed off (run 39). Section 9.2 marks the SRAM paths as estimates.
+     - sign-off timing of runs 39 and 47 (setup +0.974 ns and hold +0.129 ns in run 47)
+   * - GR-4
+     - The depth was derived from pixel 953 alone, while the hold is also tested on every flush sample, and the claimed stall margin did not hold.
+     - minor
+     - Section 9.3 derives both holds (137 and 180 words) and gives the frame's real margin (42 cycles, about 31 words of out_ready stall).
+     - run 35
+   * - GR-5
+     - New scan pairs between the old ones would break the bus order of section 6.3 and its floorplan check.
+     - serious
+     - The three new pairs stand east of pair 11, so both buses keep their index order, and the check keeps its rule.
+     - the floorplan check of run 47, tests/cases/scan_pair_moved.tcl
+   * - GR-6
+     - 5,120 more storage flops on pi's clock add dynamic power and drop at the east end, with no figure in the plan.
+     - serious
+     - Power and IR drop were measured at sign-off. Per-word clock gating was not added, since it would put a gate's delay on top of pi's tree (GR-2).
+     - power and IR checks of run 47 (127.7 mW at tt on the workload, 0.88% and 0.89% drop)
+   * - GR-7
+     - The 11.5 ns bound on the Gray pointers leaves 0.265 ns to the core period, less than the clock's uncertainty.
+     - minor
+     - The bound is the specification's limit. The crossing paths are much shorter than it, and sign-off's crossing check passes.
+     - the path delay group and the crossings check of runs 39 and 47
+   * - GR-8
+     - The FIFO held full, its wrap at 159 and a reset with more than 48 words buffered have no named test.
+     - minor
+     - The testbench is locked for the grade. Its stalls run holds out_ready low for up to 1,500 cycles, which fills all 160 words, every image wraps the pointers six times, and the reset_core and reset_out runs reset a side with the FIFO full. Coverage of the RTL is 100% of lines and branches.
+     - the bench and coverage checks of run 47
+   * - GR-9
+     - The spare count no longer follows one group per 1,000 cells.
+     - minor
+     - Section 9.1 states the exception and its reason.
+     - spares report of run 47 (43 groups, 559 cells)
+   * - GR-10
+     - The FFT_PATHS sizing rule would pick one path at the grade's cell count.
+     - minor
+     - Section 3.6 fixes FFT_PATHS at 2 for the grade.
+     - document only
+   * - GR-11
+     - Statements made stale by the grade (the clock ratio of section 5.4, the reserved-beat rule of section 3.8, the macro power of section 6.4, the read data margin of section 4).
+     - minor
+     - Each is corrected in its section.
+     - document only
+   * - GR-12
+     - The integrator's list lacks the clock, the moved and added pins, the chains, the power and the port behaviour.
+     - minor
+     - The Integration notes give what release 2.0 changes for the chip (section 14).
+     - make lef_compare on run 47's abstract against release 1.2's

@@ -19,7 +19,8 @@ south edge (output stream). The supply pins are the met5 straps. The block is
 placed in the band between the channelizer to the north and the transport
 block to the south.
 
-Measured figures come from run 25 of runs/, ``make signoff`` from a clean
+Release 2.0, the 85 MHz grade, is given in section 14, with its own run.
+Measured figures elsewhere come from run 25 of runs/, ``make signoff`` from a clean
 checkout of commit dbf55d1, whose routed layout and views are release 1.2,
 unless they name run 13, the sign-off of release 1.0 (commit dbeb7aa). What
 release 1.1 (section 11) and release 1.2 (section 12) changed for the chip is
@@ -523,3 +524,71 @@ The chip can therefore take release 1.3 by renewing the netlist, the GDS and
 the parasitics, and the six metal masks above. The abstract, the constraints
 and the port budgets stay those of release 1.2, and the ss Liberty's single
 change lies far inside every margin.
+
+
+14 Release 2.0, the 85 MHz grade
+================================
+
+Release 2.0 runs clk_core at 85 MHz (11.765 ns) with release 1.3's function,
+so that the block carries seven 10 kHz channels. It is a new base release,
+built and signed off from commit 96cbefe (run 47). The output FIFO holds 160
+words against 48 (Design Specification, section 9.3), and the block has 15
+scan chains against 12. What it changes for the chip is listed below, as
+found by comparing its views with release 1.2's (rebuilt in run 33), which
+release 1.3 kept but for its metal.
+
+================== ==============================================================
+View or property   Release 2.0 against release 1.2
+================== ==============================================================
+pins               137 of 137 pins unchanged in layer and shape, supply pins
+                   included; scan_in[14:12] and scan_out[14:12] added on met2 at
+                   the north edge, east of pair 11 (make lef_compare)
+abstract (LEF)     outline and obstructions unchanged; the six new pins; the
+                   antenna areas of most pins, which follow the wiring inside
+outline            unchanged (4,205.78 x 1,033.60 um die)
+clocks             clk_core 11.765 ns with 0.353 ns of setup uncertainty;
+                   clk_in, clk_out and scan_clk unchanged
+constraints (SDC)  every set_max_delay 11.5 ns, against 13.0 ns, in both modes;
+                   a 0.75 ns maximum transition on every net; the port
+                   budgets of section 5 unchanged, and the port delays
+                   numbers from the routed block's clock arrivals
+timing (Liberty)   renewed for the new period, the rebuilt trees and the new
+                   scan pins
+netlist, GDS,      renewed: new FIFO, chains, trees, placement and routing
+parasitics
+port behaviour     unchanged (Interface specification); the latency from the
+                   last voltage beat of an integration to its image is the
+                   same number of core cycles, so in time it shrinks by the
+                   ratio of the periods, 0.882
+spare cells        unchanged in number and region: 43 groups, 559 cells
+power              127.7 mW at tt on the workload, against 98.9 mW; static drop
+                   0.88% on vccd1 and 0.89% on vssd1, against 0.71%
+core insertion     3.531 ns at ss, against 3.326 ns, over the specification's
+                   3.5 ns (section 3.2 holds release 1.2's clock figures)
+================== ==============================================================
+
+The chains of run 47 are listed below with the flop counts of its stitch
+report and the x of each chain's scan input pin. The chains are cut along the
+band by location and take the pins in order from the west, so each chain's
+number is its scan port's index. The longest chain takes 931 shift cycles.
+
+===== ========= ====== ============== =====================
+Chain Domain    Flops  scan_in x (um) Slice of the chain (x um)
+===== ========= ====== ============== =====================
+0     clk_in    547    718.29         15 to 286
+1     clk_in    547    1,018.67       287 to 545
+2     clk_core  931    1,319.05       99 to 918
+3     clk_core  931    1,619.43       918 to 1,374
+4     clk_core  931    1,920.27       1,374 to 1,727
+5     clk_core  931    2,220.65       1,727 to 2,072
+6     clk_core  931    2,521.03       2,072 to 2,432
+7     clk_core  931    2,821.41       2,433 to 2,794
+8     clk_core  931    3,121.79       2,794 to 3,027
+9     clk_core  931    3,422.63       3,027 to 3,238
+10    clk_out   100    3,723.01       3,297 to 3,368
+11    clk_core  931    4,023.39       3,238 to 3,511
+12    clk_core  931    4,061.11       3,511 to 3,710
+13    clk_core  931    4,098.37       3,710 to 3,870
+14    clk_core  931    4,136.09       3,870 to 4,090
+total           12,366
+===== ========= ====== ============== =====================

@@ -167,7 +167,8 @@ parameter: it is set to the value whose synthesized cell count lies nearest to
 paths. Synthesized alone, the FFT and the power accumulator shrink from 19,362
 and 2,411 cells with two paths to 10,176 and 1,269 with one, which would put
 the block near 30,200 cells, 7,800 below the target against 2,500 above it with
-two. FFT_PATHS is therefore 2.
+two. FFT_PATHS is therefore 2. The 85 MHz grade keeps it at 2 whatever its
+cell count, since one path would double the frame.
 
 3.7 Output FIFO depth
 ---------------------
@@ -192,8 +193,9 @@ column pass has read and cleared the grid. A frame abandoned after its scatter
 began leaves contributions in the grid, so the sequencer lets the scatter lanes
 drain and runs the 256-cycle grid clear before the next scatter. An integration
 runs for the length captured at its first header. The error flag of the next
-image header collects discarded beats and abandoned frames, and from release
-1.1 a discarded reserved beat no longer counts.
+image header collects discarded beats and abandoned frames. From release 1.1 a
+reserved beat between frames no longer counts, and from release 1.3 one inside
+an open frame counts again (Interface specification, section 3.6).
 
 4 Memories
 ==========
@@ -217,7 +219,8 @@ image banks 0, 1   sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54 bank (colu
 
 Each macro sits behind a wrapper that ties the write mask high, holds both chip
 selects inactive while scan_en is high, and captures the read data. Read data
-follows the falling clock edge, which leaves about 6 ns at the slow corner, so
+follows the falling clock edge, which leaves about 6 ns at the slow corner
+(about 5.2 ns at the 85 MHz grade), so
 the capture register sits at the macro's read pins and a read returns its word
 two cycles after the request. The macros have a typical-corner Liberty view
 only, so slow and fast timing through them rests on that view with a 10%
@@ -435,7 +438,8 @@ and acknowledges, and both sides stay closed until the handshake has completed.
 The handshake passes a token between the sides, and only the holder may clear
 its pointer. Its rules were proved in an explicit-state model for clocks less
 than 2:1 apart, which holds for every pair of the block's clocks (at most
-1.46:1) and in test mode, where both sides run on scan_clk. Every flop of the
+1.46:1, and 1.66:1 between clk_core and clk_in at the 85 MHz grade) and in
+test mode, where both sides run on scan_clk. Every flop of the
 handshake takes a known value from reset, so a four-state simulation finds no
 unknown control output.
 The request and acknowledge cross through two-flop synchronizers on the
@@ -524,7 +528,8 @@ Signal routing uses met1 to met4. met5 carries the power straps and the clock
 trunk only, on tracks left free between two straps. The grid has met1 rails,
 met4 vertical straps and met5 horizontal straps, with met5 straps crossing each
 macro's met4 ring. Static IR drop stays within 3% of the supply on each rail,
-with 3 mW for each 256 x 32 macro and 4 mW for each 512 x 32 macro.
+with 3 mW for each 256 x 32 macro and 4 mW for each 512 x 32 macro (3.4 and
+4.6 mW at the 85 MHz grade).
 
 6.5 Spare cells
 ---------------
@@ -636,7 +641,12 @@ at 1,200 cycles a frame need 84.0 MHz. Its function is that of release 1.3.
 clk_in, clk_out, scan_clk, the port budgets, the corners and every other
 target of sections 5 and 6 stay as they are, and the block keeps release 1.2's
 outline (core height 1,011.84 um), macro row, trunk route, stream, clock, reset
-and test pins and its 43 spare groups (559 cells) by region. Every
+and test pins and its 43 spare groups (559 cells) by region. The grade's repairs
+and FIFO would give pi and fft more groups by the rule of section 6.5, but
+the spares stay as released, so that the chip's record of them holds. The
+outline was sized at 46% utilization from release 1.2's netlist, and the
+grade's netlist starts at 49.2% in it, since the die may not grow past
+4,400,000 um2 (46% would need a core of about 4.53 mm2). Every
 set_max_delay of the func, shift and flow constraints is 11.5 ns, and every
 net is held to a 0.75 ns transition in every mode.
 
@@ -676,7 +686,8 @@ period with margin. A trial of release 1.3's RTL with the grade's constraints
 through placement, global and detailed routing (run 34) showed that the
 repairs close every family at 85 MHz. Its sign-off timing at ss gave +0.447 ns
 of setup slack and +0.084 ns of hold slack at ff. The worst families of that
-trial are listed below.
+trial are listed below. Slack through an SRAM rests on the macro's typical
+view with a 10% derate and is an estimate.
 
 =========================================== ============ ===== ===== =======
 Family (launch to capture)                  Region       Ends  Cells Slack
@@ -704,12 +715,15 @@ the scan_clk pin gets a repeater half way.
 
 At 85 MHz the output link takes 85 / 62.5 = 1.36 core cycles a word, against
 1.2 at 75 MHz, so a readout of 1,025 words takes at least 1,394 cycles. The
-next integration's first frame reaches the grid cell that gives pixel 953
-about 1,112 cycles after the readout starts, and the readout has read that
-pixel once (954 - D) x 1.36 cycles have passed with a FIFO of D words. The
-column pass then runs without a hold if D is at least 137. The 48-word FIFO
-serves up to about 76.7 MHz. The workload's longest frame at 85 MHz is given
-below for several depths (run 35).
+next integration's first frame reaches the grid cell that gives pixel 953, the
+last that a grid read gives, about 1,112 cycles after the readout starts, and
+with a FIFO of D words the readout has read that pixel once (954 - D) x 1.36
+cycles have passed. Its hold at that cell therefore ends at D = 137. The hold
+is also tested as each flush sample enters, and the readout passes pixel
+1,023 only after (1,024 - D) x 1.36 cycles, against about 1,148 at which the
+drain reaches it, so the last hold ends only at D = 180. The 48-word FIFO
+holds the frame within 1,200 cycles up to about 76.7 MHz. The workload's
+longest frame at 85 MHz is given below for several depths (run 35).
 
 ================ ========================
 FIFO depth       Longest frame (cycles)
@@ -730,9 +744,13 @@ A readout scheme without a buffer is not possible, since the last frame's
 column pass reads and writes each image bank in nearly every cycle, and the
 next first frame writes two pixels a cycle while the link drains 0.74.
 
-The output FIFO is therefore 160 words deep, all on the scan chains. The 23
-words above 137 let out_ready stall for about 370 ns in a readout without
-lengthening the frame. The synthesized netlist grows by 10,140 cells, 3,600
+The output FIFO is therefore 160 words deep, all on the scan chains. Its
+longest frame of 1,158 cycles leaves 42 cycles to the limit, so out_ready may
+stall for about 31 words (0.49 us) in the first frame of an integration before
+the frame passes 1,200 cycles. The drain's hold still costs about 15 cycles at
+160 words (1,158 against 1,143 at 192), which the budget carries. The frame of
+192 words lies below the 1,153 cycles of section 3.6, which were measured with
+the 48-word FIFO's hold of the first frame at 75 MHz. The synthesized netlist grows by 10,140 cells, 3,600
 registers and 128,900 um2 (23% of its logic area), nearly all in the FIFO and
 the output port's read multiplexer.
 
@@ -741,10 +759,12 @@ the output port's read multiplexer.
 
 The block has 15 chains of at most 1,000 flops: two on clk_in, one on clk_out
 and twelve on clk_core. Pairs 0 to 11 stay where release 1.2 has them, and the
-three new pairs stand between them, each next to the slice of core flops that
-its chain takes. The chains are cut along the band by location and each takes
-the nearest free pair, so chain and port indices no longer run together. The
-Integration notes list each chain with its port.
+three new pairs stand evenly between pair 11 and the east end of the core, so
+that both buses keep their index order from bit 0 at the west end (section
+6.3). The chains are cut along the band by location and take the pairs in
+order from the west, so a chain's pins can lie up to about 650 um east of the
+middle of its slice (chain 11 in run 47). The Integration notes list each chain with its port, domain and
+length.
 
 9.5 Scatter loop and readout
 ----------------------------
@@ -756,7 +776,24 @@ through the grid bank ports. The readout starts, as before, after the last
 power write of an integration's last frame, and its FIFO writes fall in the
 readout phase, while the pi gate is open.
 
-9.6 Cell count
+9.6 Clock trees
+---------------
+
+The trunk, its taps and its route stay as released, and the regional trees
+are built again for the new sinks. pi holds 5,824 sinks against 2,236, so its
+tree has five levels below the driver (fanouts 2, 4, 4, 4 and 3) where
+release 1.2's had three, and every other region is balanced to it. By the
+slow corner's Liberty a level of clkinv_16 that drives four inverters and up
+to 800 um of wire takes 0.23 to 0.34 ns, and neither wider levels, fuller
+leaves, a buffer as the region's driver nor clkinv_16 leaves made pi earlier
+(runs 40 to 43), and neither did feed chains for the SRAMs' read clocks (run 48). Two changes helped: each split of the tree cuts across the
+axis that leaves the smaller spans, so that no part takes sinks from both
+sides of the out pocket, and no balance stage may make a region later than
+the latest sink. The core insertion delay at ss is then 3.531 ns against
+the limit of 3.5 ns (runs 46 and 47), with a skew of 0.370 ns and 99.1% of the core
+registers gated. The insertion delay limit is missed by 0.031 ns.
+
+9.7 Cell count
 --------------
 
 The grade's synthesis counts 51,186 cells and 12,366 registers, against

@@ -340,3 +340,41 @@ four mutants in the parser and caught every one, and none of the drawn mutants
 touches the new term. The survivors are those of section 2.2. CI runs the
 patched design, bench and mutant checks beside release 1.2's own while eco/
 holds the patches.
+
+6 Release 2.0
+=============
+
+The 85 MHz grade keeps release 1.3's function, and its testbench is release
+1.3's, unchanged. Sign-off gives every bench run the core period of
+design.json, 11.765 ns (+period_ns=11.765), and its bench check confirms that
+the runs applied it. The output link then takes 1.36 core cycles a word,
+which the workload's frame figure depends on. The function checks of the
+grade gave the figures below, in the CI run at commit 96cbefe and in the
+release run (run 47).
+
+==================================== ==================== =============== ===============
+Figure                               Release 2.0          Release 1.3     Bar
+==================================== ==================== =============== ===============
+longest frame, workload run          1,158 cycles         1,153 cycles    at most 1,200
+lines covered                        707 of 707 (100%)    707 of 707      90%
+branches covered                     328 of 328 (100%)    328 of 328      90%
+mutants caught, all modules          28 of 30             29 of 30        26 of 30
+mutants caught, control logic        19 of 20             19 of 20        14 of 20
+==================================== ==================== =============== ===============
+
+The draw is the same as release 1.3's. Mutant 1 (u_image_bank0.read_issued_q
+stuck at 1) was set aside by the command's rule for RAM pins in release 1.3
+and counts as a survivor here, where that analysis ended without a verdict on
+the larger design. Section 2.2 gives why no port or macro pin shows it: the
+capture register reloads the word that the macro holds. No test outside the
+locked testbench can catch it, so the grade misses the earlier 29 of 30 by
+this mutant. The other survivors are those of section 2.2.
+
+The testbench has no run of its own for the 160-word FIFO. Its stalls run
+holds out_ready low for up to 1,500 clk_out cycles in a readout, which fills
+all 160 words, each image of 1,025 words wraps the pointers six times, and
+the reset_core and reset_out runs reset one side while out_ready holds the
+readout back. The project's own checks ran on the grade's routed layout of
+run 47 with 15 chains: the scan shift simulation of every chain, the
+four-state reset check, the trunk record, the floorplan, pin and spare check,
+and the view check.

@@ -23,7 +23,14 @@ its worst setup path with release 1.0's. Runs 27 and 29 are release 1.3, a
 metal-only ECO on release 1.2's routed database, whose area column gives
 release 1.2's synthesized cells and the cells that the ECO added. Runs 28 and
 30 to 32 are ECO trials on run 25's layout whose new register takes a spare
-flop, judged by the sign-off command with timing.
+flop, judged by the sign-off command with timing. Runs 33 to 48 belong to
+the 85 MHz grade (release 2.0), whose timing is at its 11.765 ns period, except
+run 33, release 1.2 rebuilt at 75 MHz. Runs 34, 37, 39 and 47 were judged by
+the sign-off command, runs 36, 44, 46 and 48 by the flow's final report, and
+runs 40, 41, 43 and 45 by the clock stage's estimate alone. Run 42's figures
+are from its global route, where it stopped, and run 38 stopped at global
+route with 11% of the die over capacity. The area column gives the cells of
+the synthesis report. Run 47 is release 2.0.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -61,4 +68,20 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 30  c70fe61+    ECO trial         +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
 31  c70fe61+    ECO trials        +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
 32  f01e9c2-    ECO trials        +0.424    0         +0.086    none      0     -, +0            28-spare-flop-eco-trial.rst
+33  a9e4db2     routed, timing    +0.424    0         +0.086    none      -     49.7%, 39,395    33-grade-budget.rst
+34  436b7d2     routed, timing    +0.447    0         +0.084    none      -     51.1%, 41,046    33-grade-budget.rst
+35  050b110+    bench             -         -         -         -         -     -                33-grade-budget.rst
+36  7385c7c-    routed trial      +0.398    0         +0.088    none      -     51.1%, 41,046    33-grade-budget.rst
+37  e4b5dfe-    routed, timing    +0.664    0         +0.060    none      -     51.2%, 41,046    33-grade-budget.rst
+38  436b7d2+    global route      -         -         -         11%       -     -, 51,186        39-grade-closure.rst
+39  aa0c736-    GDS, sign-off     +0.902    0         +0.127    none      1     55.1%, 51,186    39-grade-closure.rst
+40  aa0c736+    clock trials      -         -         -         -         -     -, 51,186        39-grade-closure.rst
+41  aa0c736+    clock trial       -         -         -         -         -     -, 51,186        39-grade-closure.rst
+42  aa0c736+    global route      -0.343    -0.343    +0.116    none      -     55.2%, 51,186    39-grade-closure.rst
+43  aa0c736+    clock trials      -         -         -         -         -     -, 51,186        39-grade-closure.rst
+44  4e5d54f-    routed, routing   +0.472    0         +0.128    none      0     55.4%, 51,186    39-grade-closure.rst
+45  98b734a-    clock trial       -         -         -         -         -     -, 51,186        39-grade-closure.rst
+46  96cbefe     routed trial      +0.861    0         +0.130    none      -     55.4%, 51,186    39-grade-closure.rst
+47  96cbefe     GDS, sign-off     +0.974    0         +0.129    none      0     55.4%, 51,186    47-release-2.0-signoff.rst
+48  96cbefe+    routed trial      +0.940    0         -         none      -     -, 51,186        39-grade-closure.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
