@@ -604,3 +604,31 @@ pi        186   100   72
 In shift mode the core's scan flops see scan_clk between 3.169 and 3.378 ns at
 the slow corner and the input domain's 0.2 to 0.4 ns earlier (2.936 to 2.968
 ns), against 0.5 ns in release 1.0.
+
+11 Release 2.0
+==============
+
+Release 2.0, the 85 MHz grade, keeps release 1.2's trunk, arms and tap
+places, and builds the regional trees again for its sinks (Design
+Specification, section 9.6). pi holds 5,824 sinks, and its tree has five
+levels. The record of run 47 (make signoff at commit 96cbefe) gives the
+figures below at ss_100C_1v60, where the insertion delay misses the
+specification's 3.5 ns by 0.031 ns.
+
+========= ====== ======= ======= ======= ======= ======== =======
+Region    Sinks  Min ns  Max ns  Skew ns Root ns Trunk ns Tree ns
+========= ====== ======= ======= ======= ======= ======== =======
+iw        676    3.188   3.306   0.118   0.590   1.026    1.336
+sg        884    3.161   3.443   0.281   0.590   0.509    1.855
+fft       3,703  3.265   3.438   0.173   0.590   0.508    1.914
+pi        5,824  3.288   3.531   0.243   0.590   0.619    1.809
+input     25     3.340   3.345   0.005   0.590   2.157    0.297
+output    33     3.311   3.327   0.016   0.590   1.784    0.579
+sequencer 41     3.465   3.487   0.022   0.590   1.527    1.071
+all       11,186 3.161   3.531   0.370
+========= ====== ======= ======= ======= ======= ======== =======
+
+The gated share is 99.1% of the core registers. The record's match with the
+routed layout passed, and sign-off's mean clock arrival of clk_core at ss
+(3.231 ns) lies 0.139 ns under the record's, which reads the flow's own
+parasitics.
