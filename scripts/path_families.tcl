@@ -46,8 +46,7 @@ proc unit_of {pin} {
         return "port [get_full_name $pin]"
     }
     set name [get_full_name $inst]
-    set master [sta::sta_to_db_master [$inst liberty_cell]]
-    if {$master ne "NULL" && [$master isBlock]} {
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
         return $name
     }
     set parent [join [lrange [split $name .] 0 end-1] .]
@@ -73,8 +72,7 @@ proc region_of {pin} {
         return port
     }
     set name [get_full_name $inst]
-    set master [sta::sta_to_db_master [$inst liberty_cell]]
-    if {$master ne "NULL" && [$master isBlock]} {
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
         return row
     }
     foreach {pattern region} $::region_patterns {
