@@ -5,7 +5,8 @@
 module sardinella_async_fifo #(
     parameter int WIDTH      = 32,
     parameter int DEPTH      = 16,
-    parameter bit WORD_GATES = 1'b0
+    parameter bit WORD_GATES = 1'b0,
+    parameter bit DRAIN_FLAG = 1'b0
 ) (
     input  logic             scan_en,
 
@@ -16,6 +17,7 @@ module sardinella_async_fifo #(
     output logic             wr_ready,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_clearing,
+    output logic             wr_drained,
 
     input  logic             rd_clk,
     input  logic             rd_sync_clk,
@@ -23,7 +25,8 @@ module sardinella_async_fifo #(
     output logic             rd_valid,
     input  logic             rd_pop,
     output logic [WIDTH-1:0] rd_data,
-    output logic             rd_clearing
+    output logic             rd_clearing,
+    input  logic             rd_busy
 );
 
     localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -45,6 +48,8 @@ module sardinella_async_fifo #(
 
     logic [INDEX_WIDTH-1:0] write_index;
     logic [CODE_WIDTH-1:0]  write_gray;
+    logic [CODE_WIDTH-1:0]  write_gray_copy;
+    logic                   write_copy_en;
     logic [CODE_WIDTH-1:0]  write_gray_full;
     logic [CODE_WIDTH-1:0]  read_gray_seen;
     logic [INDEX_WIDTH-1:0] read_index;
@@ -141,17 +146,66 @@ module sardinella_async_fifo #(
     assign wr_ready = !write_closed && !full && read_running[3];
     assign push     = wr_valid && wr_ready;
 
+    // A write-side reset tears push at an edge of its own choosing, so the
+    // read side sees the pointer through a copy that the reset stops. The
+    // copy starts again with the clear, which no torn entry survives.
+    always_ff @(posedge wr_sync_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_copy_en <= 1'b0;
+        end else if (write_clear) begin
+            write_copy_en <= 1'b1;
+        end
+    end
+
     sardinella_gray_counter #(
-        .DEPTH (DEPTH)
+        .DEPTH     (DEPTH),
+        .HELD_COPY (1'b1)
     ) u_write_pointer (
         .clk            (wr_clk),
+        .copy_clk       (wr_sync_clk),
         .clear          (write_clear),
         .advance        (push),
+        .copy_en        (write_copy_en),
         .index          (write_index),
         .gray           (write_gray),
+        .gray_copy      (write_gray_copy),
         .gray_lap_ahead (write_gray_full),
         .at_start       (write_at_start)
     );
+
+    // The write side reports every written word taken and the reader idle.
+    // The flag needs three quiet samples: a read-side reset drops the busy
+    // flag and raises the clear request at once, and both cross through
+    // synchronizers of the same depth, so the close is seen before the
+    // flag can rise.
+    if (DRAIN_FLAG) begin : g_drain
+        logic       busy_seen;
+        logic       quiet;
+        logic [1:0] quiet_q;
+
+        sardinella_sync #(
+            .WIDTH (1)
+        ) u_busy_sync (
+            .clk      (wr_sync_clk),
+            .rst_n    (1'b1),
+            .async_in (rd_busy),
+            .sync_out (busy_seen)
+        );
+
+        assign quiet = !write_closed && !busy_seen && (read_gray_seen == write_gray);
+
+        always_ff @(posedge wr_sync_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                quiet_q <= '0;
+            end else begin
+                quiet_q <= {quiet_q[0], quiet};
+            end
+        end
+
+        assign wr_drained = quiet && (&quiet_q);
+    end else begin : g_no_drain
+        assign wr_drained = 1'b0;
+    end
 
     // With word gates, each word takes a clock edge only in the cycle that
     // writes it, and its flops need no hold multiplexer. Scan shift opens
@@ -205,7 +259,7 @@ module sardinella_async_fifo #(
     ) u_write_gray_sync (
         .clk      (rd_sync_clk),
         .rst_n    (1'b1),
-        .async_in (write_gray),
+        .async_in (write_gray_copy),
         .sync_out (write_gray_seen)
     );
 
@@ -217,10 +271,13 @@ module sardinella_async_fifo #(
         .DEPTH (DEPTH)
     ) u_read_pointer (
         .clk            (rd_clk),
+        .copy_clk       (rd_sync_clk),
         .clear          (read_clear),
         .advance        (take),
+        .copy_en        (1'b1),
         .index          (read_index),
         .gray           (read_gray),
+        .gray_copy      (),
         .gray_lap_ahead (),
         .at_start       (read_at_start)
     );

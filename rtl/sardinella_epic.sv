@@ -143,13 +143,15 @@ module sardinella_epic #(
         .wr_ready    (in_ready),
         .wr_data     ({in_type, in_data}),
         .wr_clearing (),
+        .wr_drained  (),
         .rd_clk      (clk_iw),
         .rd_sync_clk (clk_core_root),
         .rd_rst_n    (rst_core_sync_n),
         .rd_valid    (beat_valid),
         .rd_pop      (beat_pop),
         .rd_data     ({beat_type, beat_data}),
-        .rd_clearing (input_clearing)
+        .rd_clearing (input_clearing),
+        .rd_busy     (1'b0)
     );
 
     logic        scatter_ready;
@@ -380,6 +382,7 @@ module sardinella_epic #(
     logic                       pixel_first;
 
     logic                       readout_active;
+    logic                       readout_reading;
     logic [10:0]                readout_count;
 
     sardinella_fft #(
@@ -483,6 +486,8 @@ module sardinella_epic #(
     logic        port_fifo_pop;
     logic [31:0] port_fifo_data;
     logic        port_clearing;
+    logic        port_busy;
+    logic        output_drained;
 
     sardinella_readout u_readout (
         .clk           (clk_pi),
@@ -491,6 +496,7 @@ module sardinella_epic #(
         .header_length (header_length),
         .header_error  (header_error),
         .active        (readout_active),
+        .reading       (readout_reading),
         .count         (readout_count),
         .rd_en         (readout_rd_en),
         .rd_addr       (readout_rd_addr),
@@ -498,13 +504,15 @@ module sardinella_epic #(
         .fifo_valid    (output_fifo_valid),
         .fifo_ready    (output_fifo_ready),
         .fifo_data     (output_fifo_data),
-        .fifo_clearing (output_clearing)
+        .fifo_clearing (output_clearing),
+        .fifo_drained  (output_drained)
     );
 
     sardinella_async_fifo #(
         .WIDTH      (32),
         .DEPTH      (160),
-        .WORD_GATES (1'b1)
+        .WORD_GATES (1'b1),
+        .DRAIN_FLAG (1'b1)
     ) u_output_fifo (
         .scan_en     (scan_en),
         .wr_clk      (clk_pi),
@@ -514,25 +522,29 @@ module sardinella_epic #(
         .wr_ready    (output_fifo_ready),
         .wr_data     (output_fifo_data),
         .wr_clearing (output_clearing),
+        .wr_drained  (output_drained),
         .rd_clk      (clk_out_root),
         .rd_sync_clk (clk_out_root),
         .rd_rst_n    (rst_out_sync_n),
         .rd_valid    (port_fifo_valid),
         .rd_pop      (port_fifo_pop),
         .rd_data     (port_fifo_data),
-        .rd_clearing (port_clearing)
+        .rd_clearing (port_clearing),
+        .rd_busy     (port_busy)
     );
 
     sardinella_output_port u_output_port (
         .clk           (clk_out_root),
         .rst_n         (rst_out_sync_n),
+        .core_rst_n    (rst_core_sync_n),
         .fifo_valid    (port_fifo_valid),
         .fifo_pop      (port_fifo_pop),
         .fifo_data     (port_fifo_data),
         .fifo_clearing (port_clearing),
         .out_valid     (out_valid),
         .out_ready     (out_ready),
-        .out_data      (out_data)
+        .out_data      (out_data),
+        .busy          (port_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -568,6 +580,7 @@ module sardinella_epic #(
         .fft_busy        (fft_busy),
         .power_busy      (power_busy),
         .readout_active  (readout_active),
+        .readout_reading (readout_reading),
         .readout_start   (readout_start),
         .header_length   (header_length),
         .header_error    (header_error),

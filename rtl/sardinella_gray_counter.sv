@@ -4,14 +4,18 @@
 
 module sardinella_gray_counter #(
     parameter  int DEPTH       = 16,
+    parameter  bit HELD_COPY   = 1'b0,
     localparam int INDEX_WIDTH = $clog2(DEPTH),
     localparam int CODE_WIDTH  = $clog2(2 * DEPTH)
 ) (
     input  logic                   clk,
+    input  logic                   copy_clk,
     input  logic                   clear,
     input  logic                   advance,
+    input  logic                   copy_en,
     output logic [INDEX_WIDTH-1:0] index,
     output logic [CODE_WIDTH-1:0]  gray,
+    output logic [CODE_WIDTH-1:0]  gray_copy,
     output logic [CODE_WIDTH-1:0]  gray_lap_ahead,
     output logic                   at_start
 );
@@ -60,6 +64,27 @@ module sardinella_gray_counter #(
             lap   <= next_lap;
             gray  <= gray_of(next_lap, next_index);
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Copy for the other side
+    // ------------------------------------------------------------------------
+
+    // The held copy trails the pointer by one edge and stops while copy_en
+    // is low. Its clock is the pointer's own before any clock gate. An advance at an edge that an asynchronous reset tore can then
+    // be kept from the other side, because copy_en falls with that reset a
+    // full cycle before the copy would take the advance. The copy follows a
+    // clear at once, so that it never trails the clear's token.
+    if (HELD_COPY) begin : g_held_copy
+        always_ff @(posedge copy_clk) begin
+            if (clear) begin
+                gray_copy <= START_GRAY;
+            end else if (copy_en) begin
+                gray_copy <= gray;
+            end
+        end
+    end else begin : g_live_copy
+        assign gray_copy = gray;
     end
 
     // ------------------------------------------------------------------------

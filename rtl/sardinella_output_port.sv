@@ -5,6 +5,7 @@
 module sardinella_output_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_rst_n,
 
     input  logic        fifo_valid,
     output logic        fifo_pop,
@@ -13,7 +14,8 @@ module sardinella_output_port (
 
     output logic        out_valid,
     input  logic        out_ready,
-    output logic [31:0] out_data
+    output logic [31:0] out_data,
+    output logic        busy
 );
 
     localparam logic [10:0] LAST_WORD = 11'd1024;
@@ -27,6 +29,11 @@ module sardinella_output_port (
     logic        padding;
     logic        padded;
     logic        load;
+    logic        out_valid_next;
+    logic        padding_next;
+    logic        header_taken_q;
+    logic        running_q;
+    logic        core_running_seen;
     logic        take_pad;
     logic        take_fifo;
     logic        is_header;
@@ -37,6 +44,8 @@ module sardinella_output_port (
     assign take_fifo = load && !padding && fifo_valid;
     assign fifo_pop  = take_fifo;
 
+    assign out_valid_next = load ? (take_pad || take_fifo) : out_valid;
+
     // ------------------------------------------------------------------------
     // Presented word
     // ------------------------------------------------------------------------
@@ -44,8 +53,8 @@ module sardinella_output_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-        end else if (load) begin
-            out_valid <= take_pad || take_fifo;
+        end else begin
+            out_valid <= out_valid_next;
         end
     end
 
@@ -67,24 +76,65 @@ module sardinella_output_port (
     // A clear while this side is out of reset comes from a core reset. If it
     // cuts an image short, the rest is sent as zeros and the next header
     // carries the padded flag.
+    always_comb begin
+        padding_next = padding;
+        if (take_pad && (position == LAST_WORD)) begin
+            padding_next = 1'b0;
+        end else if (fifo_clearing && !is_header) begin
+            padding_next = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position <= '0;
-            padding  <= 1'b0;
-            padded   <= 1'b0;
+            position       <= '0;
+            padding        <= 1'b0;
+            header_taken_q <= 1'b0;
+            running_q      <= 1'b0;
         end else begin
             if (take_pad || take_fifo) begin
                 position <= (position == LAST_WORD) ? '0 : position + 1'b1;
             end
+            padding        <= padding_next;
+            header_taken_q <= take_fifo && is_header;
+            running_q      <= 1'b1;
+        end
+    end
 
-            if (take_pad && (position == LAST_WORD)) begin
-                padding <= 1'b0;
-            end else if (fifo_clearing && !is_header) begin
-                padding <= 1'b1;
-                padded  <= 1'b1;
-            end else if (take_fifo && is_header) begin
-                padded <= 1'b0;
-            end
+    // The flag owed to the next header outlives an output reset, so it has
+    // no reset of its own. It follows registered levels only, because the
+    // output reset changes the port's other levels at any moment. Only
+    // both resets together clear it.
+    sardinella_sync #(
+        .WIDTH (1)
+    ) u_core_reset_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .async_in (core_rst_n),
+        .sync_out (core_running_seen)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!running_q && !core_running_seen) begin
+            padded <= 1'b0;
+        end else if (padding) begin
+            padded <= 1'b1;
+        end else if (header_taken_q) begin
+            padded <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Busy flag
+    // ------------------------------------------------------------------------
+
+    // One register, so that the core's synchronizer never sees a glitch
+    // between a word presented and zeros still owed.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= out_valid_next || padding_next;
         end
     end
 

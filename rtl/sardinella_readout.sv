@@ -10,6 +10,7 @@ module sardinella_readout (
     input  logic [15:0]      header_length,
     input  logic             header_error,
     output logic             active,
+    output logic             reading,
     output logic [10:0]      count,
 
     output logic [1:0]       rd_en,
@@ -19,7 +20,8 @@ module sardinella_readout (
     output logic             fifo_valid,
     input  logic             fifo_ready,
     output logic [31:0]      fifo_data,
-    input  logic             fifo_clearing
+    input  logic             fifo_clearing,
+    input  logic             fifo_drained
 );
 
     // Words issued and not yet in the output FIFO, in the read pipeline or
@@ -37,6 +39,7 @@ module sardinella_readout (
     logic        pop;
     logic        room;
     logic        pixels_left;
+    logic        ahead_sent;
     logic        issue;
     logic        issue_pixel;
     logic        finished;
@@ -48,8 +51,13 @@ module sardinella_readout (
 
     assign pop         = fifo_valid && fifo_ready;
     assign room        = (reserved < 3'(QUEUE_DEPTH)) || pop;
+    // An image's header waits until every word ahead of it has been
+    // accepted at the port. An output reset then finds at most one image in
+    // the output path, and every image behind it still whole in the banks.
     assign pixels_left = !count[10];
-    assign issue       = active && !fifo_clearing && room && (header_pending || pixels_left);
+    assign ahead_sent  = fifo_drained && (reserved == '0);
+    assign issue       = active && !fifo_clearing && room &&
+                         (header_pending ? ahead_sent : pixels_left);
     assign issue_pixel = issue && !header_pending;
 
     // Pixel word w is pixel (u, v) with u = bitrev5(w[5:1]), v = 2*w[9:6] + w[0].
@@ -79,10 +87,12 @@ module sardinella_readout (
                 count <= count + 1'b1;
             end
 
-            // An image that starts while the FIFO is cleared is dropped.
+            // A clear drops the image whose header was issued, and one that
+            // starts during the clear. An image still waiting keeps its place.
             if (fifo_clearing) begin
-                header_pending <= 1'b0;
-                active         <= 1'b0;
+                if (!header_pending) begin
+                    active <= 1'b0;
+                end
             end else if (start) begin
                 header_pending <= 1'b1;
                 active         <= 1'b1;
@@ -201,6 +211,7 @@ module sardinella_readout (
 
     // The last word leaves when every pixel was read and nothing is reserved.
     assign finished = !header_pending && !pixels_left && (reserved == 3'(pop));
+    assign reading  = active && (header_pending || pixels_left);
 
     // ------------------------------------------------------------------------
     // Checks

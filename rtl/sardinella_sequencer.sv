@@ -36,6 +36,7 @@ module sardinella_sequencer (
 
     input  logic        power_busy,
     input  logic        readout_active,
+    input  logic        readout_reading,
     output logic        readout_start,
     output logic [15:0] header_length,
     output logic        header_error,
@@ -259,7 +260,8 @@ module sardinella_sequencer (
         else $error("column reads ended while the FFT did not own the grid");
     assert property (event_in_state(col_done, pass_state == PASS_COLUMN))
         else $error("column pass ended outside a column pass");
-    assert property (event_in_state(readout_start, !readout_active))
+    // The previous image's last words may still wait in the readout's queue.
+    assert property (event_in_state(readout_start, !readout_reading))
         else $error("image started while the previous one is still being read");
     assert property (event_in_state(frame_done && frame_last,
                                     !(pass_frame_last && pass_state != PASS_IDLE)))

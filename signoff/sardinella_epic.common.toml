@@ -106,6 +106,13 @@ from   = ["rst_core_n", "rst_in_n", "rst_out_n"]
 reason = "test mode bypasses the reset synchronizers so that a shifted zero never resets a chain"
 
 [[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_rst_core.stage2_q"]
+to     = ["u_output_port.u_core_reset_sync.*"]
+reason = "the output port clears its padded flag only while both the core and the port are in reset, seen through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_rst_core.stage2_q", "u_rst_out.stage2_q"]
@@ -113,8 +120,8 @@ reason = "a FIFO side closes at once while the other side's domain is in reset, 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_input_fifo.u_read_control.*", "u_input_fifo.u_write_control.*", "u_input_fifo.u_read_pointer.gray", "u_input_fifo.u_write_pointer.gray", "u_output_fifo.u_read_control.*", "u_output_fifo.u_write_control.*", "u_output_fifo.u_read_pointer.gray", "u_output_fifo.u_write_pointer.gray"]
-reason = "Gray FIFO pointers and the clear handshake's closed, need and token flags, each through a two-flop synchronizer"
+from   = ["u_input_fifo.u_read_control.*", "u_input_fifo.u_write_control.*", "u_input_fifo.u_read_pointer.gray", "u_input_fifo.u_write_pointer.g_held_copy.gray_copy", "u_output_fifo.u_read_control.*", "u_output_fifo.u_write_control.*", "u_output_fifo.u_read_pointer.gray", "u_output_fifo.u_write_pointer.g_held_copy.gray_copy", "u_output_port.busy"]
+reason = "Gray FIFO pointers, the clear handshake's closed, need and token flags and the output port's busy flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

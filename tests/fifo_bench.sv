@@ -82,13 +82,15 @@ module sardinella_fifo_tb;
         .wr_ready    (wr_ready),
         .wr_data     (wr_data),
         .wr_clearing (wr_clearing),
+        .wr_drained  (),
         .rd_clk      (read_clock),
         .rd_sync_clk (read_clock),
         .rd_rst_n    (rd_rst_n),
         .rd_valid    (rd_valid),
         .rd_pop      (rd_pop),
         .rd_data     (rd_data),
-        .rd_clearing (rd_clearing)
+        .rd_clearing (rd_clearing),
+        .rd_busy     (1'b0)
     );
 
     // ------------------------------------------------------------------------
