@@ -8,6 +8,7 @@ VERIFY_DEF ?= $(call stage_def,detail_place)
 SIM_MACROS := $(foreach macro,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),tb/macros/$(macro).sv)
 
 .PHONY: equiv equiv_cases scan_shift scan_shift_cases reset_known reset_known_cases fifo_bench fifo_bench_cases \
+        port_bench port_bench_cases \
         tool_check ci
 
 # ----------------------------------------------------------------------------
@@ -218,6 +219,86 @@ fifo_bench_case:
 	$(call fifo_bench_run,$(CASE_FILES),$(CASE_DIR))
 
 # ----------------------------------------------------------------------------
+# Output port around resets and stalls
+# ----------------------------------------------------------------------------
+
+PORT_BENCH_CHECKS := output_reset padded_flag end_stall
+PORT_BENCH_PATHS  := 2 1
+
+# Every check runs alone in each build, so that one failure hides no other.
+# The design's own assertions never reach the bench, so a run passes only
+# when the simulator exits 0 as well as printing the pass line. Otherwise
+# the failure line is added to the log, after any pass line of the bench.
+# $(1) design files, $(2) output folder, $(3) builds, $(4) checks
+define port_bench_run
+	@status=0; \
+	for paths in $(3); do \
+	  for check in $(4); do \
+	    folder=$(2)/paths$$paths/$$check; \
+	    log=$$folder/sim.log; \
+	    mkdir -p $$folder; \
+	    $(SIM_RUN) +define+PORT_BENCH_PATHS=$$paths $(SIM_TOP) sardinella_port_tb +check=$$check \
+	      tests/port_bench.sv $(1) $(SIM_MACROS) $(SIM_CELLS) > $$log 2>&1; \
+	    code=$$?; \
+	    if [ $$code = 0 ] && grep -q '^PORT BENCH PASS' $$log; then \
+	      grep '^PORT BENCH PASS' $$log; \
+	      continue; \
+	    fi; \
+	    status=1; \
+	    if grep -q '^PORT BENCH' $$log; then \
+	      grep -i error $$log | grep -v -e "^$$check:" -e '^PORT BENCH' | head -4; \
+	    fi; \
+	    if grep -q '^PORT BENCH FAIL' $$log; then \
+	      grep '^PORT BENCH FAIL' $$log; \
+	    elif grep -q '^PORT BENCH PASS' $$log; then \
+	      echo "PORT BENCH FAIL: $$check (FFT_PATHS=$$paths): the design reported an error (exit $$code)" \
+	        | tee -a $$log; \
+	    else \
+	      grep -v -i warning $$log | tail -8; \
+	      echo "PORT BENCH FAIL: $$check (FFT_PATHS=$$paths): the run stopped short (exit $$code)" \
+	        | tee -a $$log; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+port_bench:
+	$(call port_bench_run,$(RTL_FILES),$(VERIFY_DIR)/port_bench,$(PORT_BENCH_PATHS),$(PORT_BENCH_CHECKS))
+
+# Each case is a sed script for the RTL file named before its first dot,
+# and the check named after it must then fail with its own line, in the
+# two-path build.
+PORT_BENCH_CASES := $(wildcard tests/cases/port_bench/*.sed)
+
+port_bench_cases:
+	@test -n "$(PORT_BENCH_CASES)" || { echo "tests/cases/port_bench holds no case"; exit 1; }
+	@for case in $(PORT_BENCH_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  file=$${name%%.*}; \
+	  check=$${name#*.}; \
+	  folder=$(VERIFY_DIR)/port_bench_cases/$$name; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  edited=$$folder/$$file.sv; \
+	  sed -f $$case rtl/$$file.sv > $$edited || exit 1; \
+	  if cmp -s rtl/$$file.sv $$edited; then echo "$$case: the edit changes nothing"; exit 1; fi; \
+	  files=$$(echo "$(RTL_FILES)" | sed "s|rtl/$$file.sv|$$edited|"); \
+	  if $(MAKE) --no-print-directory -s port_bench_case CASE_FILES="$$files" CASE_DIR=$$folder \
+	       CASE_CHECK=$$check > $$folder/check.log 2>&1; then \
+	    echo "$$case: the bench passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q "^PORT BENCH FAIL: $$check " $$folder/check.log \
+	    || { tail -5 $$folder/check.log; echo "$$case: the bench stopped short"; exit 1; }; \
+	  grep "^PORT BENCH FAIL" $$folder/check.log; \
+	  echo "$$case: the bench fails, as it must"; \
+	done
+
+.PHONY: port_bench_case
+port_bench_case:
+	$(call port_bench_run,$(CASE_FILES),$(CASE_DIR),2,$(CASE_CHECK))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -253,6 +334,9 @@ ci: tool_check
 	@echo "== output FIFO at $$(date +%T)"
 	$(CI_MAKE) fifo_bench
 	$(CI_MAKE) fifo_bench_cases
+	@echo "== output port at $$(date +%T)"
+	$(CI_MAKE) port_bench
+	$(CI_MAKE) port_bench_cases
 	@echo "== flow through placement at $$(date +%T)"
 	$(CI_MAKE) place
 	@echo "== equivalence at $$(date +%T)"
