@@ -8,7 +8,7 @@ VERIFY_DEF ?= $(call stage_def,detail_place)
 SIM_MACROS := $(foreach macro,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),tb/macros/$(macro).sv)
 
 .PHONY: equiv equiv_cases scan_shift scan_shift_cases reset_known reset_known_cases fifo_bench fifo_bench_cases \
-        port_bench port_bench_cases \
+        fifo_tear_bench fifo_tear_bench_cases port_bench port_bench_cases \
         tool_check ci
 
 # ----------------------------------------------------------------------------
@@ -219,6 +219,53 @@ fifo_bench_case:
 	$(call fifo_bench_run,$(CASE_FILES),$(CASE_DIR))
 
 # ----------------------------------------------------------------------------
+# FIFO write reset at a write clock edge
+# ----------------------------------------------------------------------------
+
+# Both buffer sizes of the block run side by side in one bench.
+# $(1) design files, $(2) output folder
+define fifo_tear_run
+	@mkdir -p $(2)
+	$(SIM_RUN) $(SIM_TOP) sardinella_fifo_tear_tb tests/fifo_tear_bench.sv $(1) $(SIM_CELLS) \
+	  > $(2)/sim.log 2>&1 || { grep -v -i warning $(2)/sim.log | tail -24; exit 1; }
+	@grep -q '^FIFO TEAR BENCH PASS' $(2)/sim.log || { tail -24 $(2)/sim.log; exit 1; }
+	@grep -v -i warning $(2)/sim.log | grep -E '^(input|output) buffer|^FIFO TEAR BENCH'
+endef
+
+fifo_tear_bench:
+	$(call fifo_tear_run,$(FIFO_FILES),$(VERIFY_DIR)/fifo_tear_bench)
+
+# Each case is a sed script for the RTL file named before its first dot,
+# and the bench must then fail with its own summary line.
+FIFO_TEAR_CASES := $(wildcard tests/cases/fifo_tear_bench/*.sed)
+
+fifo_tear_bench_cases:
+	@test -n "$(FIFO_TEAR_CASES)" || { echo "tests/cases/fifo_tear_bench holds no case"; exit 1; }
+	@for case in $(FIFO_TEAR_CASES); do \
+	  name=$$(basename $$case .sed); \
+	  file=$${name%%.*}; \
+	  folder=$(VERIFY_DIR)/fifo_tear_bench_cases/$$name; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  edited=$$folder/$$file.sv; \
+	  sed -f $$case rtl/$$file.sv > $$edited || exit 1; \
+	  if cmp -s rtl/$$file.sv $$edited; then echo "$$case: the edit changes nothing"; exit 1; fi; \
+	  files=$$(echo "$(FIFO_FILES)" | sed "s|rtl/$$file.sv|$$edited|"); \
+	  if $(MAKE) --no-print-directory -s fifo_tear_bench_case CASE_FILES="$$files" CASE_DIR=$$folder \
+	       > $$folder/check.log 2>&1; then \
+	    echo "$$case: the bench passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q '^FIFO TEAR BENCH FAIL' $$folder/sim.log \
+	    || { tail -5 $$folder/check.log; echo "$$case: the bench stopped short"; exit 1; }; \
+	  grep '^FIFO TEAR BENCH FAIL' $$folder/sim.log; \
+	  echo "$$case: the bench fails, as it must"; \
+	done
+
+.PHONY: fifo_tear_bench_case
+fifo_tear_bench_case:
+	$(call fifo_tear_run,$(CASE_FILES),$(CASE_DIR))
+
+# ----------------------------------------------------------------------------
 # Output port around resets and stalls
 # ----------------------------------------------------------------------------
 
@@ -334,6 +381,8 @@ ci: tool_check
 	@echo "== output FIFO at $$(date +%T)"
 	$(CI_MAKE) fifo_bench
 	$(CI_MAKE) fifo_bench_cases
+	$(CI_MAKE) fifo_tear_bench
+	$(CI_MAKE) fifo_tear_bench_cases
 	@echo "== output port at $$(date +%T)"
 	$(CI_MAKE) port_bench
 	$(CI_MAKE) port_bench_cases
