@@ -165,7 +165,12 @@ export SCAN_OUT_GATE    := sky130_fd_sc_hd__and2_1
 # ----------------------------------------------------------------------------
 
 export PLACE_SDC       := constraints/sardinella_epic_flow.sdc
-export PLACE_DENSITY   := 0.62
+
+# The output FIFO's read multiplexer and its buffers crowd the column under
+# pi's tap, beside the word array. At 0.62 that column held 6,000 cells in
+# 200 x 500 um and left 3,086 shorts and spacing faults that the router
+# could not clear (run 58); at 0.56 it routes clean.
+export PLACE_DENSITY   := 0.56
 
 # Output FIFO word array: blocks of four flops a row round each local gate,
 # 16 to an array row, 10 um and one row apart, centred on pi's trunk tap
