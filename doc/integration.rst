@@ -152,14 +152,17 @@ Reset       Domain     Effect
 =========== ========== ============================================================
 rst_core_n  clk_core   Frames in process, the image being formed and the
                        configuration registers are lost, and the image sequence
-                       restarts at 0. in_ready falls within 4 clk_in cycles of the
-                       assertion and rises within 16 clk_in cycles of the release.
-                       An image cut short is completed with zero words.
+                       restarts at 0. in_ready falls at once at the assertion and
+                       rises within 14 clk_in cycles plus 10 core cycles of the
+                       release. An image cut short is completed with zero words.
 rst_in_n    clk_in     An open frame is abandoned and the input buffer is cleared.
                        in_ready stays low until the clear is done, at most 16
                        clk_in cycles after the release. Configuration is kept.
-rst_out_n   clk_out    out_valid falls at once and the rest of the image is
-                       discarded. The first word after the release is a header.
+rst_out_n   clk_out    out_valid falls at once. The rest of the image being sent
+                       (the oldest whose readout has begun) is discarded, as are
+                       images formed during the reset or before the buffer has
+                       been cleared after the release. The first word after the
+                       release is a header.
 =========== ========== ============================================================
 
 No reset clears the position table, so it must be written through the input

@@ -137,10 +137,11 @@ send than one frame takes to process.
 
 Every beat takes effect in stream order. A configuration beat applies to every
 voltage beat after it and to none before it, including the antennas of a frame
-that is already open. The integration length is the exception: it is taken
-when the header of an integration's first frame is parsed and holds until that
-integration's image has been formed. A length written during an integration
-applies from the next integration on.
+that is already open. The integration length is the exception: it is taken when
+the header of an integration's first completed frame is parsed, and holds until
+that integration's image has been formed. An abandoned frame's header sets
+none. A length written during an integration applies from the next integration
+on.
 
 3.6 Malformed streams
 ---------------------
@@ -241,9 +242,11 @@ radix-2 algorithm in five stages on an array A[0..31] of complex values:
 - output k of the line is A[r(k)], where r reverses the five bits of k.
 
 Stages 1, 2 and 3 halve in the row pass, and stages 1 and 2 halve in the column
-pass, so the 2D result is the discrete Fourier transform divided by 32. The
-twiddle factors are 16,384 cos(2 pi k / 32) and 16,384 sin(2 pi k / 32) rounded
-to the nearest integer, as listed below.
+pass, so the 2D result is the discrete Fourier transform divided by 32, less a
+bias from the floored halvings that is largest in row u = 0 (up to about 26
+units). The steps above define it exactly. The twiddle factors are 16,384 cos(2
+pi k / 32) and 16,384 sin(2 pi k / 32) rounded to the nearest integer, as
+listed below.
 
 ==== ======= ======= ==== ======= =======
 k    c_k     s_k     k    c_k     s_k
@@ -306,7 +309,8 @@ The header word holds the fields given below.
 Bits        Field         Meaning
 =========== ============= ==========================================================
 31          padded        the image sent before this one was cut short by a core
-                          reset and completed with zero words
+                          reset and completed with zero words (free if an output
+                          reset cut the zero words short)
 30          error         since the previous header was formed a beat was discarded
                           with an error or a frame was abandoned (section 3.6)
 29:16       sequence      image count since the last core reset, from 0, modulo 2^14
@@ -324,15 +328,17 @@ integration can be reported in that image's header or in the next one.
 6 Flow control and throughput
 =============================
 
-A frame takes at most 1,200 core cycles from the start of its scatter to the
-start of the next frame's scatter when the input stream keeps up and
-out_ready stays high, readout frames included. At full input rate in_ready
-therefore falls, and header beats are then accepted once a frame interval.
+A frame takes at most 1,200 core cycles with two FFT paths (FFT_PATHS = 2) and
+2,200 with one, from the start of its scatter to the start of the next frame's
+scatter when the input stream keeps up and out_ready stays high, readout frames
+included. At full input rate in_ready therefore falls, and header beats are
+then accepted once a frame interval.
 
-The readout of an image runs alongside the next integration. The next
-integration's first frame never overwrites a pixel that has not yet been read,
-and it holds until it can proceed. A long stall of out_ready therefore stalls
-processing and, through the input buffer, in_ready.
+The readout of an image runs alongside the next integration. It begins once
+every word of the image before it has been accepted. The next integration's
+first frame never overwrites a pixel that has not yet been read, and it holds
+until it can proceed. A long stall of out_ready therefore stalls processing
+and, through the input buffer, in_ready.
 
 7 Resets
 ========
@@ -355,20 +361,27 @@ Reset        Outcome
 ============ ================================================================
 rst_in_n     Beats that the core has not taken from the input buffer within
              four core cycles of the assertion are lost, and an open frame is
-             abandoned (section 3.6). Frames already complete are processed,
-             and configuration is kept. in_ready is low during the reset and
-             until the buffer has been cleared.
+             abandoned (section 3.6). Frames whose beats the core has taken are
+             processed; up to 16 accepted beats that wait in the input buffer
+             are lost. Configuration is kept. in_ready is low during the reset
+             and until the buffer has been cleared.
 rst_core_n   Frames in process, the image being formed, a pending error flag
              and the configuration registers are lost, and the sequence number
-             restarts at 0. in_ready falls within four clk_in cycles of the
-             assertion and rises within 16 clk_in cycles of the release. A word presented on out_data stays until
-             it is accepted, and up to four more buffered words may follow it.
-             If an image was partly sent, its presented word counting as sent,
-             its remaining words are then sent as zeros, and the next header
-             has the padded flag set.
-rst_out_n    out_valid falls at once, and the presented word and the rest of
-             the image being sent are discarded. The next word sent after the
-             release is the header of the next image.
+             restarts at 0. in_ready falls at once at the assertion and rises
+             within 14 clk_in cycles plus 10 core cycles of the release (21
+             clk_in cycles with the core at 75 MHz). A word presented on
+             out_data stays until it is accepted, and up to four more buffered
+             words may follow it. If no word is presented, up to four buffered
+             words may still be sent. If an image was partly sent, its
+             presented word counting as sent, its remaining words are then
+             sent as zeros, and the next header has the padded flag set.
+rst_out_n    out_valid falls at once. The presented word and the rest of the
+             image being sent (the oldest image whose readout has begun and
+             whose last word has not been accepted, even if none of its words
+             has been presented) are discarded, as are images formed while
+             rst_out_n is low or before the output buffer has been cleared
+             after the release; their sequence numbers are skipped. The next
+             word sent after the release is the header of the next image.
 ============ ================================================================
 
 7.3 First access after a reset

@@ -128,7 +128,14 @@ lanes need no forwarding.
 
 Readout starts after the last power write of an integration's final frame. It
 reads the pixels on the image banks' read ports in the column pass's write
-order and writes the header and 1,024 words into the output FIFO. The next
+order and writes the header and 1,024 words into the output FIFO. The header
+waits until every word of the image before it has been accepted at the port,
+which the FIFO's write side reports from its own empty view and the output
+port's busy flag, seen quiet in three samples in a row. An output reset
+therefore finds only the image being sent in the output path, and the readout
+drops an image whose header it has issued and keeps one that still waits.
+With out_ready high an image is sent about 1,400 core cycles after it is
+formed, well within the next integration, so the wait costs no frame time. The next
 integration's first frame writes without reading, so its column pass and the
 readout never meet on a read port. That column pass holds before it emits a
 pixel that the readout has not yet read. The hold is decided where a sample
@@ -441,7 +448,13 @@ than 2:1 apart, which holds for every pair of the block's clocks (at most
 1.46:1, and 1.66:1 between clk_core and clk_in at the 85 MHz grade) and in
 test mode, where both sides run on scan_clk. Every flop of the
 handshake takes a known value from reset, so a four-state simulation finds no
-unknown control output.
+unknown control output. The read side sees the write pointer through a copy
+one edge behind, which the write side's reset stops until its clear. A write
+that an asynchronous reset tears at an edge (push reaching the pointer and the
+entry's flops on different sides of it) is therefore never read. The output
+port's padded flag has no reset of its own. It follows registered levels, and
+only both resets together clear it, so an output reset keeps a flag owed to
+the next header.
 The request and acknowledge cross through two-flop synchronizers on the
 ungated clock of each side. A side on a gated clock (the input FIFO's read side
 in iw, the output FIFO's write side in pi) reports its clear to the sequencer,

@@ -456,3 +456,87 @@ pin of the input FIFO's write_clear_taken flop, which the timing check lists
 as its removal item (0.12859 ns). Shift mode has no removal check, since its
 resets come from their pins, so its figure equals its hold item (0.137828
 ns).
+
+8 Release 2.2
+=============
+
+Release 2.2 changes the function at three points of the reset rules and one
+check (Interface specification, sections 5.2, 6 and 7.2; Design
+Specification, sections 3.5 and 5.4). The readout issues an image's header
+only once every earlier word has been accepted, so an output reset keeps the
+image queued behind the one being sent. The read side of each FIFO sees the
+write pointer through a copy that the write side's reset stops. The padded
+flag has no reset of its own. The sequencer's readout check reads whether
+reads of the current image remain. The locked testbench is unchanged, and
+the sign-off command's function checks at commit 8db9499 gave the figures
+below at 11.765 ns.
+
+==================================== ==================== =============== ===============
+Figure                               Release 2.2          Release 2.1     Bar
+==================================== ==================== =============== ===============
+longest frame, workload run          1,158 cycles         1,158 cycles    at most 1,200
+lines covered                        740 of 740 (100%)    709 of 709      90%
+branches covered                     343 of 344 (99.7%)   328 of 328      90%
+mutants caught, all modules          28 of 30             28 of 30        26 of 30
+mutants caught, control logic        19 of 20             19 of 20        14 of 20
+==================================== ==================== =============== ===============
+
+The branch that the locked testbench leaves out is the readout's clear with
+an image still waiting for the one ahead (rtl/sardinella_readout.sv, the else
+arm of the clear), which the port bench's output_reset check reaches. The
+survivors are mutants 1, 2 and 91, as in release 2.1.
+
+8.1 Port bench
+--------------
+
+The locked testbench passed release 2.1's RTL, so its runs reach none of the
+three cases below. tests/port_bench.sv drives the block at its
+ports only, with clk_core at 85 MHz, clk_in at 51.2 MHz and clk_out at
+62.5 MHz. Every integration carries the same two frames, so the first image
+sent undisturbed is the reference for every later one, and every header's
+fields are checked. make port_bench runs each check below alone in both
+builds (FFT_PATHS = 2 and 1), and a run passes only if the simulator also
+exits 0, so a design assertion fails it.
+
+============ ===================================================================
+Check        Case and rule
+============ ===================================================================
+output_reset out_ready low with 20 to 120 words of an image left, for three frame
+             intervals, then rst_out_n for 1 to 3 clk_out cycles at a random
+             phase, five times. out_valid falls at once, the rest of the image is
+             dropped, and the next two images follow whole and in sequence.
+padded_flag  rst_core_n for 2 to 22 ns with 100 to 900 words accepted, the zero
+             words accepted, then rst_out_n for 1 to 100 ns, three times. The
+             image has exactly 1,025 words and the next header is 0x80000002.
+end_stall    out_ready low with each of 150 to 178 words left, for three frame
+             intervals. No assertion fires and every later word is right.
+============ ===================================================================
+
+make port_bench_cases undoes each part of the mend on a copy of the RTL and
+requires the matching check to fail: the header issued without waiting for
+the image ahead (output_reset), the padded flag cleared by an output reset
+alone (padded_flag), and the sequencer's check reading the readout's active
+flag (end_stall). Each fails. On the RTL of release 2.1 all three checks
+failed in both builds: the first header after the output reset carried
+sequence 3 where 2 was due, the header after the zero words was 0x00000002,
+and the sequencer's assertion fired with 162 to 165 words left.
+
+8.2 FIFO tear bench
+-------------------
+
+A zero-delay simulation resolves an asynchronous reset before or after a
+clock edge, never across it. tests/fifo_tear_bench.sv makes the race happen
+in both FIFO sizes of the block (66 x 16 at 51.2 against 85 MHz, and 32 x 160
+with word gates at 85 against 62.5 MHz): wr_rst_n falls 0.1 to 1.5 ns
+before a write edge while a write is offered, and the write pointer's
+advance input is forced high for that edge, so the pointer takes the write
+while the entry's flops keep a word read a lap earlier. The read side keeps
+popping, and every word popped must have been written whole, in order and
+once. Each size takes 64 such edges at fills from 0 to DEPTH - 1, with the
+read clock's phase drawn anew each time, and six plain write resets in
+traffic, and the port must reopen within 16 write cycles of each release.
+
+make fifo_tear_bench_cases runs it on two edited copies of the FIFO, which
+must fail it: the read side synchronizing the live write pointer, and a
+pointer copy that the write reset does not stop. Both fail. The FIFO of
+release 2.1 failed it with 30 stale words in each size.
