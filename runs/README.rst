@@ -35,7 +35,10 @@ release 2.1, whose output FIFO words take local clock gates: runs 50, 52 and
 54 were judged by the finish stage's report and the trunk record, runs 49,
 51 and 53 by the clock stage's estimate alone, run 55 by sign-off's antenna
 check on its detailed route and run 56 by its global route. Run 57 is
-release 2.1.
+release 2.1. Runs 58 to 60 are the layout trials of release 2.2's netlist:
+run 58's timing is from its global route and its DRC count is what the ECO
+stage's route left, and runs 59 and 60 were judged by the finish stage's
+report.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -98,4 +101,7 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 55  09ce419+    detailed route    -         -         -         none      0     48.0%, 45,600    49-release-2.1-trials.rst
 56  09ce419+    global route      +0.759    0         +0.105    none      -     48.0%, 45,600    49-release-2.1-trials.rst
 57  87c7397     GDS, sign-off     +1.333    0         +0.067    none      0     48.0%, 45,600    57-release-2.1-signoff.rst
+58  8db9499     detailed route    +0.859    0         +0.110    none      3,086 48.0%, 45,596    58-release-2.2-trials.rst
+59  1a5aae6+    routed trial      +0.168    0         +0.043    none      0     48.0%, 45,596    58-release-2.2-trials.rst
+60  1a5aae6+    routed trial      +1.012    0         +0.058    none      0     48.0%, 45,596    58-release-2.2-trials.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================

@@ -1,0 +1,87 @@
+..
+   ===========================================================================
+   58-release-2.2-trials.rst  Layout trials of release 2.2's netlist
+   ===========================================================================
+
+=====================================================
+Runs 58 to 60: routing the read multiplexer's column
+=====================================================
+
+Release 2.2's RTL (commit 8db9499) adds a handful of registers to the output
+FIFO, the output port and the readout, and changes no unit's structure. Its
+first layout did not route. Runs 58 to 60 are ``make route`` builds on a new
+machine, judged by the global route's congestion report and the finish
+stage's timing table on the slow corner's extracted wires. A build of
+release 2.1's commit 7d19c77 at THREADS=4 on the same machine, made first to
+see that the flow runs there, is given beside them as a reference. It is not
+a release build and has no run number.
+
+1 Run 58, the netlist at the old settings
+=========================================
+
+Run 58 built 8db9499 from an empty folder with THREADS=8. The global route
+ended with the figures below, against the reference build's.
+
+============================================ ================ ================
+Figure at global route                       7d19c77 (ref.)   Run 58
+============================================ ================ ================
+tracks over the adjusted capacity            16,001           28,115
+tightest area, of what routing can fill      122%             134%
+share of the die above 100%                  3.5%             4.2%
+setup, clk_core, ss (estimated wires)        +1.222 ns        +0.859 ns
+============================================ ================ ================
+
+Detailed routing stopped after four starts with 6,603 faults, and the ECO
+stage's route kept 3,086 (1,350 shorts on met2, 633 on met1 and met3, 123 on
+met4 and 967 spacing faults, among others) before the router gave up::
+
+   [WARNING DRT-9910] 6603 violations are left after 4 rounds; this call does not close the route.
+
+Every fault in the detailed route's report lay between x = 3,000 and
+3,600 um and y = 600 and 1,000 um, and
+the congestion of both builds peaked in the same 200 um wide column from
+y = 500 to 1,000 um under pi's trunk tap. That column held about 6,000 cells:
+1,500 of the output FIFO, 1,150 of the output port (mostly a222oi_1 and
+nand4_1 cells of the read multiplexer, which synthesis put in the port's
+hierarchy), 2,000 repair buffers and 1,300 taps. The reference build had routed the same column at 122%, so the column
+was close to the router's limit before the RTL change, and the new netlist's
+placement pushed it over.
+
+2 Runs 59 and 60, two remedies
+==============================
+
+Both runs started from run 58's floorplan, with the working tree of commit
+1a5aae6 and one change each.
+
+- Run 59 placed routability-driven (both global placement calls), at
+  THREADS=8. The placer swelled the cells in congested bins.
+- Run 60 lowered the target density from 0.62 to 0.56, at THREADS=4, so that
+  no bin of the column can fill past 56% of its area.
+
+============================================ ================ ================
+Figure                                       Run 59           Run 60
+============================================ ================ ================
+tracks over the adjusted capacity            15,136           21,331
+tightest area, of what routing can fill      124%             128%
+faults left by detailed routing              0                0
+antenna nets after routing                   0                0
+setup, clk_core, ss, global route            +0.263 ns        +1.091 ns
+setup, ss, finish stage                      +0.168 ns        +1.012 ns
+hold, ff, finish stage                       +0.043 ns        +0.058 ns
+utilization, routed                          53.7%            53.9%
+latest core sink at ss, clock stage estimate 3.456 ns         3.479 ns
+============================================ ================ ================
+
+Both routed clean. Run 59's swelling spread the FFT's stages, whose paths
+then led the setup report at +0.269 ns on wire estimates (81 endpoints from
+one stage to the next), against +1.333 ns at the grid banks in release 2.1.
+Run 60 kept the FFT's setup margin, so the flow takes a density of 0.56
+(commit 317eb76), and release 2.2 is built with THREADS=4 as run 60 was.
+
+3 Not checked
+=============
+
+Neither remedy was tried at the other thread count, and neither trial ran
+the sign-off command or the trunk record; run 61 did both for run 60's
+settings. The clock stage's estimate of pi's latest sink rose from 3.365 ns
+in the reference build to 3.479 ns in run 60.
