@@ -120,7 +120,7 @@ reason = "a FIFO side closes at once while the other side's domain is in reset, 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_input_fifo.u_read_control.*", "u_input_fifo.u_write_control.*", "u_input_fifo.u_read_pointer.gray", "u_input_fifo.u_write_pointer.g_held_copy.gray_copy", "u_output_fifo.u_read_control.*", "u_output_fifo.u_write_control.*", "u_output_fifo.u_read_pointer.gray", "u_output_fifo.u_write_pointer.g_held_copy.gray_copy", "u_output_port.busy"]
+from   = ["u_input_fifo.u_read_control.*", "u_input_fifo.u_write_control.*", "u_input_fifo.u_read_pointer.gray", "u_input_fifo.u_write_pointer.gray_copy", "u_output_fifo.u_read_control.*", "u_output_fifo.u_write_control.*", "u_output_fifo.u_read_pointer.gray", "u_output_fifo.u_write_pointer.gray_copy", "u_output_port.busy"]
 reason = "Gray FIFO pointers, the clear handshake's closed, need and token flags and the output port's busy flag, each through a two-flop synchronizer"
 
 [[crossing]]
