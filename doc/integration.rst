@@ -143,7 +143,9 @@ are clocked about 0.3 ns before the core's at the slow corner.
 In functional operation test_mode and scan_en are held low. Each of the three
 resets is active low, asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the domain's clock must run for a release
-to take effect. Each reset can be asserted alone. Their effects at the ports
+to take effect. At power-up rst_core_n and rst_out_n must be low together for
+at least three clk_out cycles with clk_out running, so that the padded flag
+starts clear. Each reset can be asserted alone. Their effects at the ports
 are summarized below, and given in full in the Interface specification,
 section 7.
 

@@ -351,6 +351,10 @@ block. No port accepts a transfer while the logic behind it is in reset or
 while its buffer is being cleared after a reset of either side. A buffer
 between two clock domains is emptied when either domain is reset.
 
+At power-up rst_core_n and rst_out_n must be low together for at least three
+clk_out cycles with clk_out running, because only both resets together clear
+the padded flag (section 5.2), which an output reset alone keeps.
+
 7.2 One reset alone
 -------------------
 
@@ -380,8 +384,9 @@ rst_out_n    out_valid falls at once. The presented word and the rest of the
              whose last word has not been accepted, even if none of its words
              has been presented) are discarded, as are images formed while
              rst_out_n is low or before the output buffer has been cleared
-             after the release; their sequence numbers are skipped. The next
-             word sent after the release is the header of the next image.
+             after the release; their sequence numbers are skipped. An image
+             formed within four core cycles of the assertion may be kept. The
+             next word sent after the release is the header of the next image.
 ============ ================================================================
 
 7.3 First access after a reset
