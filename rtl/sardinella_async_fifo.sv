@@ -174,14 +174,14 @@ module sardinella_async_fifo #(
     );
 
     // The write side reports every written word taken and the reader idle.
-    // The flag needs three quiet samples: a read-side reset drops the busy
-    // flag and raises the clear request at once, and both cross through
-    // synchronizers of the same depth, so the close is seen before the
-    // flag can rise.
+    // The flag needs four quiet samples. A read-side reset drops the busy
+    // flag and raises the clear request together, and the write side closes
+    // at most two edges after it sees the busy flag fall, so the close is
+    // seen before the flag can rise.
     if (DRAIN_FLAG) begin : g_drain
         logic       busy_seen;
         logic       quiet;
-        logic [1:0] quiet_q;
+        logic [2:0] quiet_q;
 
         sardinella_sync #(
             .WIDTH (1)
@@ -198,7 +198,7 @@ module sardinella_async_fifo #(
             if (!wr_rst_n) begin
                 quiet_q <= '0;
             end else begin
-                quiet_q <= {quiet_q[0], quiet};
+                quiet_q <= {quiet_q[1:0], quiet};
             end
         end
 

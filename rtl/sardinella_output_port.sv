@@ -31,7 +31,8 @@ module sardinella_output_port (
     logic        load;
     logic        out_valid_next;
     logic        padding_next;
-    logic        header_taken_q;
+    logic        header_shown;
+    logic        header_accepted_q;
     logic        running_q;
     logic        core_running_seen;
     logic        take_pad;
@@ -87,24 +88,30 @@ module sardinella_output_port (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position       <= '0;
-            padding        <= 1'b0;
-            header_taken_q <= 1'b0;
-            running_q      <= 1'b0;
+            position          <= '0;
+            padding           <= 1'b0;
+            header_shown      <= 1'b0;
+            header_accepted_q <= 1'b0;
+            running_q         <= 1'b0;
         end else begin
             if (take_pad || take_fifo) begin
                 position <= (position == LAST_WORD) ? '0 : position + 1'b1;
             end
-            padding        <= padding_next;
-            header_taken_q <= take_fifo && is_header;
-            running_q      <= 1'b1;
+            if (load) begin
+                header_shown <= take_fifo && is_header;
+            end
+            padding           <= padding_next;
+            header_accepted_q <= out_valid && out_ready && header_shown;
+            running_q         <= 1'b1;
         end
     end
 
     // The flag owed to the next header outlives an output reset, so it has
     // no reset of its own. It follows registered levels only, because the
-    // output reset changes the port's other levels at any moment. Only
-    // both resets together clear it.
+    // output reset changes the port's other levels at any moment. It is
+    // paid once a header carrying it is accepted, since an output reset
+    // discards a header that is only presented. Only both resets together
+    // clear it otherwise.
     sardinella_sync #(
         .WIDTH (1)
     ) u_core_reset_sync (
@@ -119,7 +126,7 @@ module sardinella_output_port (
             padded <= 1'b0;
         end else if (padding) begin
             padded <= 1'b1;
-        end else if (header_taken_q) begin
+        end else if (header_accepted_q) begin
             padded <= 1'b0;
         end
     end
