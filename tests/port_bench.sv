@@ -542,6 +542,53 @@ module sardinella_port_tb;
                        failures == failures_before ? "passed" : "failed"));
     endtask
 
+    // A core reset in the middle of image 1 and its zero words, then the
+    // next header presented with out_ready low and dropped by an output
+    // reset. Checks that the presented header carries the padded flag and
+    // that the header after the reset, of image 1, still does.
+    task automatic padded_header_case(int accepted, real core_pulse, real hold_ns);
+        int      words;
+        realtime start;
+
+        await_word(1, accepted);
+        if (beats.size() != 0 || in_valid) fail("input still busy at rst_core_n");
+        #(random_ns(0.3, 11.0));
+        note($sformatf("rst_core_n low for %0.3f ns after %0d words of image 1", core_pulse, accepted));
+        rst_core_n = 1'b0;
+        #(core_pulse);
+        rst_core_n = 1'b1;
+
+        await_quiet();
+        words = words_received;
+        @(negedge clk_out);
+        out_ready = 1'b0;
+        @(negedge clk_in);
+        queue_setup(1'b0);
+        frames_to_queue = 6;
+
+        start = $realtime;
+        while (out_valid !== 1'b1) begin
+            if ($realtime - start > WAIT_NS) begin
+                fail("no header presented within 200 us");
+                finish_run();
+            end
+            @(posedge clk_out);
+        end
+        #(hold_ns);
+        if (out_data !== 32'h8000_0002)
+            fail($sformatf("presented header %s, expected %s", header_text(out_data), header_text(32'h8000_0002)));
+        note($sformatf("header %h held for %0.1f ns, then rst_out_n", out_data, hold_ns));
+        rst_out_n = 1'b0;
+        #(random_ns(1.0, 30.0));
+        rst_out_n = 1'b1;
+
+        // Image 0 was dropped with its header, so image 1 comes next.
+        expected_sequence = 1;
+        @(negedge clk_out);
+        out_ready = 1'b1;
+        await_header(words);
+    endtask
+
     // out_ready low near the end of an image for three frame intervals.
     // Every word after it is checked by the monitor, and an assertion of the
     // design fails the run through the simulator's exit status.
@@ -599,6 +646,11 @@ module sardinella_port_tb;
                 padded_flag_case(100, 2.0, 100.0, 5);
                 padded_flag_case(900, 22.0, 1.0, 5);
                 padded_flag_case(480, 9.5, 37.0, 4);
+                await_images(images_complete + 2);
+            end
+            "padded_header": begin
+                frames_to_queue = 5;
+                padded_header_case(300, 20.0, 500.0);
                 await_images(images_complete + 2);
             end
             "end_stall": begin

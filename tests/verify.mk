@@ -269,7 +269,7 @@ fifo_tear_bench_case:
 # Output port around resets and stalls
 # ----------------------------------------------------------------------------
 
-PORT_BENCH_CHECKS := output_reset padded_flag end_stall
+PORT_BENCH_CHECKS := output_reset padded_flag padded_header end_stall
 PORT_BENCH_PATHS  := 2 1
 
 # Every check runs alone in each build, so that one failure hides no other.
