@@ -438,3 +438,89 @@ cases that it worked without finding a fault, with what covers each.
      - none
      - Hold is repaired at ff where it falls short.
      - sign-off timing at ff of the release run
+
+8 Findings on release 2.2
+=========================
+
+Release 2.2 changes the reset rules of the output path and the FIFOs
+(Interface specification, section 7.2; Design Specification, sections 3.5
+and 5.4). A reviewer who had no part in the change read the specification
+and the RTL of commit 8db9499, worked the cases below edge by edge, and
+simulated them on copies of the RTL and of the port bench outside the
+project. Findings RR-1 to RR-8 are that review's, and RR-9 to RR-13 are the
+cases that it worked without finding a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The readout decides to keep or drop an image when the FIFO's write side closes, two to four core edges after rst_out_n falls. An image formed before the assertion whose header issues in that time (the assertion 21 to 53 ns after the image ahead was accepted) is dropped, and an image formed in that time can be kept.
+     - moderate
+     - None in the RTL: the core sees the reset only through the clear handshake's synchronizers. Interface section 7.2 now gives the window.
+     - the review's simulation; not in CI
+   * - RR-2
+     - A padded header presented with out_ready low and then dropped by rst_out_n took the flag with it, since the flag was paid when the header was popped (0x00010002 where 0x80010002 was due).
+     - serious
+     - The flag is paid when the header is accepted (commit 2dd9365).
+     - the port bench's padded_header check and its sed case
+   * - RR-3
+     - rst_out_n while rst_core_n is still low, or within its release, clears a flag that the zero words had already earned, because only both resets together clear it.
+     - minor
+     - None in the RTL. Interface section 5.2 leaves the flag free in that case.
+     - the review's simulation; not in CI
+   * - RR-4
+     - The drain flag's margin was one sample: after rst_out_n the busy flag can be seen low one edge after the reset and the write side close three edges after it.
+     - moderate
+     - Four quiet samples are required (commit 2dd9365).
+     - reasoning; the port bench's output_reset check
+   * - RR-5
+     - A long rst_out_n with an image kept holds the next integration's first frame, so processing and in_ready stall for the whole reset, where the block used to drop the image and go on.
+     - minor
+     - None. Interface section 7.2 now says so.
+     - the review's simulation (200 us pulse); not in CI
+   * - RR-6
+     - A core reset while an image waits for its readout loses it with no header and no zeros.
+     - minor
+     - None. Interface section 7.2 lists such images as lost.
+     - the review's simulation; not in CI
+   * - RR-7
+     - At power-up with rst_core_n and rst_out_n not low together, the padded flag stays unknown, which the RTL's four-state simulation hides as 0. The four-state reset check does not look at the flag.
+     - minor
+     - The power-up rule is given in Interface section 7.1 and the integration notes, section 4.
+     - not checked by a test
+   * - RR-8
+     - The FIFO tear bench runs the write pointer and its copy on one clock, while the output FIFO's pointer runs on pi's gated clock and the copy on the core root. The copy's margin is one core cycle less the reset tree's skew to write_copy_en.
+     - minor
+     - None.
+     - sign-off's recovery timing of the reset pins; not simulated with delays
+   * - RR-9
+     - Torn writes with the write side released before or after the read side closes: the copy is stopped at once and reaches its start value before the token passes.
+     - none
+     - None needed.
+     - the FIFO tear bench and its sed cases
+   * - RR-10
+     - rst_out_n before the image ahead is accepted, pulses shorter than a clk_out cycle, and an image formed exactly as the clear ends: the waiting image is kept whole, and the boundary is one clean edge.
+     - none
+     - None needed.
+     - the port bench's output_reset check and the review's simulation
+   * - RR-11
+     - Overlapping rst_core_n and rst_out_n in ten orders and lengths from 5 ns to 5 us: the next images come out whole, with no hang or stale word.
+     - none
+     - None needed.
+     - the review's simulation; not in CI
+   * - RR-12
+     - Stalls of out_ready of any length, and the sequencer's check: the header waits, the first frame holds, and no start arrives while reads of the previous image remain.
+     - none
+     - None needed.
+     - the port bench's end_stall check
+   * - RR-13
+     - The frame interval with out_ready high: an image leaves about 1,400 core cycles after it is formed and the next is formed at least 2,290 later, so the header never waits.
+     - none
+     - None needed.
+     - the workload run of the locked testbench (1,158 cycles)

@@ -310,7 +310,8 @@ Bits        Field         Meaning
 =========== ============= ==========================================================
 31          padded        the image sent before this one was cut short by a core
                           reset and completed with zero words (free if an output
-                          reset cut the zero words short)
+                          reset cut the zero words short, or came while rst_core_n
+                          was low or being released)
 30          error         since the previous header was formed a beat was discarded
                           with an error or a frame was abandoned (section 3.6)
 29:16       sequence      image count since the last core reset, from 0, modulo 2^14
@@ -369,24 +370,28 @@ rst_in_n     Beats that the core has not taken from the input buffer within
              processed; up to 16 accepted beats that wait in the input buffer
              are lost. Configuration is kept. in_ready is low during the reset
              and until the buffer has been cleared.
-rst_core_n   Frames in process, the image being formed, a pending error flag
-             and the configuration registers are lost, and the sequence number
-             restarts at 0. in_ready falls at once at the assertion and rises
-             within 14 clk_in cycles plus 10 core cycles of the release (21
-             clk_in cycles with the core at 75 MHz). A word presented on
-             out_data stays until it is accepted, and up to four more buffered
-             words may follow it. If no word is presented, up to four buffered
-             words may still be sent. If an image was partly sent, its
-             presented word counting as sent, its remaining words are then
-             sent as zeros, and the next header has the padded flag set.
+rst_core_n   Frames in process, the image being formed, images that wait for
+             their readout, a pending error flag and the configuration
+             registers are lost, and the sequence number restarts at 0.
+             in_ready falls at once at the assertion and rises within 14
+             clk_in cycles plus 10 core cycles of the release (21 clk_in
+             cycles with the core at 75 MHz). A word presented on out_data
+             stays until it is accepted, and up to four more buffered words
+             may follow it. If no word is presented, up to four buffered words
+             may still be sent. If an image was partly sent, its presented
+             word counting as sent, its remaining words are then sent as
+             zeros, and the next header has the padded flag set.
 rst_out_n    out_valid falls at once. The presented word and the rest of the
              image being sent (the oldest image whose readout has begun and
              whose last word has not been accepted, even if none of its words
              has been presented) are discarded, as are images formed while
              rst_out_n is low or before the output buffer has been cleared
-             after the release; their sequence numbers are skipped. An image
-             formed within four core cycles of the assertion may be kept. The
-             next word sent after the release is the header of the next image.
+             after the release; their sequence numbers are skipped. The core
+             sees the assertion up to four core cycles late, so an image formed
+             in that time may be kept, and one whose readout begins in that
+             time is discarded. The next word sent after the release is the
+             header of the next image. While rst_out_n is low and an image is
+             kept, processing holds as during a stall of out_ready.
 ============ ================================================================
 
 7.3 First access after a reset

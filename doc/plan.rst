@@ -131,7 +131,7 @@ reads the pixels on the image banks' read ports in the column pass's write
 order and writes the header and 1,024 words into the output FIFO. The header
 waits until every word of the image before it has been accepted at the port,
 which the FIFO's write side reports from its own empty view and the output
-port's busy flag, seen quiet in three samples in a row. An output reset
+port's busy flag, seen quiet in four samples in a row. An output reset
 therefore finds only the image being sent in the output path, and the readout
 drops an image whose header it has issued and keeps one that still waits.
 With out_ready high an image is sent about 1,400 core cycles after it is
@@ -452,9 +452,10 @@ unknown control output. The read side sees the write pointer through a copy
 one edge behind, which the write side's reset stops until its clear. A write
 that an asynchronous reset tears at an edge (push reaching the pointer and the
 entry's flops on different sides of it) is therefore never read. The output
-port's padded flag has no reset of its own. It follows registered levels, and
-only both resets together clear it, so an output reset keeps a flag owed to
-the next header.
+port's padded flag has no reset of its own. It follows registered levels, is
+paid when a header carrying it is accepted, and is cleared otherwise only by
+both resets together, so an output reset keeps a flag owed to the next
+header.
 The request and acknowledge cross through two-flop synchronizers on the
 ungated clock of each side. A side on a gated clock (the input FIFO's read side
 in iw, the output FIFO's write side in pi) reports its clear to the sequencer,

@@ -466,7 +466,8 @@ Specification, sections 3.5 and 5.4). The readout issues an image's header
 only once every earlier word has been accepted, so an output reset keeps the
 image queued behind the one being sent. The read side of each FIFO sees the
 write pointer through a copy that the write side's reset stops. The padded
-flag has no reset of its own. The sequencer's readout check reads whether
+flag has no reset of its own and is paid when a header carrying it is
+accepted. The sequencer's readout check reads whether
 reads of the current image remain. The locked testbench is unchanged, and
 the sign-off command's function checks at commit 8db9499 gave the figures
 below at 11.765 ns.
@@ -490,34 +491,38 @@ survivors are mutants 1, 2 and 91, as in release 2.1.
 --------------
 
 The locked testbench passed release 2.1's RTL, so its runs reach none of the
-three cases below. tests/port_bench.sv drives the block at its
-ports only, with clk_core at 85 MHz, clk_in at 51.2 MHz and clk_out at
+cases below. tests/port_bench.sv drives the block at its ports only, with clk_core at 85 MHz, clk_in at 51.2 MHz and clk_out at
 62.5 MHz. Every integration carries the same two frames, so the first image
 sent undisturbed is the reference for every later one, and every header's
 fields are checked. make port_bench runs each check below alone in both
 builds (FFT_PATHS = 2 and 1), and a run passes only if the simulator also
 exits 0, so a design assertion fails it.
 
-============ ===================================================================
-Check        Case and rule
-============ ===================================================================
-output_reset out_ready low with 20 to 120 words of an image left, for three frame
-             intervals, then rst_out_n for 1 to 3 clk_out cycles at a random
-             phase, five times. out_valid falls at once, the rest of the image is
-             dropped, and the next two images follow whole and in sequence.
-padded_flag  rst_core_n for 2 to 22 ns with 100 to 900 words accepted, the zero
-             words accepted, then rst_out_n for 1 to 100 ns, three times. The
-             image has exactly 1,025 words and the next header is 0x80000002.
-end_stall    out_ready low with each of 150 to 178 words left, for three frame
-             intervals. No assertion fires and every later word is right.
-============ ===================================================================
+============= ===================================================================
+Check         Case and rule
+============= ===================================================================
+output_reset  out_ready low with 20 to 120 words of an image left, for three frame
+              intervals, then rst_out_n for 1 to 3 clk_out cycles at a random
+              phase, five times. out_valid falls at once, the rest of the image is
+              dropped, and the next two images follow whole and in sequence.
+padded_flag   rst_core_n for 2 to 22 ns with 100 to 900 words accepted, the zero
+              words accepted, then rst_out_n for 1 to 100 ns, three times. The
+              image has exactly 1,025 words and the next header is 0x80000002.
+padded_header rst_core_n in mid-image and the zero words accepted, then the
+              next header (0x80000002) held by out_ready for 500 ns and dropped
+              by rst_out_n. The header after the release is 0x80010002.
+end_stall     out_ready low with each of 150 to 178 words left, for three frame
+              intervals. No assertion fires and every later word is right.
+============= ===================================================================
 
 make port_bench_cases undoes each part of the mend on a copy of the RTL and
 requires the matching check to fail: the header issued without waiting for
 the image ahead (output_reset), the padded flag cleared by an output reset
-alone (padded_flag), and the sequencer's check reading the readout's active
-flag (end_stall). Each fails. On the RTL of release 2.1 all three checks
-failed in both builds: the first header after the output reset carried
+alone (padded_flag), the padded flag paid when the header is popped rather
+than accepted (padded_header), and the sequencer's check reading the
+readout's active flag (end_stall). Each fails. On the RTL of release 2.1 all three checks
+then in the port bench failed in both builds (padded_header was added
+later): the first header after the output reset carried
 sequence 3 where 2 was due, the header after the zero words was 0x00000002,
 and the sequencer's assertion fired with 162 to 165 words left.
 
