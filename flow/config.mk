@@ -167,9 +167,12 @@ export SCAN_OUT_GATE    := sky130_fd_sc_hd__and2_1
 export PLACE_SDC       := constraints/sardinella_epic_flow.sdc
 
 # The output FIFO's read multiplexer and its buffers crowd the column under
-# pi's tap, beside the word array. At 0.62 that column held 6,000 cells in
-# 200 x 500 um and left 3,086 shorts and spacing faults that the router
-# could not clear (run 58); at 0.56 it routes clean.
+# pi's tap, beside the word array: about 6,000 cells in 200 x 500 um. With
+# the density at 0.62, or with only one of a density of 0.56 and
+# routability-driven placement, some builds left thousands of shorts there
+# that the router could not clear (runs 58, 62 and 63). With both, the
+# global route's overflow fell from 28,678 to 16,211 tracks on release
+# 2.2's netlist and the column routed clean (run 65).
 export PLACE_DENSITY   := 0.56
 
 # Output FIFO word array: blocks of four flops a row round each local gate,

@@ -19,7 +19,10 @@ connect_supplies
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Routability-driven as well, because the read multiplexer's column under
+# pi's tap is at the router's limit: the placer swells the cells of its
+# congested bins, on top of the low target density.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Output FIFO word array
@@ -145,7 +148,7 @@ foreach slot $slots {
 }
 write_report word_array.txt [join $report \n]
 
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Later stages may legalize them by a site or two.
 foreach word $words {
