@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   58-release-2.2-trials.rst  Layout trials of release 2.2's netlist
+   58-release-2.2-trials.rst  Layout trials of release 2.2's netlists
    ===========================================================================
 
 =====================================================
-Runs 58 to 60: routing the read multiplexer's column
+Runs 58 to 65: routing the read multiplexer's column
 =====================================================
 
 Release 2.2's RTL (commit 8db9499) adds a handful of registers to the output
@@ -75,13 +75,58 @@ latest core sink at ss, clock stage estimate 3.456 ns         3.479 ns
 Both routed clean. Run 59's swelling spread the FFT's stages, whose paths
 then led the setup report at +0.269 ns on wire estimates (81 endpoints from
 one stage to the next), against +1.333 ns at the grid banks in release 2.1.
-Run 60 kept the FFT's setup margin, so the flow takes a density of 0.56
-(commit 317eb76), and release 2.2 is built with THREADS=4 as run 60 was.
+Run 60 kept the FFT's setup margin, so the flow took a density of 0.56
+(commit 317eb76), to be built with THREADS=4 as run 60 was.
 
-3 Not checked
+3 Runs 61 and 62, the first release builds
+==========================================
+
+Run 61 was ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean
+clone of commit 2e9044a. Its layout equalled run 60's, figure for figure,
+and the sign-off command's crossing check failed two items: the write
+pointer copies stand in the netlist as u_input_fifo.u_write_pointer.gray_copy
+and u_output_fifo.u_write_pointer.gray_copy, where the crossing list named
+them with the generate block's name, so 14 crossings were unlisted. The run
+was stopped, the list was mended (commit 9a13b66), and the crossing check
+alone passed on run 61's layout with 8 of 8 items.
+
+Run 62 was the same command at commit d877e60, whose RTL pays the padded
+flag at the header's acceptance and takes a fourth quiet sample. Its global
+route ended at 28,678 tracks over the adjusted capacity and 137% in the
+tightest area (3,215 to 3,243 um, 704 to 731 um), and detailed routing
+still held 6,096 faults after six starts, so the run was stopped. The
+density of 0.56 alone had been no margin.
+
+4 Runs 63 to 65, both remedies
+==============================
+
+Runs 63 to 65 placed d877e60's netlist again from run 62's floorplan, side
+by side at THREADS=4.
+
+============================================ =========== =========== ===========
+Figure                                       Run 63      Run 64      Run 65
+============================================ =========== =========== ===========
+routability-driven placement                 both calls  incremental both calls
+target density                               0.62        0.56        0.56
+tracks over the adjusted capacity            20,305      28,668      16,211
+tightest area, of what routing can fill      130%        135%        126%
+setup, clk_core, ss, global route            +0.493 ns   +0.590 ns   +1.162 ns
+faults left by detailed routing              4,149       stopped     0
+setup, ss, finish stage                      -           -           +0.861 ns
+hold, ff, finish stage                       -           -           +0.042 ns
+============================================ =========== =========== ===========
+
+Run 63's detailed routing gave up after nine starts, and run 64 was stopped
+at 6,155 faults once run 65 had closed. Run 65 routed clean with no antenna
+net, so both global placement calls are routability-driven at a density of
+0.56 (commit 53c8e3d), and release 2.2 is built with THREADS=4.
+
+5 Not checked
 =============
 
-Neither remedy was tried at the other thread count, and neither trial ran
-the sign-off command or the trunk record; run 61 did both for run 60's
+No remedy was tried at the other thread count, and no trial ran the
+sign-off command or the trunk record; the release run did both for run 65's
 settings. The clock stage's estimate of pi's latest sink rose from 3.365 ns
-in the reference build to 3.479 ns in run 60.
+in the reference build to 3.507 ns in run 65. The column stays the block's
+routing hotspot: a change of the netlist may need the placement judged
+again at global route.

@@ -38,7 +38,10 @@ check on its detailed route and run 56 by its global route. Run 57 is
 release 2.1. Runs 58 to 60 are the layout trials of release 2.2's netlist:
 run 58's timing is from its global route and its DRC count is what the ECO
 stage's route left, and runs 59 and 60 were judged by the finish stage's
-report.
+report. Run 61 was a release build stopped in sign-off on a misnamed
+crossing entry, with its finish stage's figures. Runs 62 to 64 stopped in
+detailed routing and give their global route's timing, and run 65 was
+judged by the finish stage's report.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -104,4 +107,9 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 58  8db9499     detailed route    +0.859    0         +0.110    none      3,086 48.0%, 45,596    58-release-2.2-trials.rst
 59  1a5aae6+    routed trial      +0.168    0         +0.043    none      0     48.0%, 45,596    58-release-2.2-trials.rst
 60  1a5aae6+    routed trial      +1.012    0         +0.058    none      0     48.0%, 45,596    58-release-2.2-trials.rst
+61  2e9044a     sign-off, stopped +1.012    0         +0.058    none      0     48.0%, 45,596    58-release-2.2-trials.rst
+62  d877e60     detailed route    +0.892    0         +0.101    none      -     48.0%, 45,594    58-release-2.2-trials.rst
+63  d877e60+    detailed route    +0.493    0         +0.101    none      4,149 48.0%, 45,594    58-release-2.2-trials.rst
+64  d877e60+    detailed route    +0.590    0         +0.111    none      -     48.0%, 45,594    58-release-2.2-trials.rst
+65  d877e60+    routed trial      +0.861    0         +0.042    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
