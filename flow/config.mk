@@ -338,6 +338,18 @@ export ROUTE_HOLD_MARGIN    := 0.05
 # Rounds of balancing on extracted wires in the ECO stage.
 export ROUTE_BALANCE_ROUNDS := 2
 
+# A region driver made smaller by that balancing is kept only while the slew
+# at its loads, on the slow corner's extracted wires, stays under this, in
+# ns: the 0.75 ns limit less 20%. A clkinv_4 on the fft gate's two 420 um
+# arms gave 0.835 ns at sign-off (run 66).
+export ROUTE_DRIVE_MAX_SLEW := 0.60
+
+# A clock sink farther than this from its leaf driver, in um, moves to the
+# nearest leaf under the same parent in the ECO stage. Leaves span under
+# 75 um for 99% of their sinks; one sink 488 um from its leaf gave six clock
+# pins 188 ps of slew at tt (run 66).
+export ROUTE_LEAF_REACH := 250
+
 # Diodes at the cell pins and buffers at the SRAM pins that sign-off's
 # antenna check fails on the routed layout: the margin in percent below the
 # limit, the most diodes at one pin, and the rounds of repair and routing

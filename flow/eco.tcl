@@ -10,6 +10,74 @@ read_tree_constraints
 guard_port_hold
 
 # ----------------------------------------------------------------------------
+# Far sinks of the regional trees
+# ----------------------------------------------------------------------------
+
+# The clock stage cuts each region's sinks into leaves by count, so a
+# register can land in a leaf hundreds of um away, whose long wire then
+# slows the clock pin slew of the whole leaf. Such a register moves to the
+# nearest leaf under the same parent, which has the same polarity and almost
+# the same latency, and the two leaf nets are routed again. The SRAMs keep
+# their own chains, whose last stage stands at the macro's edge.
+proc clock_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq $direction && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {$::env(ROUTE_LEAF_REACH) * $dbu}]
+set moved_nets {}
+foreach leaf [$block getInsts] {
+    if {![string match u_gate_*.tree_* [$leaf getName]]} continue
+    set out [clock_pin $leaf OUTPUT]
+    set in  [clock_pin $leaf INPUT]
+    if {$out eq "" || $in eq ""} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach sink [[$out getNet] getITerms] {
+        if {![$sink isInputSignal] || [[$sink getMTerm] getSigType] ne "CLOCK" ||
+            [[[$sink getInst] getMaster] isBlock]} continue
+        lassign [[$sink getInst] getLocation] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= $reach} continue
+        set best ""
+        foreach sibling [[$in getNet] getITerms] {
+            set other [$sibling getInst]
+            if {$other eq $leaf || ![$sibling isInputSignal] ||
+                ![string match u_gate_*.tree_* [$other getName]]} continue
+            set other_out [clock_pin $other OUTPUT]
+            lassign [$other getLocation] other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance < $distance} {
+                set distance $other_distance
+                set best $other_out
+            }
+        }
+        if {$best eq ""} continue
+        lappend moved_nets [$out getNet] [$best getNet]
+        puts [format "far clock sink: %s from %s to %s, %.1f um" \
+            [[$sink getInst] getName] [$leaf getName] [[$best getInst] getName] [expr {double($distance) / $dbu}]]
+        $sink disconnect
+        $sink connect [$best getNet]
+    }
+}
+if {[llength $moved_nets]} {
+    hold_clock_layers
+    global_route -start_incremental
+    foreach net [lsort -unique $moved_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [report_path eco_drc.rpt] -verbose 1
+}
+
+# ----------------------------------------------------------------------------
 # Balance on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -21,8 +89,6 @@ guard_port_hold
 # latest of all. Only the new cells move, and the nets at their pins are
 # routed again. Routing them moves the SRAM chains' latency by up to 0.1 ns,
 # so the taps are measured and balanced again in a second round.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $::env(KIT_RCX_SLOW) -for_timing
     set taps  [dict merge [core_taps] [feed_taps]]
@@ -37,8 +103,9 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
 
     # A region whose tree is early by less than one stage can take no stage
     # without passing the latest sink. Its driver is made smaller instead, one
-    # size at a time, while that brings its middle nearer the slowest's and
-    # keeps its latest sink within the tolerance.
+    # size at a time, while that brings its middle nearer the slowest's, keeps
+    # its latest sink within the tolerance and keeps the slew at its loads
+    # under ROUTE_DRIVE_MAX_SLEW.
     set rerouted {}
     foreach wrapper $::env(TRUNK_GATES) {
         set tap [string map {u_gate_ ""} $wrapper]
@@ -55,7 +122,14 @@ for {set round 1} {$round <= $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
             set range [lindex [dict values [tap_latencies [dict create $tap [dict get $taps $tap]] \
                 [dict create $tap [dict get $sinks $tap]]]] 0]
             set middle [expr {([lindex $range 0] + [lindex $range 1]) / 2}]
-            if {[lindex $range 1] > $latest + $::env(CTS_BALANCE_TOLERANCE) || abs($aim - $middle) >= abs($aim - $before)} {
+            set slew 0.0
+            foreach load [[[clock_pin $drive OUTPUT] getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            if {[lindex $range 1] > $latest + $::env(CTS_BALANCE_TOLERANCE) || abs($aim - $middle) >= abs($aim - $before) ||
+                $slew > $::env(ROUTE_DRIVE_MAX_SLEW)} {
                 $drive swapMaster $master
                 $drive setDoNotTouch 1
                 break
