@@ -140,6 +140,46 @@ proc tied_clocks_left_out {report} {
     return [join $kept \n]
 }
 
+# check_setup counts a data pin as unconstrained when no clocked path reaches
+# it, even where a set_max_delay times it. In shift the padded flag's core
+# reset synchronizer takes rst_core_n straight from its pin, which only the
+# reset ports' max delay times. A pin that a max-delay path reaches is left
+# out of that list; any other unconstrained endpoint still fails.
+proc max_delay_endpoints_left_out {report} {
+    set kept {}
+    set open {}
+    set inside 0
+    foreach line [split $report \n] {
+        if {[regexp {unconstrained endpoints?\.} $line]} {
+            set inside 1
+            continue
+        }
+        if {$inside && [string match " *" $line]} {
+            set pin [get_pins -quiet [string trim $line]]
+            set timed 0
+            if {[llength $pin]} {
+                foreach end [find_timing_paths -to $pin -path_delay max] {
+                    if {[string is double -strict [get_property $end slack]]} {
+                        set timed 1
+                    }
+                }
+            }
+            if {$timed} {
+                puts "NOTE  timed by a set_max_delay alone: [string trim $line]"
+            } else {
+                lappend open $line
+            }
+            continue
+        }
+        set inside 0
+        lappend kept $line
+    }
+    if {[llength $open]} {
+        set kept [concat [list "Warning: There are [llength $open] unconstrained endpoints."] $open $kept]
+    }
+    return [join $kept \n]
+}
+
 if {$part eq "lef"} {
     read_kit_lefs
     if {[reading {read_lef [view $design.lef]}]} {
@@ -272,7 +312,7 @@ if {$part eq "sdc"} {
         with_output_to_variable report {
             check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
         }
-        set report [string trim [tied_clocks_left_out $report]]
+        set report [string trim [max_delay_endpoints_left_out [tied_clocks_left_out $report]]]
         if {$report ne ""} {
             foreach line [lrange [split $report \n] 0 19] {
                 fail "check_setup: $line"
