@@ -4,7 +4,7 @@
    ===========================================================================
 
 =====================================================
-Runs 58 to 65: routing the read multiplexer's column
+Runs 58 to 67: routing the read multiplexer's column
 =====================================================
 
 Release 2.2's RTL (commit 8db9499) adds a handful of registers to the output
@@ -121,7 +121,39 @@ at 6,155 faults once run 65 had closed. Run 65 routed clean with no antenna
 net, so both global placement calls are routability-driven at a density of
 0.56 (commit 53c8e3d), and release 2.2 is built with THREADS=4.
 
-5 Not checked
+5 Runs 66 and 67, the clock nets left by the ECO stage
+=====================================================
+
+Run 66 was ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean
+clone of commit 53c8e3d. Its layout equalled run 65's, and the sign-off
+command ended::
+
+   SIGNOFF FAIL sardinella_epic_85 (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   fail slew/func/ss_100C_1v60: 3 pins over; worst u_gate_fft.tree_1/A 0.8346 ns (at most 0.75), u_gate_fft.tree_0/A 0.8346 ns (at most 0.75)
+   fail slew/func/tt_025C_1v80: 187.72 ps (at most 150), u_image_bank0.read_issued_q$_SDFF_PP0_/CLK; 6 of 12393 pins over
+
+Both come from the ECO stage's clock work on the routed wires. Its
+balancing had cut the fft region's driver from clkinv_16 to clkinv_4, which
+then drove the two 420 um arms of the fft tree. The six slow clock pins
+were all on leaf u_gate_pi.tree_1_2_2, which the clock stage had given
+u_image_bank0.read_issued_q, 488 um away, beside five registers of the
+power lanes; 99% of all leaf sinks lie within 75 um of their leaf. The
+trunk record gave 3.823 ns of insertion delay, 0.480 ns of skew, 99.0%
+gated and 0.169 ns of clock pin slew at tt. The view check failed the
+shift-mode hand-off SDCs on u_output_port.u_core_reset_sync.stage1_q/D,
+which only the reset ports' set_max_delay times in shift. Every other check
+passed.
+
+Run 67 took run 66's routed database through the ECO stage again with two
+additions (commit 9fb263d): a smaller region driver is kept only while the
+slew at its loads stays under 0.60 ns at ss, and a register farther than
+250 um from its leaf moves to the nearest leaf under the same parent. The
+fft driver stopped at clkinv_8, read_issued_q moved to leaf tree_1_2_0,
+7 um away, and the stage routed with no fault and no antenna net, at
++1.055 ns setup and +0.044 ns hold at the finish stage. The view check now
+takes an endpoint that a set_max_delay times (commit bd24ec4).
+
+6 Not checked
 =============
 
 No remedy was tried at the other thread count, and no trial ran the

@@ -41,7 +41,9 @@ stage's route left, and runs 59 and 60 were judged by the finish stage's
 report. Run 61 was a release build stopped in sign-off on a misnamed
 crossing entry, with its finish stage's figures. Runs 62 to 64 stopped in
 detailed routing and give their global route's timing, and run 65 was
-judged by the finish stage's report.
+judged by the finish stage's report. Run 66 is a release build that the
+sign-off command failed on two clock-net items, with sign-off's timing.
+Run 67 is the ECO stage run again on run 66's routed database.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -112,4 +114,6 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 63  d877e60+    detailed route    +0.493    0         +0.101    none      4,149 48.0%, 45,594    58-release-2.2-trials.rst
 64  d877e60+    detailed route    +0.590    0         +0.111    none      -     48.0%, 45,594    58-release-2.2-trials.rst
 65  d877e60+    routed trial      +0.861    0         +0.042    none      0     48.0%, 45,594    58-release-2.2-trials.rst
+66  53c8e3d     GDS, sign-off     +0.945    0         +0.048    none      0     48.0%, 45,594    58-release-2.2-trials.rst
+67  53c8e3d+    routed trial      +1.055    0         +0.044    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
