@@ -634,3 +634,43 @@ scan               15 chains of at most 931 flops, as release 2.0; every word
 The port registers' clock arrival at ss moves with the block's later trees,
 which the Liberty views give, so a top that balances to release 2.0's views
 must take release 2.1's.
+
+16 Release 2.2, reset rules
+===========================
+
+Release 2.2 keeps release 2.1's outline, pins, trunk and speed grade and
+changes what the resets do at the ports (Interface specification, sections
+5.2, 6 and 7). It is a new base release, built and signed off from commit
+bd24ec4 (run 68). What it changes for the chip is listed below, against
+release 2.1 (run 57).
+
+================== ==============================================================
+View or property   Release 2.2 against release 2.1
+================== ==============================================================
+pins               143 of 143 pins unchanged in layer and shape, none added or
+                   gone (make lef_compare against the abstract of release 2.1's
+                   commit, rebuilt at THREADS=4)
+outline            unchanged (4,205.78 x 1,033.60 um die)
+clocks             unchanged; the core insertion delay at ss is 3.667 ns,
+                   against 3.696 ns, over the specification's 3.5 ns
+constraints (SDC)  unchanged in form; the port delays follow the routed
+                   block's clock arrivals
+timing (Liberty),  renewed for the new placement, which is routability-driven
+netlist, GDS,      at a density of 0.56
+parasitics
+port behaviour     an output reset keeps every image formed before it but the
+                   one being sent; the padded flag outlives an output reset and
+                   starts clear only if rst_core_n and rst_out_n are low
+                   together at power-up; in_ready falls at once at a core
+                   reset and rises within 14 clk_in plus 10 core cycles of
+                   its release
+spare cells        unchanged in number and region: 43 groups, 559 cells
+power              110.9 mW at tt on the workload, against 110.7 mW; static
+                   drop 0.82% on the worst rail, against 0.81%
+scan               15 chains, as release 2.1
+================== ==============================================================
+
+A host that resets the output port while images wait must expect them after
+the release, where release 2.1 dropped them, and during a long output reset
+with an image kept the block stops taking input, as during a stall of
+out_ready.

@@ -469,15 +469,15 @@ write pointer through a copy that the write side's reset stops. The padded
 flag has no reset of its own and is paid when a header carrying it is
 accepted. The sequencer's readout check reads whether
 reads of the current image remain. The locked testbench is unchanged, and
-the sign-off command's function checks at commit 8db9499 gave the figures
-below at 11.765 ns.
+the sign-off command's function checks in the release run (run 68, commit
+bd24ec4) gave the figures below at 11.765 ns.
 
 ==================================== ==================== =============== ===============
 Figure                               Release 2.2          Release 2.1     Bar
 ==================================== ==================== =============== ===============
 longest frame, workload run          1,158 cycles         1,158 cycles    at most 1,200
-lines covered                        740 of 740 (100%)    709 of 709      90%
-branches covered                     343 of 344 (99.7%)   328 of 328      90%
+lines covered                        743 of 743 (100%)    709 of 709      90%
+branches covered                     345 of 346 (99.7%)   328 of 328      90%
 mutants caught, all modules          28 of 30             28 of 30        26 of 30
 mutants caught, control logic        19 of 20             19 of 20        14 of 20
 ==================================== ==================== =============== ===============

@@ -122,7 +122,7 @@ net, so both global placement calls are routability-driven at a density of
 0.56 (commit 53c8e3d), and release 2.2 is built with THREADS=4.
 
 5 Runs 66 and 67, the clock nets left by the ECO stage
-=====================================================
+======================================================
 
 Run 66 was ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean
 clone of commit 53c8e3d. Its layout equalled run 65's, and the sign-off

@@ -43,7 +43,8 @@ crossing entry, with its finish stage's figures. Runs 62 to 64 stopped in
 detailed routing and give their global route's timing, and run 65 was
 judged by the finish stage's report. Run 66 is a release build that the
 sign-off command failed on two clock-net items, with sign-off's timing.
-Run 67 is the ECO stage run again on run 66's routed database.
+Run 67 is the ECO stage run again on run 66's routed database. Run 68 is
+release 2.2.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -116,4 +117,5 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 65  d877e60+    routed trial      +0.861    0         +0.042    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 66  53c8e3d     GDS, sign-off     +0.945    0         +0.048    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 67  53c8e3d+    routed trial      +1.055    0         +0.044    none      0     48.0%, 45,594    58-release-2.2-trials.rst
+68  bd24ec4     GDS, sign-off     +1.156    0         +0.062    none      0     48.0%, 45,594    68-release-2.2-signoff.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================

@@ -28,16 +28,16 @@ sardinella_epic-eco,synth_cells,39443
 sardinella_epic-eco,timed_endpoints,36582
 sardinella_epic-eco,wire_length_um,3.35627e+06
 sardinella_epic_85,bench_frame_cycles,1158
-sardinella_epic_85,cell_area_um2,713343
+sardinella_epic_85,cell_area_um2,711592
 sardinella_epic_85,core_area_um2,4.2351e+06
 sardinella_epic_85,die_area_um2,4.34709e+06
-sardinella_epic_85,excepted_endpoints,3868
+sardinella_epic_85,excepted_endpoints,3902
 sardinella_epic_85,exceptions,21
-sardinella_epic_85,hold_slack_ns,0.066761
+sardinella_epic_85,hold_slack_ns,0.062399
 sardinella_epic_85,max_delays_ns,11.5
 sardinella_epic_85,period_ns,11.765
-sardinella_epic_85,power_mw,110.733
-sardinella_epic_85,setup_slack_ns,1.33303
-sardinella_epic_85,synth_cells,45593
-sardinella_epic_85,timed_endpoints,51270
-sardinella_epic_85,wire_length_um,4.28289e+06
+sardinella_epic_85,power_mw,110.9
+sardinella_epic_85,setup_slack_ns,1.15596
+sardinella_epic_85,synth_cells,45594
+sardinella_epic_85,timed_endpoints,51396
+sardinella_epic_85,wire_length_um,4.22891e+06
