@@ -496,7 +496,9 @@ cases below. tests/port_bench.sv drives the block at its ports only, with clk_co
 sent undisturbed is the reference for every later one, and every header's
 fields are checked. make port_bench runs each check below alone in both
 builds (FFT_PATHS = 2 and 1), and a run passes only if the simulator also
-exits 0, so a design assertion fails it.
+exits 0, so a design assertion fails it. While eco/ holds a patch, the bench
+and its cases run on a copy of rtl/ with the patches applied, which is the
+RTL of the ECO release.
 
 ============= ===================================================================
 Check         Case and rule
@@ -511,16 +513,28 @@ padded_flag   rst_core_n for 2 to 22 ns with 100 to 900 words accepted, the zero
 padded_header rst_core_n in mid-image and the zero words accepted, then the
               next header (0x80000002) held by out_ready for 500 ns and dropped
               by rst_out_n. The header after the release is 0x80010002.
+padded_paid   rst_core_n in mid-image and the zero words accepted, then the
+              next header (0x80000002) accepted and rst_out_n 0.5 to 15.5 ns
+              after that edge for 1 to 51 ns, five times. The header after the
+              release is 0x00010002.
 end_stall     out_ready low with each of 150 to 178 words left, for three frame
               intervals. No assertion fires and every later word is right.
 ============= ===================================================================
+
+In padded_paid the header is taken as accepted at the clk_out edge at which
+the bench's monitor takes it, and rst_out_n is timed from that edge, so it
+always falls before the next rising edge. Two of the five cases place it
+within 3 ns of the accepting edge, two within 2 ns of the next edge, and one
+anywhere in the window. The rest of image 0 is dropped with the reset, so
+the next word sent is the header of image 1.
 
 make port_bench_cases undoes each part of the mend on a copy of the RTL and
 requires the matching check to fail: the header issued without waiting for
 the image ahead (output_reset), the padded flag cleared by an output reset
 alone (padded_flag), the padded flag paid when the header is popped rather
-than accepted (padded_header), and the sequencer's check reading the
-readout's active flag (end_stall). Each fails. On the RTL of release 2.1 all three checks
+than accepted (padded_header), the held acceptance cleared by the output
+reset before the flag reads it (padded_paid), and the sequencer's check
+reading the readout's active flag (end_stall). Each fails. On the RTL of release 2.1 all three checks
 then in the port bench failed in both builds (padded_header was added
 later): the first header after the output reset carried
 sequence 3 where 2 was due, the header after the zero words was 0x00000002,

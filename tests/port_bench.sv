@@ -423,6 +423,20 @@ module sardinella_port_tb;
         end
     endtask
 
+    // Returns at the edge that takes the first word after the given count,
+    // with that word.
+    task automatic await_accepted(int words, output logic [31:0] word);
+        realtime start = $realtime;
+        while (words_received <= words) begin
+            if ($realtime - start > WAIT_NS) begin
+                fail("no header within 200 us");
+                finish_run();
+            end
+            @(word_received or posedge clk_out);
+        end
+        word = out_word;
+    endtask
+
     task automatic await_images(int count);
         realtime start = $realtime;
         while (images_complete < count) begin
@@ -589,6 +603,66 @@ module sardinella_port_tb;
         await_header(words);
     endtask
 
+    // A core reset in the middle of image 1 and its zero words, then the
+    // next header accepted and an output reset inside the clk_out cycle
+    // after that edge, which drops the rest of image 0. Checks that the
+    // accepted header is 0x80000002 and that the header of image 1 after
+    // the release is 0x00010002.
+    task automatic padded_paid_case(int accepted, real core_pulse, real offset_low, real offset_high,
+                                    real out_pulse);
+        int          words;
+        realtime     accepted_at;
+        real         offset;
+        logic [31:0] header;
+        int          failures_before = failures;
+
+        await_word(1, accepted);
+        if (beats.size() != 0 || in_valid) fail("input still busy at rst_core_n");
+        #(random_ns(0.3, 11.0));
+        note($sformatf("rst_core_n low for %0.3f ns after %0d words of image 1", core_pulse, accepted));
+        rst_core_n = 1'b0;
+        #(core_pulse);
+        rst_core_n = 1'b1;
+
+        await_quiet();
+        words = words_received;
+        if (position != 0)
+            fail($sformatf("image 1 stopped at %0d of %0d words after rst_core_n", position, IMAGE_WORDS));
+        if (zero_fill || finished_sequences[$] != 1)
+            fail("image 1 was not completed after rst_core_n");
+
+        // Image 0 and its padded header
+        @(negedge clk_in);
+        queue_setup(1'b0);
+        frames_to_queue = 2;
+        await_accepted(words, header);
+        accepted_at = $realtime;
+        if (header !== 32'h8000_0002)
+            fail($sformatf("accepted header %s, expected %s", header_text(header), header_text(32'h8000_0002)));
+
+        // Output reset before the next clk_out edge
+        offset = random_ns(offset_low, offset_high);
+        #(offset);
+        if (words_received != words + 1 || $realtime - accepted_at >= OUT_CYCLE_NS)
+            fail("rst_out_n later than the clk_out cycle after the header");
+        note($sformatf("rst_out_n low for %0.3f ns, %0.3f ns after the header was accepted", out_pulse, offset));
+        rst_out_n = 1'b0;
+        #(out_pulse);
+        rst_out_n = 1'b1;
+
+        // Image 1
+        words = words_received;
+        @(negedge clk_in);
+        queue_setup(1'b0);
+        frames_to_queue = 2;
+        await_accepted(words, header);
+        if (header !== 32'h0001_0002)
+            fail($sformatf("header after rst_out_n %s, expected %s", header_text(header),
+                           header_text(32'h0001_0002)));
+        note($sformatf("padded flag paid with rst_out_n %0.3f ns after the header %s", offset,
+                       failures == failures_before ? "passed" : "failed"));
+    endtask
+
     // out_ready low near the end of an image for three frame intervals.
     // Every word after it is checked by the monitor, and an assertion of the
     // design fails the run through the simulator's exit status.
@@ -652,6 +726,15 @@ module sardinella_port_tb;
                 frames_to_queue = 5;
                 padded_header_case(300, 20.0, 500.0);
                 await_images(images_complete + 2);
+            end
+            "padded_paid": begin
+                frames_to_queue = 4;
+                padded_paid_case(100, 2.0, 0.5, 1.0, 1.0);
+                padded_paid_case(900, 22.0, 15.0, 15.5, 51.0);
+                padded_paid_case(480, 9.5, 0.5, 15.5, 23.0);
+                padded_paid_case(250, 14.0, 14.0, 15.0, 6.5);
+                padded_paid_case(700, 5.0, 1.0, 3.0, 37.0);
+                await_images(images_complete + 1);
             end
             "end_stall": begin
                 frames_to_queue = 1_000_000;

@@ -269,7 +269,7 @@ fifo_tear_bench_case:
 # Output port around resets and stalls
 # ----------------------------------------------------------------------------
 
-PORT_BENCH_CHECKS := output_reset padded_flag padded_header end_stall
+PORT_BENCH_CHECKS := output_reset padded_flag padded_header padded_paid end_stall
 PORT_BENCH_PATHS  := 2 1
 
 # Every check runs alone in each build, so that one failure hides no other.
@@ -310,15 +310,25 @@ define port_bench_run
 	exit $$status
 endef
 
-port_bench:
-	$(call port_bench_run,$(RTL_FILES),$(VERIFY_DIR)/port_bench,$(PORT_BENCH_PATHS),$(PORT_BENCH_CHECKS))
+# While eco/ holds a patch, the release's RTL is rtl/ with the patches, so
+# the bench and its cases run on a patched copy.
+PORT_ECO_DIR   = $(VERIFY_DIR)/port_eco
+PORT_RTL_DIR   = $(if $(ECO_PATCHES),$(PORT_ECO_DIR)/source/rtl,rtl)
+PORT_RTL_FILES = $(if $(ECO_PATCHES),$(addprefix $(PORT_ECO_DIR)/source/,$(RTL_FILES)),$(RTL_FILES))
+
+.PHONY: port_source
+port_source:
+	$(if $(ECO_PATCHES),$(MAKE) --no-print-directory eco_source ECO_DIR=$(PORT_ECO_DIR),@echo "eco/ holds no patch, so the port bench runs on rtl/")
+
+port_bench: port_source
+	$(call port_bench_run,$(PORT_RTL_FILES),$(VERIFY_DIR)/port_bench,$(PORT_BENCH_PATHS),$(PORT_BENCH_CHECKS))
 
 # Each case is a sed script for the RTL file named before its first dot,
 # and the check named after it must then fail with its own line, in the
 # two-path build.
 PORT_BENCH_CASES := $(wildcard tests/cases/port_bench/*.sed)
 
-port_bench_cases:
+port_bench_cases: port_source
 	@test -n "$(PORT_BENCH_CASES)" || { echo "tests/cases/port_bench holds no case"; exit 1; }
 	@for case in $(PORT_BENCH_CASES); do \
 	  name=$$(basename $$case .sed); \
@@ -328,9 +338,9 @@ port_bench_cases:
 	  rm -rf $$folder; \
 	  mkdir -p $$folder; \
 	  edited=$$folder/$$file.sv; \
-	  sed -f $$case rtl/$$file.sv > $$edited || exit 1; \
-	  if cmp -s rtl/$$file.sv $$edited; then echo "$$case: the edit changes nothing"; exit 1; fi; \
-	  files=$$(echo "$(RTL_FILES)" | sed "s|rtl/$$file.sv|$$edited|"); \
+	  sed -f $$case $(PORT_RTL_DIR)/$$file.sv > $$edited || exit 1; \
+	  if cmp -s $(PORT_RTL_DIR)/$$file.sv $$edited; then echo "$$case: the edit changes nothing"; exit 1; fi; \
+	  files=$$(echo "$(PORT_RTL_FILES)" | sed "s|$(PORT_RTL_DIR)/$$file.sv|$$edited|"); \
 	  if $(MAKE) --no-print-directory -s port_bench_case CASE_FILES="$$files" CASE_DIR=$$folder \
 	       CASE_CHECK=$$check > $$folder/check.log 2>&1; then \
 	    echo "$$case: the bench passed, but must fail"; exit 1; \
