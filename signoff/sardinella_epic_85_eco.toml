@@ -37,15 +37,14 @@ keep   = [
     "placement",    # no cell moves
     "base_layers",  # no cell is added, removed or resized, and fill stays
 ]
-# The two nets of the estimate are routed again within li1, met1 and met2,
-# so via2 and every layer above it stay as they are.
+# The reset net lies on li1 and met1 to met3 in the base, and the patch
+# routes the two nets of the estimate within met1 to met3 again, so via3 and
+# every layer above it stay as they are.
 layers = [
-    "via2",
-    "met3",
-    "via3",
+    "via3",         # no rerouted net climbs above met3
     "met4",
     "via4",
-    "met5",
+    "met5",         # only the clock trunk's arms lie here
 ]
 reason = "the reset pin of u_output_port.header_accepted_q moves from the output reset tree to a tie cell's high output, and only those two nets are routed again"
 
