@@ -12,7 +12,32 @@ read_spef $::env(CHANGE_SPEF)
 read_tree_constraints $::env(CHANGE_SDC)
 
 set check [expr {$role eq "fast" ? "min" : "max"}]
+set block [ord::get_db_block]
 set lines {}
+
+# The net, driving pin and cell of a pin whose net is driven by a cell
+# without signal inputs (a tie cell), or an empty list: such a pin holds a
+# constant and no timed path ends at it.
+proc tie_driver {block name} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return {}
+    }
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set master [[$other getInst] getMaster]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                return {}
+            }
+        }
+        return [list [$net getName] "[[$other getInst] getName]/[[$other getMTerm] getName]" [$master getName]]
+    }
+    return {}
+}
 
 # ----------------------------------------------------------------------------
 # Changed endpoints
@@ -25,7 +50,14 @@ foreach name $::env(CHANGE_ENDPOINTS) {
     }
     set paths [find_timing_paths -to $pin -path_delay $check]
     if {![llength $paths]} {
-        error "no timed path ends at $name"
+        set tie [tie_driver $block $name]
+        if {![llength $tie]} {
+            error "no timed path ends at $name"
+        }
+        lassign $tie net driver cell
+        lappend lines [format "endpoint %-44s %-5s %-14s tied by %s (%s) on %s, not timed" \
+            $name [expr {$check eq "max" ? "setup" : "hold"}] $corner $driver $cell $net]
+        continue
     }
     set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
     lappend lines [format "endpoint %-44s %-5s %-14s slack %8.3f ns" \
@@ -36,8 +68,7 @@ foreach name $::env(CHANGE_ENDPOINTS) {
 # Rerouted nets
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 foreach name $::env(CHANGE_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
