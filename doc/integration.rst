@@ -674,3 +674,33 @@ A host that resets the output port while images wait must expect them after
 the release, where release 2.1 dropped them, and during a long output reset
 with an image kept the block stops taking input, as during a stall of
 out_ready.
+
+17 Release 2.3, padded flag payment
+===================================
+
+Release 2.3 pays the padded flag when an output reset falls in the clk_out
+cycle after the header that carries it was accepted (Interface
+specification, section 5.2). It is a metal-only ECO on release 2.2's routed
+database: the reset pin of u_output_port.header_accepted_q moves from the
+output reset tree (net11109) to the high output of the tie cell beside it,
+and those two nets are routed again within met1 to met3. No cell is added,
+removed, resized or moved. ``make eco`` applies the patch of eco/ to the
+release 2.2 build and writes the release 2.3 views into build/eco/flow/final.
+What it changes for the chip is listed below, as found by the sign-off
+command's frozen check against release 2.2's layout (run 72).
+
+================== ==============================================================
+View or property   Release 2.3 against release 2.2
+================== ==============================================================
+pins, abstract     unchanged (frozen ports, pins and pin order)
+outline, clocks    unchanged (frozen outline and clock tree)
+placement, cells   unchanged (frozen placement and base layers)
+wires              two nets routed again; via3 and the layers above unchanged
+timing (Liberty),  renewed; the register's recovery and removal checks are
+netlist, GDS,      gone (51,394 timed endpoints against 51,396), and setup and
+parasitics         hold slack and power equal release 2.2's (run 72)
+port behaviour     an output reset right after a padded header's acceptance no
+                   longer leaves the flag owed to the next header
+spare cells        unchanged: no spare was used
+scan               15 chains, as release 2.2
+================== ==============================================================

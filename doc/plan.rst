@@ -455,7 +455,9 @@ entry's flops on different sides of it) is therefore never read. The output
 port's padded flag has no reset of its own. It follows registered levels, is
 paid when a header carrying it is accepted, and is cleared otherwise only by
 both resets together, so an output reset keeps a flag owed to the next
-header.
+header. The register that holds the acceptance for one edge has no reset
+either (in release 2.3 its reset pin is tied high), so an output reset right
+after the acceptance still pays the flag.
 The request and acknowledge cross through two-flop synchronizers on the
 ungated clock of each side. A side on a gated clock (the input FIFO's read side
 in iw, the output FIFO's write side in pi) reports its clear to the sequencer,
@@ -648,6 +650,13 @@ Release 2.1 changes the RTL after the freeze in the output FIFO alone
 (run 47): the FIFO's storage took 11.7 mW of the block's 127.7 mW at tt on the
 workload, and its 5,120 flops made pi's tree five levels deep, with a core
 insertion delay of 3.531 ns at ss against 3.5 ns (section 10.1).
+
+Release 2.3 changes the RTL after the freeze in the output port alone: the
+register that holds a header's acceptance for the padded flag loses its
+reset (section 5.4), for a failing case at the ports. The change stands as
+eco/padded_payment.patch on rtl/, which holds release 2.2's RTL, so make
+builds release 2.2 and then the ECO, and the port bench runs on the patched
+copy.
 
 9 Speed grade at 85 MHz
 =======================

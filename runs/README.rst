@@ -44,7 +44,14 @@ detailed routing and give their global route's timing, and run 65 was
 judged by the finish stage's report. Run 66 is a release build that the
 sign-off command failed on two clock-net items, with sign-off's timing.
 Run 67 is the ECO stage run again on run 66's routed database. Run 68 is
-release 2.2.
+release 2.2. Run 69 is a new layout of release 2.3's RTL, which stopped at
+global route with 15% of the die asking for more than detailed routing can
+fill; its area column gives its own synthesis count. Runs 70 to 72 are the
+release 2.3 metal-only ECO on release 2.2's routed database, whose area
+column gives release 2.2's synthesized cells and the cells that the ECO
+added: run 70 on a copy of run 68's build, judged by the sign-off command,
+run 71 a release build whose change report stopped on the tied pin, and
+run 72 release 2.3.
 
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================
 Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   Area             Record
@@ -118,4 +125,8 @@ Run Commit      Stage             WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC   
 66  53c8e3d     GDS, sign-off     +0.945    0         +0.048    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 67  53c8e3d+    routed trial      +1.055    0         +0.044    none      0     48.0%, 45,594    58-release-2.2-trials.rst
 68  bd24ec4     GDS, sign-off     +1.156    0         +0.062    none      0     48.0%, 45,594    68-release-2.2-signoff.rst
+69  2104487     global route      -         -         -         15%       -     -, 45,325        69-release-2.3-eco.rst
+70  f64d037+    ECO, sign-off     +1.156    0         +0.062    none      0     48.0%, 45,594+0  69-release-2.3-eco.rst
+71  fd473d3     ECO, sign-off     +1.156    0         +0.062    none      0     48.0%, 45,594+0  69-release-2.3-eco.rst
+72  0a651c1     ECO, sign-off     +1.156    0         +0.062    none      0     48.0%, 45,594+0  69-release-2.3-eco.rst
 === =========== ================= ========= ========= ========= ========= ===== ================ ============================

@@ -41,3 +41,17 @@ sardinella_epic_85,setup_slack_ns,1.15596
 sardinella_epic_85,synth_cells,45594
 sardinella_epic_85,timed_endpoints,51396
 sardinella_epic_85,wire_length_um,4.22891e+06
+sardinella_epic_85-eco,bench_frame_cycles,1158
+sardinella_epic_85-eco,cell_area_um2,711592
+sardinella_epic_85-eco,core_area_um2,4.2351e+06
+sardinella_epic_85-eco,die_area_um2,4.34709e+06
+sardinella_epic_85-eco,excepted_endpoints,3900
+sardinella_epic_85-eco,exceptions,21
+sardinella_epic_85-eco,hold_slack_ns,0.062399
+sardinella_epic_85-eco,max_delays_ns,11.5
+sardinella_epic_85-eco,period_ns,11.765
+sardinella_epic_85-eco,power_mw,110.901
+sardinella_epic_85-eco,setup_slack_ns,1.15596
+sardinella_epic_85-eco,synth_cells,45318
+sardinella_epic_85-eco,timed_endpoints,51394
+sardinella_epic_85-eco,wire_length_um,4.22896e+06
